@@ -1,0 +1,136 @@
+===================
+PTS design review
+===================
+
+1 Findings
+==========
+
+The PTS architecture plan was reviewed before design work against the
+requirements alone, by working concrete cases through it and recomputing its
+budgets. Every finding was fixed in the plan, and the details of each are in PTS
+plan: design review findings, under the finding's number. Table 1 gives each
+finding with its failing case, its severity, the fix and the test or run that
+covers it.
+
+.. list-table:: Table 1. Review findings
+   :header-rows: 1
+   :widths: 6 32 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At D = 32 and full rate, a down peak near bin 20 of pixel p+1 is written
+       into the single down register file while pixel p is still scoring and
+       accepting. Pixel p's later pairs and points then use the wrong down
+       entry, for any D of about 26 or more.
+     - Critical
+     - The down list is copied from the macro only after the previous pixel's
+       acceptance has ended (PTS architecture plan, section 3). No area is
+       added.
+     - Bench run workload, with back-to-back full-rate pixels, full up lists and
+       near-range down peaks in the next pixel, every point compared with the
+       model.
+   * - R2
+     - At D = 40, a constant segment with 40 peaks on alternate bins of its
+       last 80 bins holds the peak-list port from cycle 261 to 300. A loader
+       that reads the list afterwards sends the trailer at cycle 720 or 721.
+     - Major
+     - The constant register file is written with the writer's data in the same
+       cycle as the macro, and the CFAR starts a constant segment only after
+       the previous pixel's register files are released. The latency budget
+       ends at 679 cycles at D = 40 (PTS architecture plan, section 5).
+     - Bench run workload, whose pixels include this burst at the chosen D,
+       and the goal bench_latency_cycles of at most 720.
+   * - R3
+     - At D = 40, a down segment ending with 40 peaks in its last 20 beats
+       followed by a constant segment starting with 40 peaks in its first 20
+       beats gives about 80 detections in 45 cycles. A peak FIFO of D/2 entries
+       overflows, and the CFAR cannot stall.
+     - Major
+     - The peak FIFO holds D entries of 46 bits, counted in the size model (PTS
+       architecture plan, sections 3 and 10).
+     - Bench run workload, which contains this pattern, with peak lists and
+       points compared with the model.
+   * - R4
+     - With CG = 8 and f_const = 100, a residual of 8.5 sixteenths above the
+       prediction passes a truncated halved-Doppler gate and the same residual
+       below it fails. A model that gates exactly disagrees with the RTL.
+     - Minor
+     - The gate is abs(f_down - f_up - 2 f_const) <= 2 CG, exact in sixteenths
+       of a bin (PTS architecture plan, section 4).
+     - Bench run gate_ties, with residuals of exactly 2 CG and 2 CG + 1 on both
+       sides, compared with the model.
+   * - R5
+     - After a power-up reset of minimum length, the clock gates of the CFAR and
+       the lanes stay closed, so their valid bits keep their power-up values and
+       m_axis_tvalid is unknown. In mid-traffic, a peak in flight at reset is
+       written into the next pixel's up list.
+     - Major
+     - Each unit's reset copy is ORed into every clock-gate enable of the unit.
+       The minimum reset length covers the port stages, the unit copy, the gate
+       latch and the deepest cleared pipeline (PTS architecture plan,
+       section 6).
+     - Four-state reset simulation, bench run reset with reset asserted while
+       peaks and pairs are in flight, and gate-level simulation from random
+       starts.
+   * - R6
+     - The block is reset alone 100 beats into a down segment and then sees a
+       156-beat tail. Framing by beat count leaves every later segment out of
+       place, and indexing by TUSER leaves stale segments that the CFAR pairs
+       with the next up segment. An early TLAST alone has the same effect.
+     - Major
+     - Pixels are framed by TUSER and TLAST and always begin with an up segment.
+       A segment out of order, an early or missing TLAST or a reserved type
+       inside a pixel aborts it, releases its half, emits a flagged trailer and
+       drops beats to the next TLAST (PTS architecture plan, section 4).
+     - Bench runs errors (early and missing TLAST, segments out of order,
+       reserved types) and reset (reset alone in each segment), each followed by
+       good pixels that must come out exactly.
+   * - R7
+     - With m_axis_tready low for about 900 cycles during acceptance of pixel p,
+       ingest takes p+2 and p+3 into freed spectrum buffers. The first beat of
+       p+3 overwrites the configuration snapshot that p+1 still needs.
+     - Major
+     - A half is released as a whole when the association has finished its
+       pixel, and a pixel's first beat is accepted only once its half is free.
+       This never waits at full rate (PTS architecture plan, section 4).
+     - Bench run backpressure, with long output stalls and configuration
+       packets between pixels, every point compared with the model under that
+       pixel's configuration.
+   * - R8
+     - Metal1 and Metal5 are both horizontal in the kit, so Metal5 straps every
+       75.6 um reach only the rails beneath them, and nine VDD rails in ten have
+       no path to TopMetal1. The macros' VDD pins cover only the 38.8 um beside
+       the pin edge and four central stripes.
+     - Major
+     - The rails are tied to vertical TopMetal1 stripes by via stacks. A macro
+       grid of Metal5 straps crosses the macros' Metal4 stripes, with a VDD
+       strap inside each macro's pin-side band (PTS architecture plan,
+       section 9).
+     - CI's unconnected-supply check at placement, and signoff grid and ir in
+       the first full run.
+   * - R9
+     - Each unit of D holds about 190 flip-flops and 600 cells, so D = 32 gives
+       about 36,000 cells, not 33,000. About 10,000 RESET_B pins and 1,650 macro
+       pins are tied, and the cells may reach 0.95 mm2, 57% of the planned core
+       instead of 52%.
+     - Minor
+     - D is set from the first synthesis to come nearest 33,000 cells counted
+       without buffers and ties. The outline is derived from the area at that D,
+       scan flip-flops and tie cells included (PTS architecture plan, sections 8
+       and 10).
+     - The first synthesis record in runs/ (logic cells, ties and buffers apart,
+       area) and CI's floorplan check (aspect 1.4, starting utilisation 52%).
+
+2 Found sound
+=============
+
+The review also recomputed these points of the plan and found them sound: the
+CFAR rate of 768 reads per 768 beats, ping-pong reuse at full rate, the list
+addresses, the field widths, at most two peaks in a beat, the tie rule, the
+north pin pitch and channel capacity, the macro clock to DOUT and DIN hold, the
+stream port budgets and the claim loop. Changes to the architecture are reviewed
+in the same way and added to Table 1.

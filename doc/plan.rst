@@ -1,0 +1,717 @@
+=====================================
+PTS triple-segment point solver: plan
+=====================================
+
+1 Design
+========
+
+PTS turns the spectra of an FMCW lidar pixel into points. Each pixel brings three
+spectra of 1,024 bins (up-chirp, down-chirp and constant frequency). The block
+finds the CFAR peaks of each segment, pairs every up peak with down peaks inside a
+velocity window, scores each pair against the gated constant peaks, lets the best
+triplets claim their three peaks and sends a point for every triplet that holds
+all three claims. Ports, packet formats, registers and output words are specified
+in the PTS interface specification and are not repeated here.
+
+PTS is one flat block (top module pts) in IHP SG13G2 with eight
+RM_IHPSG13_1P_256x64_c2_bm_bist macros, clocked by core_clk at 133 MHz
+(7.5 ns). It contains no hardened sub-block, so flat timing across a hierarchy
+does not apply, and the limit of 3% static IR drop on each rail is the block's
+own.
+
+The size is set by the peak-list depth D, the number of peaks that each segment
+keeps. D is legal from 24 to 40 and is 32 in this document. D and the outline of
+section 9 are confirmed or replaced by the first synthesis record.
+
+2 Units and data flow
+=====================
+
+Table 1 lists the units. Every module has its own file, and the SRAMs and clock
+gates are used only through the two wrappers.
+
+.. list-table:: Table 1. Units
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Unit
+     - Module
+     - Function
+   * - Reset
+     - pts_reset
+     - Two port stages and one reset copy for each unit
+   * - Ingest
+     - pts_ingest
+     - Framing, configuration and status requests, spectrum writes
+   * - Configuration
+     - pts_config
+     - Live registers and one snapshot for each half
+   * - Spectrum buffer (6)
+     - pts_spectrum_buffer
+     - Macro, clock gate, input registers and DOUT capture register
+   * - CFAR
+     - pts_cfar
+     - Window sums, threshold, local maximum, interpolation and SNR
+   * - Peak writer
+     - pts_peak_writer
+     - Peak FIFO, list counts and writes into a peak-list macro
+   * - Peak-list buffer (2)
+     - pts_peak_list_buffer
+     - Macro, clock gate, input registers and DOUT capture register
+   * - Association control
+     - pts_assoc
+     - Down and constant register files, list loader, searches and schedule
+   * - Lane (4)
+     - pts_lane
+     - Score of one triplet
+   * - Min tree
+     - pts_min_tree
+     - Best of the four lanes
+   * - Claim table (3)
+     - pts_claim_table
+     - Read, compare and write of one entry in a single cycle
+   * - Acceptance
+     - pts_accept
+     - Three-claim test, point and trailer words
+   * - Output
+     - pts_output
+     - Merge of points, trailers and status words, skid buffer, port
+       registers
+   * - Status
+     - pts_status
+     - Counters and status words
+   * - Wrappers
+     - pts_sram_256x64, pts_clock_gate
+     - Kit macro, sg13g2_slgcp_1
+
+The macros form two ping-pong pairs. Half h holds three spectrum buffers (one for
+each segment) and one peak-list macro, and pixel p uses half h = p mod 2. A pixel
+flows through the units as follows.
+
+1. Ingest writes segment s of the pixel into spectrum buffer (h, s), one beat a
+   cycle, beat k (from 0) at address k.
+2. When a buffer is full, the CFAR reads it four bins a cycle for 256 cycles. It
+   runs one segment behind ingest and starts the next full segment without an
+   idle cycle. A spectrum buffer is never written and read in the same cycle.
+3. Peaks leave the CFAR in ascending position, up to two a cycle, and pass
+   through the peak FIFO to the peak writer. The writer stores one entry a cycle
+   in peak-list macro h, the up list from word 0, the down list from word 64 and
+   the constant list from word 128.
+4. The association holds the down and constant lists of its pixel in register
+   files and reads the up peaks from the macro. The constant register file is
+   written with the writer's data in the same cycle as the macro. The down list
+   is copied from the macro once the previous pixel's acceptance has ended, in
+   cycles that the writer leaves free, because the previous pixel reads the down
+   register file until then. The CFAR starts a constant segment only after the
+   association has released the register files of the previous pixel.
+5. Scoring spends eight cycles on each up peak. In each cycle one pair is scored
+   against up to four constant peaks in the four lanes, the min tree keeps the
+   best triplet, and that triplet claims one entry in each of the three claim
+   tables.
+6. When scoring has drained, acceptance reads the claim tables one up peak a
+   cycle, emits the accepted points and then the trailer.
+7. Half h, with its spectrum buffers, peak-list macro and configuration
+   snapshot, is released when the output unit has taken the trailer. Ingest
+   accepts the first beat of pixel p+2 only after that release.
+
+The writer owns the write ports of both peak-list macros and the association owns
+their read ports. A write has priority over a read in the same cycle.
+
+3 Processing rules
+==================
+
+All positions below are in sixteenths of a bin. f and A denote the position and
+the amplitude of a peak.
+
+3.1 Framing and configuration
+-----------------------------
+
+Ingest frames pixels by TUSER and TLAST and never by beat count alone, following
+sections 4.2 to 4.4 of the interface specification. The configuration unit keeps
+the live registers and one snapshot for each half, taken at the pixel's first
+beat. The CFAR and the association read only the snapshot of their pixel's half.
+Because a half is released as a whole, a snapshot is never overwritten while its
+pixel is in flight, however long the output stalls.
+
+3.2 CFAR
+--------
+
+The CFAR works on the bins x[0] to x[1023] of one segment. Each cell i has two
+guard cells on each side and 16 reference cells beyond them. Table 2 defines the
+quantities of cell i.
+
+.. list-table:: Table 2. CFAR quantities
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Quantity
+     - Definition
+   * - L
+     - x[i-18] + ... + x[i-3], which exists when i >= 18
+   * - R
+     - x[i+3] + ... + x[i+18], which exists when i <= 1005
+   * - S
+     - L + R when both exist, 2R when only R exists, 2L when only L exists
+       (21 bits)
+   * - Threshold test
+     - 512 x[i] > CFAR_SCALE S, with CFAR_SCALE taken as its raw 8-bit value
+   * - Local maximum
+     - x[i] > x[i-1] and x[i] >= x[i+1]
+
+The threshold test is 32 x[i] > scale S with the u4.4 scale, so x[i] is compared
+with the scale times the mean of the 32 reference cells. Cell i is a peak when it
+passes both tests and 1 <= i <= 1022. Cells 0 and 1023 are never peaks.
+
+The position is refined by three-point interpolation. With p = x[i-1],
+c = x[i] and n = x[i+1], let a = abs(n - p), b = 2c - p - n and
+q = floor(8a / b). The offset is +q when n >= p and -q otherwise, and the
+position is f = 16i + offset. For a peak b is always positive, q is at most 8
+(at most 7 when n < p), so f runs from 9 to 16,360 and fits 14 bits (u10.4).
+
+The amplitude is A = c. The SNR is max(0, c - floor(S / 32)), the excess of the
+peak over the noise mean, as u16. The SNR is stored with the peak and not used by
+the association.
+
+A peak is higher than its left neighbour and not lower than its right one, so two
+peaks are at least two bins apart. A four-bin beat therefore holds at most two
+peaks, and the positions in a list rise strictly.
+
+3.3 Peak lists
+--------------
+
+A peak entry has 46 bits, laid out as Table 3 shows. In the peak-list macro,
+word bits 45:0 hold the entry and bits 63:46 are zero.
+
+.. list-table:: Table 3. Peak entry
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Format
+   * - 13:0
+     - position
+     - u10.4 bins
+   * - 29:14
+     - amplitude
+     - u16
+   * - 45:30
+     - SNR
+     - u16
+
+Each list keeps the first D peaks of its segment in ascending position. A further
+peak is dropped and sets the segment's overflow flag. n_up, n_down and n_const
+are the numbers of peaks kept.
+
+The peak FIFO holds D entries. A down segment can end with D peaks in its last
+D/2 beats and the constant segment can begin with D more in its first D/2 beats,
+which builds a backlog of about D entries against one write a cycle. The CFAR
+cannot stall to absorb it, because it has exactly 768 cycles of work for every
+768 beats.
+
+3.4 Pairs and the constant gate
+-------------------------------
+
+Each up peak u = 0 to n_up - 1 is taken in order. Let d0 be the lowest d below
+n_down with f_down[d] - f_up[u] >= VW_LO, compared as signed values. The
+candidates of u are d = d0 + k for k = 0 to 7, with d below n_down and
+f_down[d] - f_up[u] <= VW_HI. The lists are sorted, so the candidates form one
+run, and only its first eight are scored.
+
+For each pair (u, d) in ascending d, the constant candidates are the peaks c
+below n_const with abs(f_down[d] - f_up[u] - 2 f_const[c]) <= 2 CG, evaluated
+exactly as signed integers of 18 bits. The first four candidates in ascending c
+go to lanes 0 to 3, and any further candidates are not scored. The gate is
+applied to twice the Doppler position so that no halved prediction is rounded.
+
+3.5 Score and min tree
+----------------------
+
+A lane scores the triplet (u, d, c) as follows.
+
+* r = abs(f_down - f_up - 2 f_const), at most 49,071.
+* m = max(A_up, A_down, A_const) - min(A_up, A_down, A_const).
+* s = min(65535, (W_R r + W_A m) >> 4). The sum has at most 25 bits before the
+  shift.
+
+The min tree passes the lowest s among the valid lanes, and the lower lane when
+scores are equal. A pair with no valid lane gives no triplet.
+
+3.6 Claims
+----------
+
+There is one claim table for each segment, with D entries of 29 bits laid out as
+Table 4 shows. The tables are cleared at the start of every pixel.
+
+.. list-table:: Table 4. Claim entry
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 28
+     - valid
+     - Entry holds a claim
+   * - 27:12
+     - score
+     - Score of the claiming triplet
+   * - 11:6
+     - index a
+     - d in claim_up, u in claim_down and claim_const
+   * - 5:0
+     - index b
+     - c in claim_up and claim_down, d in claim_const
+
+claim_up[u] thus holds (d, c), claim_down[d] holds (u, c) and claim_const[c]
+holds (u, d). Triplets reach the tables one a cycle in strictly increasing
+(u, d, c) order. For each triplet, each table on its own writes the entry if the
+entry is invalid or its stored score is greater than s. An equal stored score
+always belongs to an earlier triplet, so the strict compare gives ties to the
+lower index.
+
+The read, the compare and the write of an entry happen in one cycle, because
+triplets of consecutive cycles often claim the same up peak and may claim the
+same down or constant peak. The path has no bypass, retiming, timing exception or
+added state.
+
+3.7 Acceptance and output
+-------------------------
+
+Acceptance takes u = 0 to n_up - 1 in order. If claim_up[u] is valid and holds
+(d, c), the triplet (u, d, c) is accepted when claim_down[d] is valid and holds
+(u, c) and claim_const[c] is valid and holds (u, d). A triplet that has lost any
+of its three claims is a ghost and gives no point, so every peak appears in at
+most one point. Each accepted triplet gives one point word, and the pixel's
+trailer follows the last point. The word formats and the order of points,
+trailers and status words are given in section 6 of the interface specification.
+
+3.8 Error handling
+------------------
+
+A pixel that breaks the framing rules is aborted (interface specification,
+section 4.4). Ingest marks the half aborted and stops writing it. The CFAR
+processes the segments of the pixel that were completed and ends the pixel at the
+first segment that was not. The writer passes the abort on after its last write
+of the pixel, and the association then emits an error trailer in the pixel's
+place and releases the half.
+
+No SRAM word is read before the current pixel has written it. The macros
+therefore need no clearing, and an aborted or short segment never exposes an
+earlier pixel's data. A list overflow is not an error. Its peaks are dropped and
+the trailer flags it.
+
+4 Reset
+=======
+
+core_rst_n is synchronous and active low. pts_reset registers it in two port
+stages and then in one copy flip-flop for each unit (ingest, configuration,
+buffers, CFAR, writer, association, output, status), active high, so a unit sees
+the reset three cycles after the pin. s_axis_tready and m_axis_tvalid are cleared
+from the second port stage, one cycle ahead of the unit copies, so that no beat is
+taken by a unit in reset. Each unit ORs its reset copy into every clock-gate
+enable that it owns, because a synchronous reset cannot clear flip-flops behind a
+closed gate.
+
+The minimum reset length of 16 cycles is the sum of the two port stages, the unit
+copy, one cycle for a clock gate to open, and the 12 stages of the scoring
+pipeline, the deepest pipeline that reset clears. Reset discards every peak,
+pair and word in flight, empties the peak FIFO and the status queue, returns both
+halves to free and the configuration to its reset values, and clears the
+counters and the pixel number. SRAM contents are kept, and section 3.8 makes that
+safe. After reset every control output (s_axis_tready, m_axis_tvalid,
+m_axis_tlast and m_axis_tuser) is known, which the four-state reset simulation
+checks.
+
+The reset acts through the data input of each flip-flop, which scan_en
+bypasses, so it does not disturb a scan shift. The behaviour seen at the ports is
+specified in section 8 of the interface specification.
+
+5 Clocks and test
+=================
+
+core_clk is the only clock, and there is no clock-domain crossing. Table 5 gives
+the two modes.
+
+.. list-table:: Table 5. Modes
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Mode
+     - core_clk
+     - scan_en
+     - Use
+   * - func
+     - 7.5 ns (133 MHz)
+     - low
+     - Normal operation
+   * - shift
+     - 40 ns (25 MHz)
+     - high
+     - Scan shift through the eight chains
+
+Timing is closed at the slow corner (slow_1p08V_125C) with 5% derates, a setup
+uncertainty of 225 ps and a hold uncertainty of 50 ps. Hold is also checked at
+the fast corner.
+
+Table 6 lists the clock gates. Each is a pts_clock_gate around sg13g2_slgcp_1,
+with its test enable driven by scan_en.
+
+.. list-table:: Table 6. Clock gates
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Gated logic
+     - Gates
+     - Enable
+   * - Spectrum buffer, macro and capture register
+     - 6
+     - Access, pending capture or reset
+   * - Peak-list buffer, macro and capture register
+     - 2
+     - Access, pending capture or reset
+   * - CFAR datapath
+     - 1
+     - CFAR busy or reset
+   * - Lane
+     - 4
+     - Lane active or reset
+
+Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
+and the reset is synchronous, so RESET_B is tied high on all of them. The flops
+form eight chains of equal length, about 1,250 flip-flops each at D = 32
+(estimate), from scan_in[i] to scan_out[i]. The chains are stitched after global
+placement, and scan_out is tied low in the RTL until then. In shift mode scan_en
+opens every clock gate and holds the MEN pin of every macro low. On each macro the
+BIST inputs are tied inactive and A_BM is tied to all ones. A_DLY is tied high,
+as the kit's datasheet recommends.
+
+6 Cycle budgets
+===============
+
+6.1 Throughput
+--------------
+
+Table 7 compares the work of each unit for one pixel with the 768 cycles that a
+pixel takes to arrive.
+
+.. list-table:: Table 7. Work per pixel in cycles
+   :header-rows: 1
+   :widths: 22 34 11 11 22
+
+   * - Unit
+     - Work
+     - D = 32
+     - D = 40
+     - Available
+   * - Ingest
+     - 768 beats
+     - 768
+     - 768
+     - 768
+   * - CFAR
+     - 3 segments of 256 reads
+     - 768
+     - 768
+     - 768
+   * - Peak-list macro
+     - 3D writes, D copy reads, D up reads
+     - 160
+     - 200
+     - 1,536 (every second pixel)
+   * - Association
+     - about 9D + 30
+     - 318
+     - 390
+     - 768
+   * - Output
+     - D + 1 words
+     - 33
+     - 41
+     - 768
+
+The CFAR has no spare cycle, so it must start each full segment directly after
+the previous one. The association has at least 378 spare cycles per pixel across
+the legal range of D, because it spends eight cycles on each up peak.
+
+6.2 Latency
+-----------
+
+Table 8 gives the latency budget of pixel p, counted from the edge that accepts
+its last beat (cycle 0). The worst case for the writer is a constant segment that
+ends with D peaks in its last D/2 beats, detected two a cycle and written one a
+cycle. The budget allows the CFAR at most 22 cycles from reading a beat to
+handing its peaks to the writer, the scoring pipeline 12 cycles and the
+acceptance 4 cycles beyond its D table reads.
+
+.. list-table:: Table 8. Latency from the last input beat
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step ends
+     - Formula
+     - D = 32
+     - D = 40
+   * - Constant buffer written
+     - 2
+     - 2
+     - 2
+   * - CFAR has read the constant buffer
+     - 258
+     - 258
+     - 258
+   * - Last constant peak written
+     - 280 + D/2
+     - 296
+     - 300
+   * - Constant register file complete
+     - 281 + D/2
+     - 297
+     - 301
+   * - Scoring
+     - 293 + 8.5D
+     - 565
+     - 633
+   * - Acceptance
+     - 297 + 9.5D
+     - 601
+     - 677
+   * - Trailer transferred
+     - 299 + 9.5D
+     - 603
+     - 679
+   * - Margin to 720
+     - 421 - 9.5D
+     - 117
+     - 41
+
+At D = 24 the trailer leaves at cycle 527. The other inputs of the association
+are ready well before cycle 297. The down list of pixel p is complete at about
+cycle 45 and copied into the register file by cycle 130 at D = 40, since the
+copy shares the port with at most D constant writes. The previous pixel released
+its register files near cycle -89, long before the CFAR starts the constant
+segment at cycle 3, and the up peaks are read from a macro that no writer uses at
+that time.
+
+Under back-pressure on m_axis, acceptance stalls first, then the association,
+then the CFAR at the next constant segment, and finally ingest at the first beat
+of the next pixel. No word is lost.
+
+7 Timing budgets
+================
+
+7.1 Macro reads
+---------------
+
+A macro's DOUT is valid 5.15 to 5.46 ns after its clock at the slow corner
+(1.85 to 1.98 ns at the fast corner). Table 9 shows what is left for the wire to
+the capture flip-flop.
+
+.. list-table:: Table 9. DOUT budget at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Clock period
+     - 7.500
+   * - Setup uncertainty
+     - -0.225
+   * - Clock to DOUT with 5% derate (5.46 x 1.05)
+     - -5.733
+   * - Setup of the capture flip-flop (sg13g2_sdfrbpq_1)
+     - -0.32
+   * - Left for the DOUT wire and clock skew
+     - 1.22
+
+DOUT therefore goes straight to a capture flip-flop beside its pin, with no logic
+between them, and the capture register is behind the same clock gate as its
+macro. With the input register, the macro access and the capture register, read
+data is valid three cycles after the read request.
+
+7.2 Macro inputs
+----------------
+
+The setup requirement of a macro input is negative at the slow corner, so the
+input registers beside the macro have nearly the whole cycle. The hold
+requirement is the larger constraint. At the slow corner it is up to 0.85 ns on
+address and control pins and 1.05 ns on DIN, against about 0.27 ns clock to Q of
+the driving flip-flop. Hold repair must add about 0.6 ns on each address and
+control pin and about 0.8 ns on each DIN pin, which is one sg13g2_dlygate4sd3_1
+(0.54 to 0.66 ns at the slow corner) on most of them. That is about 600 delay
+cells (0.01 mm2) over the eight macros, placed beside the macro pins. At the fast
+corner the requirements are only 0.34 and 0.41 ns, so the slow corner sets the
+repair here.
+
+7.3 Claim loop
+--------------
+
+The claim loop runs from the index and score registers and the table entries
+through the read multiplexer, the compare and the write enable back into the
+entries. Table 10 gives its budget at the slow corner.
+
+.. list-table:: Table 10. Claim loop
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ns
+   * - Clock to Q
+     - 0.35
+   * - Index fan-out to the 29 read multiplexers
+     - 0.60
+   * - 32:1 read multiplexer
+     - 1.50
+   * - 16-bit compare with the valid bit
+     - 1.00
+   * - Write-enable fan-out to the D entries
+     - 0.80
+   * - Data multiplexer at the entry
+     - 0.30
+   * - Total
+     - 4.55
+
+The period less setup uncertainty, flip-flop setup and 5% derate leaves about
+6.7 ns, a margin of about 2.1 ns. With pessimistic stage delays the loop takes
+about 6.4 ns of the 7.275 ns left after uncertainty. At D = 40 the read
+multiplexer grows by one 2:1 level, about 0.3 ns (estimate). The loop closes only
+if each table's flip-flops sit together, which section 9 provides. Its worst path
+and slack at both corners are reported with each full run.
+
+7.4 Stream ports
+----------------
+
+With 3.0 ns used outside the block, an input leaves 7.5 - 0.225 - 3.0 - 0.32,
+about 3.95 ns, for the input buffer, the wire to its pin register and the skew of
+that register. An output leaves 7.5 - 0.225 - 3.0 - 0.5, about 3.8 ns, after the
+clock to Q of its port register. The reset and scan pins, with 3.75 ns outside,
+leave about 3.2 ns. Every stream port is registered beside its pin, so these
+margins cover the wire and the clock skew at the port registers with room to
+spare.
+
+8 Size
+======
+
+The cell count is read without buffers and tie cells, which is how the estimate
+of 33,000 cells is meant. Each unit of D adds about 190 flip-flops (87 claim
+bits, 60 register-file bits and one 46-bit FIFO entry) and about 600 cells with
+their multiplexers and comparators. From about 36,000 cells at D = 32, Table 11
+follows.
+
+.. list-table:: Table 11. Cell estimate by depth
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - D
+     - Cells (estimate)
+     - Claim-table flip-flops
+   * - 24
+     - 31,200
+     - 2,088
+   * - 27
+     - 33,000
+     - 2,349
+   * - 32
+     - 36,000
+     - 2,784
+   * - 40
+     - 40,800
+     - 3,480
+
+D is set within 24 to 40 to bring the count of the first synthesis nearest to
+33,000, which by this estimate falls near D = 27. The kit has no flip-flop without
+a reset pin, so about 10,000 RESET_B pins are tied, and the macros add about
+1,650 tied pins (A_BM, the BIST inputs and A_DLY, 206 on each macro). Tie cells
+are counted apart from the 33,000 but take area.
+
+Table 12 derives the outline at 52% starting utilisation and an aspect ratio of
+1.4 to 1. The macro area comes from the kit's datasheet, 784.48 by 118.78 um each.
+
+.. list-table:: Table 12. Area and outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Planned
+     - Upper estimate
+   * - Eight macros
+     - 0.745 mm2
+     - 0.745 mm2
+   * - Cells with scan flip-flops
+     - 0.80 mm2
+     - 0.95 mm2
+   * - Core at 52%
+     - 2.97 mm2
+     - 3.26 mm2
+   * - Outline
+     - 2,050 x 1,465 um
+     - 2,150 x 1,535 um
+
+The upper estimate covers the tie cells and the per-D logic at D = 32, which
+would fill the planned core to 57%. The outline is fixed at RTL freeze from the
+area at the chosen D, with the scan flip-flops and tie cells that the flow adds
+before placement.
+
+9 Floorplan
+===========
+
+The core is a rectangle of 2,050 by 1,465 um with its long side north. The
+drawing shows the arrangement, north at the top.
+
+::
+
+     s_axis pins 0 to 70 (west half)   m_axis pins 71 to 141 (east half)
+   +-----------------------------------------------------------------------+
+   | north band: input registers, write drivers, output skid               |
+   |+---------------------+                         +---------------------+|
+   || spectrum A up    R0 |                         | spectrum B up    R0 ||
+   |+---------------------+                         +---------------------+|
+   |  channel                         CFAR                        channel  |
+   |+---------------------+          spine          +---------------------+|
+   || spectrum A down  R0 |                         | spectrum B down  R0 ||
+   |+---------------------+                         +---------------------+|
+   |  channel                                                     channel  |
+   |+---------------------+                         +---------------------+|
+   || spectrum A const R0 |                         | spectrum B const R0 ||
+   |+---------------------+                         +---------------------+|
+   |  channel                                                     channel  |
+   | association band: down and constant register files, lanes,            |
+   | min tree and claim tables in the middle, acceptance, output           |
+   |+---------------------+                         +---------------------+|
+   || peak list A      MX |    clock, reset, scan   | peak list B      MX ||
+   |+---------------------+                         +---------------------+|
+   +-----------------------------------------------------------------------+
+                               south pins
+
+The spectrum buffers stand in two columns against the west and east core edges,
+half A west and half B east, in R0 with their pins on the south side. Each has a
+channel of at least 80 um below it for its input registers, capture register and
+drivers. The CFAR sits in the spine between the columns, which is
+2,050 - 2 x 784.48, about 481 um wide. The two peak-list macros sit at the south
+edge under the columns, flipped (MX) so that their pins face the association
+band. The clock, reset and scan pins are placed between them.
+
+The three macro rows with their channels take 3 x (118.78 + 80), about 596 um of
+height, and the peak-list row 119 um, which leaves about 750 um for the north band
+and the association band. An 80 um channel offers about 190 tracks on each of the
+horizontal layers Metal3 and Metal5 (0.42 um pitch), about 330 once the Metal5
+straps are taken out, against about 145 nets of one buffer (64 DIN, 64 DOUT,
+8 address, control and clock). The 142 north pins have a pitch of about 14.4 um.
+
+The claim tables, the min tree and the lanes are held in one placement region in
+the middle of the association band. The three claim tables hold 2,784 flip-flops
+at D = 32, about 0.18 mm2 of flip-flops alone. Each table is a loop of its own,
+so each is kept compact, with the min tree beside all three. Macro, pin and
+region placement are Tcl scripts that find their objects by query.
+
+10 Power grid
+=============
+
+In the kit, Metal1 and Metal5 both run horizontally, so the Metal1 follow-pin
+rails are tied by via stacks to vertical TopMetal1 stripes. The macros' supplies
+are vertical Metal4 stripes. VDD! covers only the 38.8 um next to the pin edge,
+apart from four central stripes, and VDDARRAY! the rest. Each macro is therefore
+crossed by horizontal Metal5 straps tied up to TopMetal1, with at least one VDD
+strap inside its pin-side band. VDDARRAY! joins VDD. The TopMetal1 stripes are the
+block's supply pins, and nothing is drawn on TopMetal2, which belongs to the chip.
+Static IR drop is at most 3% on each rail, measured from those pins, and current
+density follows the technology LEF.
