@@ -1,0 +1,354 @@
+// ============================================================================
+// pts_peak_writer.sv  Peak FIFO and peak-list macro writes
+// ============================================================================
+
+module pts_peak_writer #(
+  parameter int PEAK_DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   peak_valid,
+  input  logic [91:0]  peak_entry,
+  input  logic         segment_begin,
+  input  logic         segment_end,
+  input  logic         pixel_abort,
+  input  logic         event_half,
+  input  logic [1:0]   event_segment,
+  output logic [1:0]   list_write_enable,
+  output logic [7:0]   list_write_address,
+  output logic [63:0]  list_write_data,
+  output logic         const_write_enable,
+  output logic [5:0]   const_write_index,
+  output logic [45:0]  const_write_entry,
+  output logic         list_done,
+  output logic         list_done_half,
+  output logic [1:0]   list_done_segment,
+  output logic [5:0]   list_done_count,
+  output logic         list_done_overflow,
+  output logic         pixel_abort_done,
+  output logic         pixel_abort_done_half
+);
+
+  localparam int EVENT_DEPTH = 4;
+
+  logic [45:0] first_entry;
+  logic [45:0] second_entry;
+
+  assign first_entry  = peak_entry[45:0];
+  assign second_entry = peak_entry[91:46];
+
+  // ==========================================================================
+  // Arrival: list counts and overflow
+  // ==========================================================================
+
+  logic       open;
+  logic       open_half;
+  logic [1:0] open_segment;
+  logic [5:0] arrival_count;
+  logic       arrival_overflow;
+
+  logic [5:0] count_base;
+  logic       overflow_base;
+  logic       keep_first;
+  logic       keep_second;
+  logic [5:0] count_next;
+  logic       overflow_next;
+
+  assign count_base    = segment_begin ? 6'd0 : arrival_count;
+  assign overflow_base = segment_begin ? 1'b0 : arrival_overflow;
+  assign keep_first    = peak_valid[0] & (count_base < 6'(PEAK_DEPTH));
+  assign keep_second   = peak_valid[1] & (count_base < 6'(PEAK_DEPTH - 1));
+  assign count_next    = count_base + {5'd0, keep_first} + {5'd0, keep_second};
+  assign overflow_next = overflow_base
+                       | (peak_valid[0] & ~keep_first)
+                       | (peak_valid[1] & ~keep_second);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open             <= 1'b0;
+      open_half        <= 1'b0;
+      open_segment     <= 2'd0;
+      arrival_count    <= 6'd0;
+      arrival_overflow <= 1'b0;
+    end else begin
+      arrival_count    <= count_next;
+      arrival_overflow <= overflow_next;
+      if (segment_begin) begin
+        open         <= 1'b1;
+        open_half    <= event_half;
+        open_segment <= event_segment;
+      end else if (segment_end) begin
+        open <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Event queue
+  // ==========================================================================
+
+  // One entry per finished list or aborted pixel, in arrival order. The
+  // list that is still arriving is described by the open registers.
+  logic       event_entry_abort [EVENT_DEPTH];
+  logic       event_entry_half [EVENT_DEPTH];
+  logic [1:0] event_entry_segment [EVENT_DEPTH];
+  logic [5:0] event_entry_count [EVENT_DEPTH];
+  logic       event_entry_overflow [EVENT_DEPTH];
+  logic [1:0] event_write_pointer;
+  logic [1:0] event_read_pointer;
+  logic [2:0] event_count;
+  logic       event_push;
+  logic       retire;
+
+  assign event_push = segment_end | pixel_abort;
+
+  always_ff @(posedge clk) begin
+    if (event_push) begin
+      event_entry_abort[event_write_pointer]          <= pixel_abort;
+      event_entry_half[event_write_pointer]     <= event_half;
+      event_entry_segment[event_write_pointer]  <= event_segment;
+      event_entry_count[event_write_pointer]    <= count_next;
+      event_entry_overflow[event_write_pointer] <= overflow_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_write_pointer <= 2'd0;
+      event_read_pointer  <= 2'd0;
+      event_count         <= 3'd0;
+    end else begin
+      if (event_push) begin
+        event_write_pointer <= event_write_pointer + 2'd1;
+      end
+      if (retire) begin
+        event_read_pointer <= event_read_pointer + 2'd1;
+      end
+      event_count <= event_count + {2'd0, event_push} - {2'd0, retire};
+    end
+  end
+
+  // ==========================================================================
+  // Write selection
+  // ==========================================================================
+
+  logic       head_queued;
+  logic       head_abort;
+  logic       head_half;
+  logic [1:0] head_segment;
+  logic [5:0] head_count;
+  logic       head_overflow;
+  logic [5:0] write_index;
+  logic [5:0] stored;
+  logic       write_open;
+  logic       pop_stored;
+  logic       bypass;
+  logic       write_any;
+  logic       write_half;
+  logic [1:0] write_segment;
+
+  assign head_queued   = (event_count != 3'd0);
+  assign head_abort    = event_entry_abort[event_read_pointer];
+  assign head_half     = event_entry_half[event_read_pointer];
+  assign head_segment  = event_entry_segment[event_read_pointer];
+  assign head_count    = event_entry_count[event_read_pointer];
+  assign head_overflow = event_entry_overflow[event_read_pointer];
+
+  assign write_open = open | segment_begin;
+
+  // Finished lists are written out of the FIFO first. Only the open list may
+  // pass an arriving peak straight to the write register. Without that
+  // bypass, a list ending with PEAK_DEPTH peaks in its last PEAK_DEPTH/2 beats
+  // followed by one starting the same way would need one entry more.
+  always_comb begin
+    pop_stored = 1'b0;
+    bypass     = 1'b0;
+    retire     = 1'b0;
+    if (head_queued) begin
+      if (head_abort | (write_index == head_count)) begin
+        retire = 1'b1;
+      end else begin
+        pop_stored = 1'b1;
+        retire     = (write_index + 6'd1 == head_count);
+      end
+    end else if (write_open) begin
+      if (stored != 6'd0) begin
+        pop_stored = 1'b1;
+      end else begin
+        bypass = keep_first;
+      end
+    end
+  end
+
+  assign write_any     = pop_stored | bypass;
+  assign write_half    = head_queued ? head_half : (segment_begin ? event_half : open_half);
+  assign write_segment = head_queued ? head_segment : (segment_begin ? event_segment : open_segment);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= 6'd0;
+    end else if (retire) begin
+      write_index <= 6'd0;
+    end else if (write_any) begin
+      write_index <= write_index + 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Peak FIFO
+  // ==========================================================================
+
+  logic [45:0] fifo [PEAK_DEPTH];
+  logic [5:0]  fifo_write_pointer;
+  logic [5:0]  fifo_write_pointer_next;
+  logic [5:0]  fifo_read_pointer;
+  logic [1:0]  store_count;
+  logic [45:0] store_first;
+  logic [45:0] fifo_head;
+
+  assign store_count = {1'b0, keep_first} + {1'b0, keep_second} - {1'b0, bypass};
+  assign store_first = bypass ? second_entry : first_entry;
+
+  always_comb begin
+    if (fifo_write_pointer == 6'(PEAK_DEPTH - 1)) begin
+      fifo_write_pointer_next = 6'd0;
+    end else begin
+      fifo_write_pointer_next = fifo_write_pointer + 6'd1;
+    end
+  end
+
+  always_comb begin
+    fifo_head = 46'd0;
+    for (int j = 0; j < PEAK_DEPTH; j++) begin
+      if (fifo_read_pointer == 6'(j)) begin
+        fifo_head = fifo[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PEAK_DEPTH; j++) begin
+      if ((store_count != 2'd0) & (fifo_write_pointer == 6'(j))) begin
+        fifo[j] <= store_first;
+      end else if ((store_count == 2'd2) & (fifo_write_pointer_next == 6'(j))) begin
+        fifo[j] <= second_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write_pointer <= 6'd0;
+      fifo_read_pointer  <= 6'd0;
+      stored             <= 6'd0;
+    end else begin
+      if (store_count == 2'd2) begin
+        if (fifo_write_pointer_next == 6'(PEAK_DEPTH - 1)) begin
+          fifo_write_pointer <= 6'd0;
+        end else begin
+          fifo_write_pointer <= fifo_write_pointer_next + 6'd1;
+        end
+      end else if (store_count == 2'd1) begin
+        fifo_write_pointer <= fifo_write_pointer_next;
+      end
+      if (pop_stored) begin
+        if (fifo_read_pointer == 6'(PEAK_DEPTH - 1)) begin
+          fifo_read_pointer <= 6'd0;
+        end else begin
+          fifo_read_pointer <= fifo_read_pointer + 6'd1;
+        end
+      end
+      stored <= stored + {4'd0, store_count} - {5'd0, pop_stored};
+    end
+  end
+
+  // ==========================================================================
+  // Write port
+  // ==========================================================================
+
+  logic [45:0] write_entry;
+  logic        write_constant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_write_enable <= 2'd0;
+      write_constant    <= 1'b0;
+    end else begin
+      list_write_enable[0] <= write_any & ~write_half;
+      list_write_enable[1] <= write_any & write_half;
+      write_constant       <= write_any & (write_segment == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_any) begin
+      list_write_address <= {write_segment, write_index};
+      write_entry        <= bypass ? first_entry : fifo_head;
+    end
+  end
+
+  assign list_write_data    = {18'd0, write_entry};
+  assign const_write_enable = write_constant;
+  assign const_write_index  = list_write_address[5:0];
+  assign const_write_entry  = write_entry;
+
+  // ==========================================================================
+  // List and abort events
+  // ==========================================================================
+
+  // Two stages, so that an event leaves one cycle after its list's last
+  // write_enable.
+  logic       retire_done;
+  logic       retire_abort;
+  logic       retire_half;
+  logic [1:0] retire_segment;
+  logic [5:0] retire_count;
+  logic       retire_overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_done      <= 1'b0;
+      retire_abort     <= 1'b0;
+      list_done        <= 1'b0;
+      pixel_abort_done <= 1'b0;
+    end else begin
+      retire_done      <= retire & ~head_abort;
+      retire_abort     <= retire & head_abort;
+      list_done        <= retire_done;
+      pixel_abort_done <= retire_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      retire_half     <= head_half;
+      retire_segment  <= head_segment;
+      retire_count    <= head_count;
+      retire_overflow <= head_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_done | retire_abort) begin
+      list_done_half        <= retire_half;
+      list_done_segment     <= retire_segment;
+      list_done_count       <= retire_count;
+      list_done_overflow    <= retire_overflow;
+      pixel_abort_done_half <= retire_half;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (~rst) begin
+      assert (stored + {4'd0, store_count} - {5'd0, pop_stored} <= 6'(PEAK_DEPTH));
+      assert (~(pop_stored & (stored == 6'd0)));
+      assert (~(event_push & ~retire & (event_count == 3'(EVENT_DEPTH))));
+      assert ((peak_valid == 2'd0) | write_open);
+    end
+  end
+
+endmodule
