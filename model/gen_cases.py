@@ -444,7 +444,9 @@ def case_errors(depth):
     take effect, a status request that must not be answered, a segment with the invalid segment code, and
     a one-beat up segment. Between pixels: stray down and constant segments, reserved packets and a
     spectrum packet with segment code 3, all dropped and counted. One good pixel carries changing TUSER
-    on its later beats, which must be ignored. Status requests report the error and drop counts."""
+    on its later beats, which must be ignored. Status requests report the error and drop counts. The case
+    ends with 240 one-beat pixels, which carry the pixel number past 255, and status requests among and
+    after them."""
     rng = random.Random(3003)
     entries = []
 
@@ -550,6 +552,14 @@ def case_errors(depth):
                                   later_user=lambda index: rng.getrandbits(4))
     entries += good()
     entries += status_packet()
+
+    # pixel numbers past 255 from one-beat pixels, with status requests on the way
+    for number in range(240):
+        entries += [Beat(rng.getrandbits(64), SPECTRUM_USER[0], 1)]
+        if number in (100, 239):
+            entries += status_packet()
+    entries += good()
+    entries += status_packet()
     return entries
 
 
@@ -645,6 +655,84 @@ def require_accepted(spectra, config, depth, expected):
         raise AssertionError("accepted %s, intended %s" % (found, expected))
 
 
+# Up peaks step by 25 bins and constant peaks by 6, so down k = up k + 2 const k steps by 37 bins. Up peak
+# k then has down k among its eight candidates for k up to 23, and a crossed pair (k, k + m, j) misses
+# its constant by at least one bin less the jitter.
+INDEX_UP_STEP = 25
+INDEX_CONST_STEP = 6
+INDEX_TRIPLETS = 24
+
+
+def index_pixel(rng, depth, gate, wide):
+    count = min(depth, INDEX_TRIPLETS)
+    up = [16 * (16 + INDEX_UP_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    const = [16 * (20 + INDEX_CONST_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    down = [a + 2 * c for a, c in zip(up, const)]
+
+    # constant peaks sit in each other's reference cells, so their amplitudes stay close
+    const_amplitude = [rng.randint(26000, 34000) for _ in range(count)]
+    if wide:
+        up_amplitude = [rng.randint(1500, 65535) for _ in range(count)]
+        down_amplitude = [rng.randint(1500, 65535) for _ in range(count)]
+        config = Config(0x18, (2 * const[0] - 8) & 0xFFFF, 0x4000, gate, 0x10, 0x0B)
+    else:
+        up_amplitude = [amplitude + rng.randint(-200, 200) for amplitude in const_amplitude]
+        down_amplitude = [amplitude + rng.randint(-200, 200) for amplitude in const_amplitude]
+        config = Config(0x18, (2 * const[0] - 8) & 0xFFFF, 0x4000, gate, 0xFF, 0x01)
+
+    spectra = exact_pixel(rng, list(zip(up, up_amplitude)), list(zip(down, down_amplitude)),
+                          list(zip(const, const_amplitude)), config)
+    result = model.process_pixel(spectra, config, depth)
+    if [(t.up, t.down, t.const) for t in result.accepted] != [(k, k, k) for k in range(count)]:
+        raise AssertionError("index pixel: triplet k is not (k, k, k) for every k")
+    return config, spectra
+
+
+def contest_pixel(rng, depth, gate, weight_range, weight_amplitude):
+    # Index-pixel positions with a gate of a bin or two, so crossed pairs reach constant peaks near
+    # their own and entries are claimed again. Scores come mostly from the amplitudes and span the u16
+    # range.
+    count = min(depth, INDEX_TRIPLETS)
+    up = [16 * (16 + INDEX_UP_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    const = [16 * (20 + INDEX_CONST_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    down = [a + 2 * c for a, c in zip(up, const)]
+    up_amplitude = [rng.randint(1500, 65535) for _ in range(count)]
+    down_amplitude = [rng.randint(1500, 65535) for _ in range(count)]
+    const_amplitude = [rng.randint(26000, 34000) for _ in range(count)]
+    config = Config(0x18, (2 * const[0] - 8) & 0xFFFF, 0x4000, gate, weight_range, weight_amplitude)
+    spectra = exact_pixel(rng, list(zip(up, up_amplitude)), list(zip(down, down_amplitude)),
+                          list(zip(const, const_amplitude)), config)
+    return config, spectra
+
+
+def twin_peak_segment(rng, cells):
+    # The valley between the two peaks of a beat is 0 and both fractions sit exactly on a step of the
+    # quotient, so a change to any bit of the cells beside either peak moves its position.
+    bins = flat_noise(rng)
+    for first in cells:
+        bins[first - 1:first + 4] = [4000, 18000, 0, 18000, 4000]
+        bins[first - 2] = min(bins[first - 2], 3999)
+        bins[first + 4] = min(bins[first + 4], 3999)
+    return bins
+
+
+def twin_peak_pixel(rng, depth):
+    config = Config(0x30, 0x0000, 0x4000, 0x0000, 0x10, 0x01)
+    cells = [100, 201, 300]
+    up = []
+    for first in cells:
+        up += [(16 * first - 1, 18000), (16 * first + 33, 18000)]
+    const = [(16 * (30 + 10 * k) + k, 9000 + 1000 * k) for k in range(len(up))]
+    down = [(a + 2 * c, 12000) for (a, _), (c, _) in zip(up, const)]
+    spectra = [twin_peak_segment(rng, cells), exact_segment(rng, down), exact_segment(rng, const)]
+    for bins, peaks in zip(spectra, (up, down, const)):
+        require_positions(bins, config.scale, peaks)
+    result = model.process_pixel(spectra, config, depth)
+    if [(t.up, t.down, t.const) for t in result.accepted] != [(k, k, k) for k in range(len(up))]:
+        raise AssertionError("twin-peak pixel: triplet k is not (k, k, k) for every k")
+    return config, spectra
+
+
 def case_gate_ties(depth):
     """Directed pixels with peaks placed at exact sixteenth-of-a-bin positions, each after its own
     configuration packet. Gate (R4): with CG = 16 a pair has constant candidates at residual +32 and -32
@@ -662,7 +750,12 @@ def case_gate_ties(depth):
     17, 18, 1005 and 1006 next to a large first or last bin, cells exactly on the threshold and one count
     above it, and interpolation extremes at positions 9 and 16360. Where a peak's offset allows it, its
     neighbours put the interpolation fraction at one half or more, so rounding instead of truncating moves
-    the peak."""
+    the peak. Four pixels accept triplet (k, k, k) for every list index k below 24: with CG = 0 and
+    amplitudes from 1500 to 65535 the best constant is in lane 0, and with wider gates and matched
+    amplitudes it is in lane 1, 2 or 3. Two pixels on the same positions admit crossed pairs through a
+    gate of one or two bins, so that entries are claimed again with scores spread over the u16 range. A
+    last pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
+    and fractions exactly on a quotient step, each peak accepted."""
     rng = random.Random(5005)
     entries = []
     live = model.RESET_CONFIG
@@ -767,6 +860,17 @@ def case_gate_ties(depth):
     require_positions(spectra[1], config.scale, [down[0], (9920, 301), down[2]])
     require_positions(spectra[2], config.scale, const)
     add(config, spectra, [(0, 2, 1, 2500)])
+
+    # every list index in an accepted triplet, best constant in each lane
+    for gate, wide in ((0x0000, True), (0x0080, False), (0x00E0, False), (0x0140, False)):
+        add(*retry(lambda: index_pixel(rng, depth, gate, wide)))
+
+    # entries claimed again, scores across the u16 range
+    add(*contest_pixel(rng, depth, 0x0010, 0xFF, 0x10))
+    add(*contest_pixel(rng, depth, 0x0020, 0x80, 0x10))
+
+    # two peaks in one beat
+    add(*twin_peak_pixel(rng, depth))
 
     for packet in pixels:
         entries += packet
