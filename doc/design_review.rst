@@ -10,7 +10,8 @@ requirements alone, by working concrete cases through it and recomputing its
 budgets. Every finding was fixed in the plan, and the details of each are in PTS
 plan: design review findings, under the finding's number. Table 1 gives each
 finding with its failing case, its severity, the fix and the test or run that
-covers it.
+covers it. The bench runs are those listed in design.json, named by test and
+seed.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -30,9 +31,9 @@ covers it.
      - The down list is copied from the macro only after the previous pixel's
        acceptance has ended (PTS architecture plan, section 3). No area is
        added.
-     - Bench run workload, with back-to-back full-rate pixels, full up lists and
-       near-range down peaks in the next pixel, every point compared with the
-       model.
+     - Bench run test=workload, with back-to-back full-rate pixels, full up
+       lists and near-range down peaks in the next pixel, every point compared
+       with the model.
    * - R2
      - At D = 40, a constant segment with 40 peaks on alternate bins of its
        last 80 bins holds the peak-list port from cycle 261 to 300. A loader
@@ -42,8 +43,8 @@ covers it.
        cycle as the macro, and the CFAR starts a constant segment only after
        the previous pixel's register files are released. The latency budget
        ends at 679 cycles at D = 40 (PTS architecture plan, section 5).
-     - Bench run workload, whose pixels include this burst at the chosen D,
-       and the goal bench_latency_cycles of at most 720.
+     - Bench run test=workload, whose pixels include this burst at D = 24,
+       and the goal bench_latency_cycles of at most 720 (520 measured).
    * - R3
      - At D = 40, a down segment ending with 40 peaks in its last 20 beats
        followed by a constant segment starting with 40 peaks in its first 20
@@ -52,8 +53,8 @@ covers it.
      - Major
      - The peak FIFO holds D entries of 46 bits, counted in the size model (PTS
        architecture plan, sections 3 and 10).
-     - Bench run workload, which contains this pattern, with peak lists and
-       points compared with the model.
+     - Bench runs test=workload, which contains this pattern, and test=stalls
+       on the workload case, with trailers and points compared with the model.
    * - R4
      - With CG = 8 and f_const = 100, a residual of 8.5 sixteenths above the
        prediction passes a truncated halved-Doppler gate and the same residual
@@ -61,8 +62,9 @@ covers it.
      - Minor
      - The gate is abs(f_down - f_up - 2 f_const) <= 2 CG, exact in sixteenths
        of a bin (PTS architecture plan, section 4).
-     - Bench run gate_ties, with residuals of exactly 2 CG and 2 CG + 1 on both
-       sides, compared with the model.
+     - Bench run test=gate_ties, with residuals of exactly 2 CG and 2 CG + 1
+       on both sides, and test=random seeds 1 and 2 with random gates, compared
+       with the model.
    * - R5
      - After a power-up reset of minimum length, the clock gates of the CFAR and
        the lanes stay closed, so their valid bits keep their power-up values and
@@ -73,9 +75,9 @@ covers it.
        The minimum reset length covers the port stages, the unit copy, the gate
        latch and the deepest cleared pipeline (PTS architecture plan,
        section 6).
-     - Four-state reset simulation, bench run reset with reset asserted while
-       peaks and pairs are in flight, and gate-level simulation from random
-       starts.
+     - Bench runs test=reset seeds 1, 2 and 3, with reset asserted while peaks
+       and pairs are in flight, the four-state reset simulation and gate-level
+       simulation from random starts.
    * - R6
      - The block is reset alone 100 beats into a down segment and then sees a
        156-beat tail. Framing by beat count leaves every later segment out of
@@ -86,9 +88,9 @@ covers it.
        A segment out of order, an early or missing TLAST or a reserved type
        inside a pixel aborts it, releases its half, emits a flagged trailer and
        drops beats to the next TLAST (PTS architecture plan, section 4).
-     - Bench runs errors (early and missing TLAST, segments out of order,
-       reserved types) and reset (reset alone in each segment), each followed by
-       good pixels that must come out exactly.
+     - Bench runs test=errors seeds 1 and 2 (early and missing TLAST, segments
+       out of order, reserved types) and test=reset seeds 1, 2 and 3 (reset in
+       each segment), each followed by good pixels that must come out exactly.
    * - R7
      - With m_axis_tready low for about 900 cycles during acceptance of pixel p,
        ingest takes p+2 and p+3 into freed spectrum buffers. The first beat of
@@ -97,9 +99,10 @@ covers it.
      - A half is released as a whole when the association has finished its
        pixel, and a pixel's first beat is accepted only once its half is free.
        This never waits at full rate (PTS architecture plan, section 4).
-     - Bench run backpressure, with long output stalls and configuration
-       packets between pixels, every point compared with the model under that
-       pixel's configuration.
+     - Bench runs test=backpressure seeds 1 and 2, with long output stalls and
+       configuration packets between pixels, test=random seeds 1 and 2 and
+       test=stalls on the workload case, every point compared with the model
+       under that pixel's configuration.
    * - R8
      - Metal1 and Metal5 are both horizontal in the kit, so Metal5 straps every
        75.6 um reach only the rails beneath them, and nine VDD rails in ten have
@@ -121,9 +124,10 @@ covers it.
      - D is set from the first synthesis to come nearest 33,000 cells counted
        without buffers and ties. The outline is derived from the area at that D,
        scan flip-flops and tie cells included (PTS architecture plan, sections 8
-       and 10).
-     - The first synthesis record in runs/ (logic cells, ties and buffers apart,
-       area) and CI's floorplan check (aspect 1.4, starting utilisation 52%).
+       and 10). The count came out 2.2 times the estimate at D = 32, D was set
+       to 24, and the size remains open.
+     - The first synthesis record, runs/synth_first.rst, and CI's floorplan
+       check (aspect 1.4, starting utilisation 52%).
 
 2 Found sound
 =============

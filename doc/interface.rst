@@ -15,7 +15,7 @@ stream.
 
 The block has one clock (core_clk, 133 MHz) and one synchronous reset
 (core_rst_n). Each segment keeps at most D peaks, where D is the peak-list depth.
-D is 32 in this release and is reported in every status word. The processing
+D is 24 in this release and is reported in every status word. The processing
 rules behind the words described here are given in the PTS specification.
 
 Positions and windows are counted in sixteenths of a bin (format u10.4) unless a
@@ -24,8 +24,11 @@ field says otherwise.
 2 Ports
 =======
 
-Table 1 lists the signal ports. Every stream input is registered at its pin, and
-every stream output is driven directly by a flip-flop.
+Table 1 lists the signal ports. Every stream input other than m_axis_tready is
+registered at its pin, and every stream output is driven directly by a flip-flop.
+m_axis_tready drives the load enable of the output port registers directly,
+because a registered copy would send a word twice or break the handshake. Behind
+the output skid register the block sees only flip-flop outputs.
 
 .. list-table:: Table 1. Ports
    :header-rows: 1
@@ -95,7 +98,8 @@ every stream output is driven directly by a flip-flop.
      - in
      - 1
      - N
-     - Output word taken when high together with m_axis_tvalid.
+     - Output word taken when high together with m_axis_tvalid. Not
+       registered at the pin.
    * - scan_en
      - in
      - 1
@@ -181,6 +185,10 @@ measured from the rising edge of core_clk. They apply in both modes.
      - 3.75 ns
      - 3.75 ns
 
+The input delay of 3.0 ns on m_axis_tready leaves about 4 ns inside the block for
+the wire from the pin and the one gate that forms the load enable of the output
+port registers.
+
 4 Input packets
 ===============
 
@@ -262,8 +270,10 @@ Between pixels, a packet is handled by its type and segment as Table 6 gives.
      - Every beat writes the addressed register, in beat order. A write to an
        undefined address is ignored.
    * - Status request
-     - The request is queued. At most four requests are queued. When the queue
-       is full, the first beat of a further request waits until a place frees.
+     - The request is queued at its first beat and counts as one request
+       however many beats it has. The queue holds four requests. While it is
+       full, the first beat of a further request waits, s_axis_tready falls,
+       and input resumes when a place frees.
    * - Spectrum segment, segment 1, 2 or 3
      - The packet is dropped. The dropped-packet count increases by one at its
        first beat.
@@ -288,7 +298,11 @@ trailer with the error bit set. Beats are dropped up to and including the next
 beat with s_axis_tlast high, which may be the offending beat itself, and the
 block then returns to the rules of section 4.3. The offending packet has no other
 effect. A configuration write in it is not done, a status request in it is not
-answered, and it is not counted as a dropped packet.
+answered, and neither it nor any beat dropped up to the next TLAST is counted as
+a dropped packet.
+
+An up segment of one beat (s_axis_tlast high on its first beat) between pixels
+starts a pixel, takes a pixel number and is aborted at once by its early TLAST.
 
 5 Configuration registers
 =========================
@@ -473,17 +487,17 @@ width of the field.
      - Trailers with any overflow bit sent before this word
    * - 63:56
      - depth
-     - D
+     - D, which reads 24 in this release
 
 6.5 Order
 ---------
 
 The words of the pixels leave in the order of the pixels' first beats. The words
-of a pixel are its points in ascending order of the up peak, then its trailer. A status request
-accepted between pixels p-1 and p is answered after the trailer of pixel p-1 and
-before any word of pixel p, so a status word never falls among the words of a
-pixel. Status requests are answered in the order received. The number of idle
-cycles between words is not specified.
+of a pixel are its points in ascending order of the up peak, then its trailer. A
+status request accepted between pixels p-1 and p is answered after the trailer of
+pixel p-1 and before any word of pixel p, so a status word never falls among the
+words of a pixel. Status requests are answered in the order received. The number
+of idle cycles between words is not specified.
 
 7 Performance
 =============
@@ -509,13 +523,16 @@ reset covers the whole block.
 
 Reset clears every pixel in flight, the status queue, the counters, the pixel
 number and the configuration registers (to the values of Table 7). None of the
-remaining words of the pixels in flight is sent. s_axis_tready and m_axis_tvalid
-are low from the third rising edge at which core_rst_n is sampled low, at the
-latest, so that no beat is taken by logic in reset. A beat accepted before that
-edge is lost with the pixel it belongs to. A word that m_axis was offering at that
-edge is withdrawn without a transfer. m_axis_tvalid, m_axis_tlast and
-m_axis_tuser are 0 from then until the first word after reset, and
-m_axis_tdata has no meaning while m_axis_tvalid is low.
+remaining words of the pixels in flight is sent.
+
+core_rst_n passes two port stages. s_axis_tready and m_axis_tvalid are cleared
+from the second stage, so both are low from the third rising edge at which
+core_rst_n is sampled low, the same edge at which the reset reaches the units. No
+beat or word is therefore taken by logic in reset. A beat accepted at or before
+that edge is lost with the pixel it belongs to. A word on m_axis that has not been
+transferred by that edge is withdrawn. m_axis_tuser and m_axis_tlast read 0 from
+then until the first word after reset, and m_axis_tdata has no meaning while
+m_axis_tvalid is low.
 
 After core_rst_n returns high, s_axis_tready rises no later than the eighth rising
 edge after the first edge at which core_rst_n is sampled high. A beat presented
@@ -524,8 +541,9 @@ normally. If the source continues a packet that reset cut short, its remaining
 beats form a new packet whose type and segment come from its first beat after
 reset, handled by section 4.3. The tail of an up segment thus starts a pixel that
 is aborted at its early TLAST. The tail of a down or constant segment is dropped
-and counted, the tail of a configuration packet writes its remaining beats, and
-the tail of a status request is answered as one request.
+and counted. The tail of a configuration packet is applied as a configuration
+packet, one write for each remaining beat, and the tail of a status request is
+answered as one request.
 
 9 Requests that meet on one resource
 ====================================

@@ -20,8 +20,8 @@ does not apply, and the limit of 3% static IR drop on each rail is the block's
 own.
 
 The size is set by the peak-list depth D, the number of peaks that each segment
-keeps. D is legal from 24 to 40 and is 32 in this document. D and the outline of
-section 9 are confirmed or replaced by the first synthesis record.
+keeps. D is legal from 24 to 40 and is 24 in this design, set from the first
+synthesis (section 8).
 
 2 Units and data flow
 =====================
@@ -78,7 +78,7 @@ gates are used only through the two wrappers.
        registers
    * - Status
      - pts_status
-     - Counters and status words
+     - Queue of four requests, counters and status words
    * - Wrappers
      - pts_sram_256x64, pts_clock_gate
      - Kit macro, sg13g2_slgcp_1
@@ -168,8 +168,10 @@ position is f = 16i + offset. For a peak b is always positive, q is at most 8
 (at most 7 when n < p), so f runs from 9 to 16,360 and fits 14 bits (u10.4).
 
 The amplitude is A = c. The SNR is max(0, c - floor(S / 32)), the excess of the
-peak over the noise mean, as u16. The SNR is stored with the peak and not used by
-the association.
+peak over the noise mean, as u16. It is computed and stored in every peak entry,
+because the entry format of Table 3 includes it, but the association does not use
+it and no output word carries it. The SNR therefore cannot be observed at the
+ports.
 
 A peak is higher than its left neighbour and not lower than its right one, so two
 peaks are at least two bins apart. A four-bin beat therefore holds at most two
@@ -295,6 +297,11 @@ first segment that was not. The writer passes the abort on after its last write
 of the pixel, and the association then emits an error trailer in the pixel's
 place and releases the half.
 
+The CFAR enters a half for its next pixel only after it has seen that half's
+segment-full and abort flags clear. The flags of an aborted pixel stay set until
+the half is released, and without this interlock they could be taken for the
+next pixel in that half.
+
 No SRAM word is read before the current pixel has written it. The macros
 therefore need no clearing, and an aborted or short segment never exposes an
 earlier pixel's data. A list overflow is not an error. Its peaks are dropped and
@@ -307,10 +314,11 @@ core_rst_n is synchronous and active low. pts_reset registers it in two port
 stages and then in one copy flip-flop for each unit (ingest, configuration,
 buffers, CFAR, writer, association, output, status), active high, so a unit sees
 the reset three cycles after the pin. s_axis_tready and m_axis_tvalid are cleared
-from the second port stage, one cycle ahead of the unit copies, so that no beat is
-taken by a unit in reset. Each unit ORs its reset copy into every clock-gate
-enable that it owns, because a synchronous reset cannot clear flip-flops behind a
-closed gate.
+from the second port stage, so both are low from the third rising edge at which
+core_rst_n is sampled low, the same edge at which the unit copies assert. No
+transfer is therefore made while a unit is in reset. Each unit ORs its reset copy
+into every clock-gate enable that it owns, because a synchronous reset cannot
+clear flip-flops behind a closed gate.
 
 The minimum reset length of 16 cycles is the sum of the two port stages, the unit
 copy, one cycle for a clock gate to open, and the 12 stages of the scoring
@@ -378,12 +386,12 @@ with its test enable driven by scan_en.
 
 Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
 and the reset is synchronous, so RESET_B is tied high on all of them. The flops
-form eight chains of equal length, about 1,250 flip-flops each at D = 32
-(estimate), from scan_in[i] to scan_out[i]. The chains are stitched after global
-placement, and scan_out is tied low in the RTL until then. In shift mode scan_en
-opens every clock gate and holds the MEN pin of every macro low. On each macro the
-BIST inputs are tied inactive and A_BM is tied to all ones. A_DLY is tied high,
-as the kit's datasheet recommends.
+form eight chains of equal length, about 1,340 flip-flops each at D = 24
+(10,735 in the first synthesis), from scan_in[i] to scan_out[i]. The chains are
+stitched after global placement, and scan_out is tied low in the RTL until then.
+In shift mode scan_en opens every clock gate and holds the MEN pin of every macro
+low. On each macro the BIST inputs are tied inactive and A_BM is tied to all
+ones. A_DLY is tied high, as the kit's datasheet recommends.
 
 6 Cycle budgets
 ===============
@@ -400,7 +408,7 @@ pixel takes to arrive.
 
    * - Unit
      - Work
-     - D = 32
+     - D = 24
      - D = 40
      - Available
    * - Ingest
@@ -415,23 +423,25 @@ pixel takes to arrive.
      - 768
    * - Peak-list macro
      - 3D writes, D copy reads, D up reads
-     - 160
+     - 120
      - 200
      - 1,536 (every second pixel)
    * - Association
      - about 9D + 30
-     - 318
+     - 246
      - 390
      - 768
    * - Output
      - D + 1 words
-     - 33
+     - 25
      - 41
      - 768
 
 The CFAR has no spare cycle, so it must start each full segment directly after
 the previous one. The association has at least 378 spare cycles per pixel across
-the legal range of D, because it spends eight cycles on each up peak.
+the legal range of D, because it spends eight cycles on each up peak. The
+workload run of the testbench (commit c035c01) measured 768 cycles per pixel at
+D = 24.
 
 6.2 Latency
 -----------
@@ -439,9 +449,11 @@ the legal range of D, because it spends eight cycles on each up peak.
 Table 8 gives the latency budget of pixel p, counted from the edge that accepts
 its last beat (cycle 0). The worst case for the writer is a constant segment that
 ends with D peaks in its last D/2 beats, detected two a cycle and written one a
-cycle. The budget allows the CFAR at most 22 cycles from reading a beat to
-handing its peaks to the writer, the scoring pipeline 12 cycles and the
-acceptance 4 cycles beyond its D table reads.
+cycle. These peaks lie on alternate bins, where the mean of the reference cells is
+about half the peak height, and they pass the CFAR only with CFAR_SCALE below 2.0
+(the workload case uses 1.5). The budget allows the CFAR at most 22 cycles from
+reading a beat to handing its peaks to the writer, the scoring pipeline 12 cycles
+and the acceptance 4 cycles beyond its D table reads.
 
 .. list-table:: Table 8. Latency from the last input beat
    :header-rows: 1
@@ -449,7 +461,7 @@ acceptance 4 cycles beyond its D table reads.
 
    * - Step ends
      - Formula
-     - D = 32
+     - D = 24
      - D = 40
    * - Constant buffer written
      - 2
@@ -461,36 +473,36 @@ acceptance 4 cycles beyond its D table reads.
      - 258
    * - Last constant peak written
      - 280 + D/2
-     - 296
+     - 292
      - 300
    * - Constant register file complete
      - 281 + D/2
-     - 297
+     - 293
      - 301
    * - Scoring
      - 293 + 8.5D
-     - 565
+     - 497
      - 633
    * - Acceptance
      - 297 + 9.5D
-     - 601
+     - 525
      - 677
    * - Trailer transferred
      - 299 + 9.5D
-     - 603
+     - 527
      - 679
    * - Margin to 720
      - 421 - 9.5D
-     - 117
+     - 193
      - 41
 
-At D = 24 the trailer leaves at cycle 527. The other inputs of the association
-are ready well before cycle 297. The down list of pixel p is complete at about
-cycle 45 and copied into the register file by cycle 130 at D = 40, since the
-copy shares the port with at most D constant writes. The previous pixel released
-its register files near cycle -89, long before the CFAR starts the constant
-segment at cycle 3, and the up peaks are read from a macro that no writer uses at
-that time.
+The workload run measured a worst latency of 520 cycles at D = 24, against 527
+in the budget. The other inputs of the association are ready well before cycle
+297. The down list of pixel p is complete at about cycle 45 and copied into the
+register file by cycle 130 at D = 40, since the copy shares the port with at most
+D constant writes. The previous pixel released its register files near cycle -89,
+long before the CFAR starts the constant segment at cycle 3, and the up peaks are
+read from a macro that no writer uses at that time.
 
 Under back-pressure on m_axis, acceptance stalls first, then the association,
 then the CFAR at the next constant segment, and finally ingest at the first beat
@@ -559,7 +571,7 @@ entries. Table 10 gives its budget at the slow corner.
      - 0.35
    * - Index fan-out to the 29 read multiplexers
      - 0.60
-   * - 32:1 read multiplexer
+   * - 24:1 read multiplexer (five 2:1 levels)
      - 1.50
    * - 16-bit compare with the valid bit
      - 1.00
@@ -584,78 +596,97 @@ With 3.0 ns used outside the block, an input leaves 7.5 - 0.225 - 3.0 - 0.32,
 about 3.95 ns, for the input buffer, the wire to its pin register and the skew of
 that register. An output leaves 7.5 - 0.225 - 3.0 - 0.5, about 3.8 ns, after the
 clock to Q of its port register. The reset and scan pins, with 3.75 ns outside,
-leave about 3.2 ns. Every stream port is registered beside its pin, so these
-margins cover the wire and the clock skew at the port registers with room to
-spare.
+leave about 3.2 ns. Every stream port other than m_axis_tready is registered
+beside its pin, so these margins cover the wire and the clock skew at the port
+registers with room to spare.
+
+m_axis_tready is not registered at its pin. It drives the load enable of the
+output port registers directly, because a registered copy arrives a cycle late
+and would either send a word twice or break the handshake. Its budget of 3.0 ns
+outside leaves about 4 ns for the wire from the pin and the one enable gate with
+its fan-out. Only the port registers and the skid register's flags see it, and
+everything behind the skid register sees only flip-flop outputs.
 
 8 Size
 ======
 
 The cell count is read without buffers and tie cells, which is how the estimate
-of 33,000 cells is meant. Each unit of D adds about 190 flip-flops (87 claim
-bits, 60 register-file bits and one 46-bit FIFO entry) and about 600 cells with
-their multiplexers and comparators. From about 36,000 cells at D = 32, Table 11
-follows.
+of 33,000 cells is meant. Before synthesis, each unit of D was expected to add
+about 190 flip-flops (87 claim bits, 60 register-file bits and one 46-bit FIFO
+entry) and about 600 cells with their multiplexers and comparators, which put
+33,000 cells near D = 27. D was then set from the first synthesis, whose counts
+Table 11 gives.
 
-.. list-table:: Table 11. Cell estimate by depth
+.. list-table:: Table 11. First synthesis by depth
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 10 18 18 18 36
 
    * - D
-     - Cells (estimate)
-     - Claim-table flip-flops
-   * - 24
-     - 31,200
-     - 2,088
-   * - 27
-     - 33,000
-     - 2,349
+     - Logic cells
+     - Flip-flops
+     - Tied pins
+     - Cell area without buffers (um2)
    * - 32
-     - 36,000
-     - 2,784
-   * - 40
-     - 40,800
-     - 3,480
+     - 73,919
+     - 12,359
+     - 14,054
+     - 1,150,645
+   * - 24
+     - 63,954
+     - 10,735
+     - 12,432
+     - 995,578
 
-D is set within 24 to 40 to bring the count of the first synthesis nearest to
-33,000, which by this estimate falls near D = 27. The kit has no flip-flop without
-a reset pin, so about 10,000 RESET_B pins are tied, and the macros add about
-1,650 tied pins (A_BM, the BIST inputs and A_DLY, 206 on each macro). Tie cells
-are counted apart from the 33,000 but take area.
+The synthesised logic is about twice the estimate of 33,000 cells, 2.2 times at
+D = 32 and 1.9 times at D = 24. It falls by about 1,250 cells for each unit of D,
+twice the expected slope, and about 34,000 cells do not depend on D at all. No
+legal D reaches 33,000, and D = 24 is the nearest. The largest units at D = 32
+are the association control with its two register files and the parallel window
+and gate compares (23,086 cells with buffers), the CFAR (13,027), the peak FIFO
+(9,306), each claim table (about 5,900) and each lane (2,610). The size remains
+an open item, and area reductions in the association control and the CFAR are
+the next RTL work.
 
-Table 12 derives the outline at 52% starting utilisation and an aspect ratio of
-1.4 to 1. The macro area comes from the kit's datasheet, 784.48 by 118.78 um each.
+The kit has no flip-flop without a reset pin, so the RESET_B pin of every
+flip-flop is tied high, and the macros add about 1,650 tied pins (A_BM, the BIST
+inputs and A_DLY, 206 on each macro). Each tied pin gets its own tie cell before
+placement. Tie cells are counted apart from the 33,000 but take area.
 
-.. list-table:: Table 12. Area and outline
+The floorplan stage derives the outline at D = 24 from the cell area before
+placement, with the scan flip-flops and tie cells that the flow adds, at 52%
+starting utilisation and an aspect ratio of 1.4 to 1. Table 12 gives the result.
+The macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
+
+.. list-table:: Table 12. Area and outline at D = 24
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
    * - Item
-     - Planned
-     - Upper estimate
+     - Value
    * - Eight macros
-     - 0.745 mm2
-     - 0.745 mm2
-   * - Cells with scan flip-flops
-     - 0.80 mm2
-     - 0.95 mm2
-   * - Core at 52%
-     - 2.97 mm2
-     - 3.26 mm2
-   * - Outline
-     - 2,050 x 1,465 um
-     - 2,150 x 1,535 um
+     - 745,444 um2
+   * - Cells with scan flip-flops and 12,432 tie cells
+     - 1,241,291 um2
+   * - Tie cells alone
+     - 90,227 um2
+   * - Core
+     - 2,313.12 x 1,651.86 um (aspect 1.400)
+   * - Die
+     - 2,333.28 x 1,674.54 um
+   * - Starting utilisation
+     - 52.00%
 
-The upper estimate covers the tie cells and the per-D logic at D = 32, which
-would fill the planned core to 57%. The outline is fixed at RTL freeze from the
-area at the chosen D, with the scan flip-flops and tie cells that the flow adds
-before placement.
+The core is rounded to whole rows and sites, and the die adds a margin of about
+10 um on each side. This outline replaces the estimate of 2,050 by 1,465 um made
+before synthesis, which assumed 0.8 mm2 of cells. The outline is fixed at RTL
+freeze, which has not been declared, and until then it follows the area of the
+RTL.
 
 9 Floorplan
 ===========
 
-The core is a rectangle of 2,050 by 1,465 um with its long side north. The
-drawing shows the arrangement, north at the top.
+The core is a rectangle of 2,313.12 by 1,651.86 um (section 8) with its long side
+north. The drawing shows the arrangement, north at the top.
 
 ::
 
@@ -686,20 +717,20 @@ The spectrum buffers stand in two columns against the west and east core edges,
 half A west and half B east, in R0 with their pins on the south side. Each has a
 channel of at least 80 um below it for its input registers, capture register and
 drivers. The CFAR sits in the spine between the columns, which is
-2,050 - 2 x 784.48, about 481 um wide. The two peak-list macros sit at the south
-edge under the columns, flipped (MX) so that their pins face the association
-band. The clock, reset and scan pins are placed between them.
+2,313.12 - 2 x 784.48, about 744 um wide. The two peak-list macros sit at the
+south edge under the columns, flipped (MX) so that their pins face the
+association band. The clock, reset and scan pins are placed between them.
 
 The three macro rows with their channels take 3 x (118.78 + 80), about 596 um of
-height, and the peak-list row 119 um, which leaves about 750 um for the north band
+height, and the peak-list row 119 um, which leaves about 937 um for the north band
 and the association band. An 80 um channel offers about 190 tracks on each of the
 horizontal layers Metal3 and Metal5 (0.42 um pitch), about 330 once the Metal5
 straps are taken out, against about 145 nets of one buffer (64 DIN, 64 DOUT,
-8 address, control and clock). The 142 north pins have a pitch of about 14.4 um.
+8 address, control and clock). The 142 north pins have a pitch of about 16.3 um.
 
 The claim tables, the min tree and the lanes are held in one placement region in
-the middle of the association band. The three claim tables hold 2,784 flip-flops
-at D = 32, about 0.18 mm2 of flip-flops alone. Each table is a loop of its own,
+the middle of the association band. The three claim tables hold 2,088 flip-flops
+at D = 24, about 0.13 mm2 of flip-flops alone. Each table is a loop of its own,
 so each is kept compact, with the min tree beside all three. Macro, pin and
 region placement are Tcl scripts that find their objects by query.
 

@@ -54,7 +54,8 @@ module pts_assoc #(
   input  logic         trailer_taken
 );
 
-  localparam logic [7:0] DOWN_BASE = 8'd64;
+  localparam logic [7:0] DOWN_BASE   = 8'd64;
+  localparam int         SCAN_LEVELS = $clog2(PEAK_DEPTH);
 
   // List entries are addressed by one-hot selects on the read side, which
   // keeps the decoder out of the register-file read paths.
@@ -67,19 +68,22 @@ module pts_assoc #(
   endfunction
 
   function automatic logic [5:0] encode(input logic [PEAK_DEPTH-1:0] select);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int i = 0; i < PEAK_DEPTH; i++) begin
-      index = index | ({6{select[i]}} & 6'(i));
+    logic [PEAK_DEPTH-1:0] weight;
+    logic [5:0]            index;
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < PEAK_DEPTH; i++) begin
+        weight[i] = 1'((i >> b) & 1);
+      end
+      index[b] = |(select & weight);
     end
     return index;
   endfunction
 
   // Cycles between the last pair issue and the first acceptance read, so that
   // the claim-table read one cycle later sees the last claim written. It
-  // follows the scoring pipeline: pair entry, gate bounds, gate mask, lane
-  // select, four lane stages, min tree and the claim write.
-  localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  // follows the scoring pipeline: entry read, pair entry, gate bounds, gate
+  // mask, lane select, four lane stages, min tree and the claim write.
+  localparam logic [3:0] DRAIN_CYCLES = 4'd9;
 
   typedef enum logic [2:0] {
     PIXEL_WAIT,
@@ -260,53 +264,52 @@ module pts_assoc #(
   // Register files
   // ==========================================================================
 
-  logic [13:0] down_position    [PEAK_DEPTH];
-  logic [15:0] down_amplitude   [PEAK_DEPTH];
-  logic [13:0] const_position   [PEAK_DEPTH];
-  logic [15:0] const_amplitude  [PEAK_DEPTH];
+  // Entries keep {amplitude[15:0], position[13:0]} of the peak entry.
+  logic [29:0] down_entry  [PEAK_DEPTH];
+  logic [29:0] const_entry [PEAK_DEPTH];
 
   // Down list from the macro, constant list straight from the writer
   always_ff @(posedge clk) begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
       if (copy_arrival & (tag_index[2] == 6'(i))) begin
-        down_position[i]  <= read_word[13:0];
-        down_amplitude[i] <= read_word[29:14];
+        down_entry[i] <= read_word[29:0];
       end
       if (const_write_enable & (const_write_index == 6'(i))) begin
-        const_position[i]  <= const_write_entry[13:0];
-        const_amplitude[i] <= const_write_entry[29:14];
+        const_entry[i] <= const_write_entry[29:0];
       end
     end
   end
 
   // Read ports. The down port serves the pair issue while scoring and the
-  // acceptance otherwise; constant port 0 serves lane 0 and the acceptance.
+  // acceptance otherwise, constant port 0 serves lane 0 and the acceptance.
   logic [PEAK_DEPTH-1:0] down_read_select;
-  logic [13:0]           down_read_position;
-  logic [15:0]           down_read_amplitude;
-  logic [PEAK_DEPTH-1:0] const_read_select    [4];
-  logic [13:0]           const_read_position  [4];
-  logic [15:0]           const_read_amplitude [4];
+  logic [29:0]           down_read_entry;
+  logic [PEAK_DEPTH-1:0] const_read_select [4];
+  logic [29:0]           const_read_entry  [4];
 
-  always_comb begin
-    down_read_position  = 14'd0;
-    down_read_amplitude = 16'd0;
-    for (int i = 0; i < PEAK_DEPTH; i++) begin
-      down_read_position  = down_read_position | ({14{down_read_select[i]}} & down_position[i]);
-      down_read_amplitude = down_read_amplitude | ({16{down_read_select[i]}} & down_amplitude[i]);
+  // Every read bit is one balanced AND-OR reduction over a bit column, so
+  // the mapper never builds a serial OR chain.
+  for (genvar b = 0; b < 30; b++) begin : g_read_column
+    logic [PEAK_DEPTH-1:0] down_column;
+    logic [PEAK_DEPTH-1:0] const_column;
+
+    for (genvar i = 0; i < PEAK_DEPTH; i++) begin : g_entry
+      assign down_column[i]  = down_entry[i][b];
+      assign const_column[i] = const_entry[i][b];
+    end
+
+    assign down_read_entry[b] = |(down_read_select & down_column);
+
+    for (genvar j = 0; j < 4; j++) begin : g_port
+      assign const_read_entry[j][b] = |(const_read_select[j] & const_column);
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      const_read_position[j]  = 14'd0;
-      const_read_amplitude[j] = 16'd0;
-      for (int i = 0; i < PEAK_DEPTH; i++) begin
-        const_read_position[j]  = const_read_position[j] | ({14{const_read_select[j][i]}} & const_position[i]);
-        const_read_amplitude[j] = const_read_amplitude[j] | ({16{const_read_select[j][i]}} & const_amplitude[i]);
-      end
-    end
-  end
+  logic [13:0] down_read_position;
+  logic [15:0] down_read_amplitude;
+
+  assign down_read_position  = down_read_entry[13:0];
+  assign down_read_amplitude = down_read_entry[29:14];
 
   // ==========================================================================
   // Pixel control
@@ -406,19 +409,18 @@ module pts_assoc #(
   logic [13:0]           next_window_high;
   logic                  next_window_under;
   logic [PEAK_DEPTH-1:0] next_first;
-  logic                  next_found;
   logic                  take;
 
-  logic                  bound_valid;
-  logic [13:0]           bound_low;
-  logic                  bound_low_over;
-  logic                  mask_valid;
-  logic [PEAK_DEPTH-1:0] mask_start;
+  logic                  low_bound_valid;
+  logic [13:0]           low_bound;
+  logic                  low_bound_over;
+  logic                  start_valid;
+  logic [PEAK_DEPTH-1:0] start_mask;
 
   logic signed [16:0]    window_sum_low;
   logic signed [16:0]    window_sum_high;
 
-  assign fetch_busy    = (|(tag_valid & tag_window)) | bound_valid | mask_valid;
+  assign fetch_busy    = (|(tag_valid & tag_window)) | low_bound_valid | start_valid;
   assign fetch_request = ((state == PIXEL_READY) | (state == PIXEL_SCORE)) & (fetch_pointer != up_total) & ~fetch_busy & (~next_valid | take);
 
   assign window_sum_low  = $signed({3'b000, read_word[13:0]}) + 17'(window_low_value);
@@ -426,15 +428,15 @@ module pts_assoc #(
 
   always_ff @(posedge clk) begin
     if (rst | (state == PIXEL_WAIT)) begin
-      fetch_pointer <= 6'd0;
-      bound_valid   <= 1'b0;
-      mask_valid    <= 1'b0;
+      fetch_pointer   <= 6'd0;
+      low_bound_valid <= 1'b0;
+      start_valid     <= 1'b0;
     end else begin
       if (fetch_request & read_granted) begin
         fetch_pointer <= fetch_pointer + 6'd1;
       end
-      bound_valid <= fetch_arrival;
-      mask_valid  <= bound_valid;
+      low_bound_valid <= fetch_arrival;
+      start_valid     <= low_bound_valid;
     end
   end
 
@@ -446,33 +448,37 @@ module pts_assoc #(
       next_amplitude    <= read_word[29:14];
       next_window_high  <= (~window_sum_high[16] & (|window_sum_high[15:14])) ? 14'h3fff : window_sum_high[13:0];
       next_window_under <= window_sum_high[16];
-      bound_low         <= window_sum_low[16] ? 14'd0 : window_sum_low[13:0];
-      bound_low_over    <= ~window_sum_low[16] & (|window_sum_low[15:14]);
+      low_bound         <= window_sum_low[16] ? 14'd0 : window_sum_low[13:0];
+      low_bound_over    <= ~window_sum_low[16] & (|window_sum_low[15:14]);
     end
   end
 
   // parallel compares against every down entry
   always_ff @(posedge clk) begin
-    if (bound_valid) begin
+    if (low_bound_valid) begin
       for (int d = 0; d < PEAK_DEPTH; d++) begin
-        mask_start[d] <= down_present[d] & ~bound_low_over & (down_position[d] >= bound_low);
+        start_mask[d] <= down_present[d] & ~low_bound_over & (down_entry[d][13:0] >= low_bound);
       end
     end
   end
 
-  // first down entry at or above the low bound
+  // First down entry at or above the low bound, one-hot. start_below[d] is
+  // the OR of start_mask below d, formed by a log-depth prefix scan.
+  logic [PEAK_DEPTH-1:0] start_upto;
   logic [PEAK_DEPTH-1:0] start_below;
 
-  assign start_below[0] = 1'b0;
-
-  for (genvar d = 1; d < PEAK_DEPTH; d++) begin : g_start_below
-    assign start_below[d] = start_below[d - 1] | mask_start[d - 1];
+  always_comb begin
+    start_upto = start_mask;
+    for (int level = 0; level < SCAN_LEVELS; level++) begin
+      start_upto = start_upto | (start_upto << (1 << level));
+    end
+    start_below = start_upto << 1;
   end
 
   always_ff @(posedge clk) begin
     if (rst | (state == PIXEL_WAIT)) begin
       next_valid <= 1'b0;
-    end else if (mask_valid) begin
+    end else if (start_valid) begin
       next_valid <= 1'b1;
     end else if (take) begin
       next_valid <= 1'b0;
@@ -480,9 +486,8 @@ module pts_assoc #(
   end
 
   always_ff @(posedge clk) begin
-    if (mask_valid) begin
-      next_first <= mask_start & ~start_below;
-      next_found <= |mask_start;
+    if (start_valid) begin
+      next_first <= start_mask & ~start_below;
     end
   end
 
@@ -497,7 +502,6 @@ module pts_assoc #(
   logic [15:0]           pair_up_amplitude;
   logic [13:0]           pair_window_high;
   logic                  pair_window_under;
-  logic                  pair_found;
   logic [PEAK_DEPTH-1:0] pair_down;
   logic                  pair_valid;
   logic                  pair_last;
@@ -506,8 +510,8 @@ module pts_assoc #(
   assign take       = (state == PIXEL_SCORE) & next_valid & (~pair_active | pair_last);
   assign score_done = (fetch_pointer == up_total) & ~fetch_busy & ~next_valid & (~pair_active | pair_last);
 
-  // The upper window edge is checked on the entry read for the pair.
-  assign pair_valid = pair_active & pair_found & ~pair_window_under & (|(pair_down & down_present)) & (down_read_position <= pair_window_high);
+  // pair_down is zero when no start was found or the run left the list.
+  assign pair_valid = pair_active & ~pair_window_under & (|(pair_down & down_present));
 
   always_ff @(posedge clk) begin
     if (rst | (state == PIXEL_WAIT)) begin
@@ -529,11 +533,41 @@ module pts_assoc #(
       pair_up_amplitude <= next_amplitude;
       pair_window_high  <= next_window_high;
       pair_window_under <= next_window_under;
-      pair_found        <= next_found;
       pair_down         <= next_first;
     end else if (pair_active) begin
       pair_down <= pair_down << 1;
     end
+  end
+
+  // ==========================================================================
+  // Entry read
+  // ==========================================================================
+
+  logic        candidate_valid;
+  logic [5:0]  candidate_up;
+  logic [5:0]  candidate_down;
+  logic [13:0] candidate_up_position;
+  logic [15:0] candidate_up_amplitude;
+  logic [13:0] candidate_window_high;
+  logic [13:0] candidate_down_position;
+  logic [15:0] candidate_down_amplitude;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_up             <= pair_up;
+    candidate_down           <= encode(pair_down);
+    candidate_up_position    <= pair_up_position;
+    candidate_up_amplitude   <= pair_up_amplitude;
+    candidate_window_high    <= pair_window_high;
+    candidate_down_position  <= down_read_position;
+    candidate_down_amplitude <= down_read_amplitude;
   end
 
   // ==========================================================================
@@ -547,20 +581,21 @@ module pts_assoc #(
   logic [15:0] entry_up_amplitude;
   logic [15:0] entry_down_amplitude;
 
+  // upper window edge
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
     end else begin
-      entry_valid <= pair_valid;
+      entry_valid <= candidate_valid & (candidate_down_position <= candidate_window_high);
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_up             <= pair_up;
-    entry_down           <= encode(pair_down);
-    entry_difference     <= 15'({1'b0, down_read_position} - {1'b0, pair_up_position});
-    entry_up_amplitude   <= pair_up_amplitude;
-    entry_down_amplitude <= down_read_amplitude;
+    entry_up             <= candidate_up;
+    entry_down           <= candidate_down;
+    entry_difference     <= 15'({1'b0, candidate_down_position} - {1'b0, candidate_up_position});
+    entry_up_amplitude   <= candidate_up_amplitude;
+    entry_down_amplitude <= candidate_down_amplitude;
   end
 
   // ==========================================================================
@@ -621,7 +656,7 @@ module pts_assoc #(
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < PEAK_DEPTH; c++) begin
-      gate_mask[c] <= bounds_valid & ~bounds_empty & const_present[c] & (const_position[c] >= bounds_low) & (const_position[c] <= bounds_high);
+      gate_mask[c] <= bounds_valid & ~bounds_empty & const_present[c] & (const_entry[c][13:0] >= bounds_low) & (const_entry[c][13:0] <= bounds_high);
     end
   end
 
@@ -653,17 +688,23 @@ module pts_assoc #(
     return total;
   endfunction
 
-  logic [3:0]            upto [PEAK_DEPTH];
-  logic [3:0]            seen [PEAK_DEPTH];
+  logic [3:0]            upto  [PEAK_DEPTH];
+  logic [3:0]            lower [PEAK_DEPTH];
+  logic [3:0]            seen  [PEAK_DEPTH];
   logic [PEAK_DEPTH-1:0] lane_pick [4];
 
   always_comb begin
     for (int c = 0; c < PEAK_DEPTH; c++) begin
       upto[c] = {3'b000, gate_mask[c]};
     end
-    for (int step = 1; step < PEAK_DEPTH; step = step * 2) begin
-      for (int c = PEAK_DEPTH - 1; c >= step; c--) begin
-        upto[c] = thermometer_add(upto[c], upto[c - step]);
+    for (int level = 0; level < SCAN_LEVELS; level++) begin
+      for (int c = 0; c < PEAK_DEPTH; c++) begin
+        lower[c] = upto[c];
+      end
+      for (int c = 0; c < PEAK_DEPTH; c++) begin
+        if (c >= (1 << level)) begin
+          upto[c] = thermometer_add(lower[c], lower[c - (1 << level)]);
+        end
       end
     end
     seen[0] = 4'd0;
@@ -681,14 +722,14 @@ module pts_assoc #(
     end
   end
 
-  logic [3:0]  lane_in_valid;
+  logic [3:0]            lane_in_valid;
   logic [PEAK_DEPTH-1:0] lane_in_select [4];
-  logic [5:0]  select_up;
-  logic [5:0]  select_down;
-  logic [14:0] select_difference;
-  logic [15:0] select_largest;
-  logic [15:0] select_smallest;
-  logic [15:0] select_spread;
+  logic [5:0]            select_up;
+  logic [5:0]            select_down;
+  logic [14:0]           select_difference;
+  logic [15:0]           select_largest;
+  logic [15:0]           select_smallest;
+  logic [15:0]           select_spread;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -729,11 +770,11 @@ module pts_assoc #(
       .weight_amplitude   (amplitude_weight),
       .in_valid           (lane_in_valid[j]),
       .in_difference      (select_difference),
-      .in_const_position  (const_read_position[j]),
+      .in_const_position  (const_read_entry[j][13:0]),
       .in_pair_largest    (select_largest),
       .in_pair_smallest   (select_smallest),
       .in_pair_spread     (select_spread),
-      .in_const_amplitude (const_read_amplitude[j]),
+      .in_const_amplitude (const_read_entry[j][29:14]),
       .in_const_index     (encode(lane_in_select[j])),
       .out_valid          (lane_out_valid[j]),
       .out_score          (lane_out_score[16 * j +: 16]),
@@ -741,45 +782,54 @@ module pts_assoc #(
     );
   end
 
-  // (u, d) of the pair beside the lanes and the min tree
-  logic [11:0] pair_tag [5];
+  // (u, d) of the pair beside the lanes and the min tree, with one-hot
+  // copies for the claim tables in the min-tree stage
+  logic [11:0]           pair_tag [5];
+  logic [PEAK_DEPTH-1:0] best_up_select;
+  logic [PEAK_DEPTH-1:0] best_down_select;
 
   always_ff @(posedge clk) begin
     pair_tag[0] <= {select_up, select_down};
     for (int k = 1; k < 5; k++) begin
       pair_tag[k] <= pair_tag[k - 1];
     end
+    best_up_select   <= decode(pair_tag[3][11:6]);
+    best_down_select <= decode(pair_tag[3][5:0]);
   end
 
-  logic        best_valid;
-  logic [15:0] best_score;
-  logic [5:0]  best_const;
+  logic                  best_valid;
+  logic [15:0]           best_score;
+  logic [5:0]            best_const;
+  logic [PEAK_DEPTH-1:0] best_const_select;
 
-  pts_min_tree u_min_tree (
-    .clk              (clk),
-    .rst              (rst),
-    .lane_valid       (lane_out_valid),
-    .lane_score       (lane_out_score),
-    .lane_const_index (lane_out_index),
-    .best_valid       (best_valid),
-    .best_score       (best_score),
-    .best_const_index (best_const)
+  pts_min_tree #(
+    .PEAK_DEPTH (PEAK_DEPTH)
+  ) u_min_tree (
+    .clk               (clk),
+    .rst               (rst),
+    .lane_valid        (lane_out_valid),
+    .lane_score        (lane_out_score),
+    .lane_const_index  (lane_out_index),
+    .best_valid        (best_valid),
+    .best_score        (best_score),
+    .best_const_index  (best_const),
+    .best_const_select (best_const_select)
   );
 
   // ==========================================================================
   // Claim tables
   // ==========================================================================
 
-  logic [5:0]  best_up;
-  logic [5:0]  best_down;
-  logic        claim_clear;
-  logic [5:0]  claim_read_up;
-  logic [5:0]  claim_read_down;
-  logic [5:0]  claim_read_const;
-  logic [28:0] claim_entry_up;
+  logic [5:0]            best_up;
+  logic [5:0]            best_down;
+  logic                  claim_clear;
+  logic [PEAK_DEPTH-1:0] issue_select;
+  logic [PEAK_DEPTH-1:0] accept_down_select;
+  logic [PEAK_DEPTH-1:0] accept_const_select;
+  logic [28:0]           claim_entry_up;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [28:0] claim_entry_down;
-  logic [28:0] claim_entry_const;
+  logic [28:0]           claim_entry_down;
+  logic [28:0]           claim_entry_const;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign best_up   = pair_tag[4][11:6];
@@ -792,11 +842,11 @@ module pts_assoc #(
     .rst             (rst),
     .clear           (claim_clear),
     .claim_valid     (best_valid),
-    .claim_index     (best_up),
+    .claim_select    (best_up_select),
     .claim_score     (best_score),
     .claim_partner_a (best_down),
     .claim_partner_b (best_const),
-    .read_index      (claim_read_up),
+    .read_select     (issue_select),
     .read_entry      (claim_entry_up)
   );
 
@@ -807,11 +857,11 @@ module pts_assoc #(
     .rst             (rst),
     .clear           (claim_clear),
     .claim_valid     (best_valid),
-    .claim_index     (best_down),
+    .claim_select    (best_down_select),
     .claim_score     (best_score),
     .claim_partner_a (best_up),
     .claim_partner_b (best_const),
-    .read_index      (claim_read_down),
+    .read_select     (accept_down_select),
     .read_entry      (claim_entry_down)
   );
 
@@ -822,11 +872,11 @@ module pts_assoc #(
     .rst             (rst),
     .clear           (claim_clear),
     .claim_valid     (best_valid),
-    .claim_index     (best_const),
+    .claim_select    (best_const_select),
     .claim_score     (best_score),
     .claim_partner_a (best_up),
     .claim_partner_b (best_down),
-    .read_index      (claim_read_const),
+    .read_select     (accept_const_select),
     .read_entry      (claim_entry_const)
   );
 
@@ -842,12 +892,10 @@ module pts_assoc #(
   logic                  issue_valid;
   logic                  issue_trailer;
   logic [5:0]            issue_index;
-  logic                  claim_valid_stage;
-  logic                  claim_trailer;
-  logic [5:0]            claim_index;
-  logic [28:0]           claim_up;
-  logic [PEAK_DEPTH-1:0] accept_down_select;
-  logic [PEAK_DEPTH-1:0] accept_const_select;
+  logic                  lookup_valid;
+  logic                  lookup_trailer;
+  logic [5:0]            lookup_index;
+  logic [28:0]           lookup_claim;
   logic                  offer_valid;
   logic                  offer_trailer;
   logic [5:0]            offer_index;
@@ -865,13 +913,13 @@ module pts_assoc #(
       accept_pointer    <= 6'd0;
       accept_issued     <= 1'b0;
       issue_valid       <= 1'b0;
-      claim_valid_stage <= 1'b0;
+      lookup_valid      <= 1'b0;
       offer_valid       <= 1'b0;
     end else if (rewind) begin
       accept_pointer    <= offer_trailer ? up_total : offer_index;
       accept_issued     <= 1'b0;
       issue_valid       <= 1'b0;
-      claim_valid_stage <= 1'b0;
+      lookup_valid      <= 1'b0;
       offer_valid       <= 1'b0;
     end else begin
       issue_valid <= 1'b0;
@@ -882,34 +930,31 @@ module pts_assoc #(
         accept_issued <= 1'b1;
         issue_valid   <= 1'b1;
       end
-      claim_valid_stage <= issue_valid;
-      offer_valid       <= claim_valid_stage;
+      lookup_valid <= issue_valid;
+      offer_valid  <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     issue_trailer       <= accept_pointer == up_total;
     issue_index         <= accept_pointer;
-    claim_trailer       <= issue_trailer;
-    claim_index         <= issue_index;
-    claim_up            <= claim_entry_up;
+    issue_select        <= decode(accept_pointer);
+    lookup_trailer      <= issue_trailer;
+    lookup_index        <= issue_index;
+    lookup_claim        <= claim_entry_up;
     accept_down_select  <= decode(claim_entry_up[11:6]);
     accept_const_select <= decode(claim_entry_up[5:0]);
-    offer_trailer       <= claim_trailer;
-    offer_index         <= claim_index;
+    offer_trailer       <= lookup_trailer;
+    offer_index         <= lookup_index;
   end
 
-  assign claim_read_up    = issue_index;
-  assign claim_read_down  = claim_up[11:6];
-  assign claim_read_const = claim_up[5:0];
-
   always_ff @(posedge clk) begin
-    accept_claim_up       <= claim_up;
+    accept_claim_up       <= lookup_claim;
     accept_claim_down     <= {claim_entry_down[28], claim_entry_down[11:0]};
     accept_claim_const    <= {claim_entry_const[28], claim_entry_const[11:0]};
     accept_down_position  <= down_read_position;
     accept_down_amplitude <= down_read_amplitude;
-    accept_const_position <= const_read_position[0];
+    accept_const_position <= const_read_entry[0][13:0];
   end
 
   always_comb begin
@@ -948,7 +993,7 @@ module pts_assoc #(
 
   logic claim_in_flight;
 
-  assign claim_in_flight = entry_valid | bounds_valid | (|gate_mask) | (|lane_in_valid) | (|lane_out_valid) | best_valid;
+  assign claim_in_flight = candidate_valid | entry_valid | bounds_valid | (|gate_mask) | (|lane_in_valid) | (|lane_out_valid) | best_valid;
 
   always_ff @(posedge clk) begin
     if (~rst) begin

@@ -268,8 +268,8 @@ module pts_cfar (
   // the newest beat and gives the right windows, the trailing one gives the
   // left windows of the beat under decision. Each adds the prefix sums of
   // the beat entering the window and subtracts those of the beat leaving it.
-  // The beat leaving the leading window enters the trailing one a cycle
-  // later, so its prefix sums are reused.
+  // The trailing window enters the beat one line position further on, which
+  // is the beat that left the leading window a cycle earlier.
   function automatic logic [71:0] prefix_sums(input logic [63:0] beat);
     logic [17:0] low_pair;
     logic [17:0] high_pair;
@@ -285,45 +285,39 @@ module pts_cfar (
   logic [71:0] lead_leaving;
   logic [71:0] trail_entering;
   logic [71:0] trail_leaving;
-  logic        lead_fresh;
-  logic        trail_fresh;
-  logic        lead_restart;
-  logic        trail_restart;
   logic [19:0] lead_window [4];
   logic [19:0] trail_window [4];
   logic [19:0] lead_window_previous [4];
   logic [19:0] trail_window_previous [4];
   logic [19:0] lead_base;
   logic [19:0] trail_base;
-  logic [19:0] lead_removed [4];
-  logic [19:0] trail_removed [4];
-
-  always_ff @(posedge datapath_clk) begin
-    lead_entering  <= prefix_sums(beat_line[0]);
-    lead_leaving   <= prefix_sums(beat_line[4]);
-    trail_entering <= lead_leaving;
-    trail_leaving  <= prefix_sums(beat_line[9]);
-    lead_fresh     <= (lead_index < 8'd4);
-    trail_fresh    <= (trail_index < 8'd4);
-    lead_restart   <= (lead_index == 8'd0);
-    trail_restart  <= (trail_index == 8'd0);
-  end
+  logic [19:0] lead_window_next [4];
+  logic [19:0] trail_window_next [4];
 
   // cells before the segment's first beat count as zero
+  always_ff @(posedge datapath_clk) begin
+    lead_entering  <= prefix_sums(beat_line[0]);
+    lead_leaving   <= (lead_index < 8'd4) ? 72'd0 : prefix_sums(beat_line[4]);
+    trail_entering <= prefix_sums(beat_line[5]);
+    trail_leaving  <= (trail_index < 8'd4) ? 72'd0 : prefix_sums(beat_line[9]);
+  end
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      lead_removed[r]  = lead_fresh ? 20'd0 : 20'(lead_leaving[18*r +: 18]);
-      trail_removed[r] = trail_fresh ? 20'd0 : 20'(trail_leaving[18*r +: 18]);
+      lead_window_next[r]  = lead_base + 20'(lead_entering[18*r +: 18]) - 20'(lead_leaving[18*r +: 18]);
+      trail_window_next[r] = trail_base + 20'(trail_entering[18*r +: 18]) - 20'(trail_leaving[18*r +: 18]);
     end
   end
 
-  assign lead_base  = lead_restart ? 20'd0 : lead_window[3];
-  assign trail_base = trail_restart ? 20'd0 : trail_window[3];
-
+  // The base is a copy of the whole window, cleared ahead of a segment's
+  // first beat. Clearing it at the register input keeps the restart flag off
+  // the start of the adders.
   always_ff @(posedge datapath_clk) begin
+    lead_base  <= (lead_index == 8'd0) ? 20'd0 : lead_window_next[3];
+    trail_base <= (trail_index == 8'd0) ? 20'd0 : trail_window_next[3];
     for (int r = 0; r < 4; r++) begin
-      lead_window[r]           <= lead_base + 20'(lead_entering[18*r +: 18]) - lead_removed[r];
-      trail_window[r]          <= trail_base + 20'(trail_entering[18*r +: 18]) - trail_removed[r];
+      lead_window[r]           <= lead_window_next[r];
+      trail_window[r]          <= trail_window_next[r];
       lead_window_previous[r]  <= lead_window[r];
       trail_window_previous[r] <= trail_window[r];
     end

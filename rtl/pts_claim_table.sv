@@ -5,16 +5,16 @@
 module pts_claim_table #(
   parameter int PEAK_DEPTH = 32
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        clear,
-  input  logic        claim_valid,
-  input  logic [5:0]  claim_index,
-  input  logic [15:0] claim_score,
-  input  logic [5:0]  claim_partner_a,
-  input  logic [5:0]  claim_partner_b,
-  input  logic [5:0]  read_index,
-  output logic [28:0] read_entry
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  clear,
+  input  logic                  claim_valid,
+  input  logic [PEAK_DEPTH-1:0] claim_select,
+  input  logic [15:0]           claim_score,
+  input  logic [5:0]            claim_partner_a,
+  input  logic [5:0]            claim_partner_b,
+  input  logic [PEAK_DEPTH-1:0] read_select,
+  output logic [28:0]           read_entry
 );
 
   // Entry layout {valid, score[15:0], partner_a[5:0], partner_b[5:0]}
@@ -29,24 +29,28 @@ module pts_claim_table #(
 
   // Read, compare and write of one entry close in a single cycle. Triplets
   // arrive in increasing order, so the strict compare keeps the earlier one on
-  // equal scores. Nothing may be added here: no bypass, no retiming.
-  logic                  held_valid;
-  logic [15:0]           held_score;
-  logic                  take;
-  logic [PEAK_DEPTH-1:0] select;
+  // equal scores. Nothing may be added here: no bypass, no retiming. The entry
+  // comes as a one-hot select from a register, which keeps a decoder out of
+  // the loop.
+  logic        held_valid;
+  logic [15:0] held_score;
+  logic        take;
+
+  // Each read bit is one balanced AND-OR reduction across the entries.
+  logic [PEAK_DEPTH-1:0] score_column [16];
 
   always_comb begin
-    held_valid = 1'b0;
-    held_score = 16'd0;
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      held_valid = held_valid | (select[i] & entry_valid[i]);
-      held_score = held_score | ({16{select[i]}} & entry_score[i]);
+      for (int b = 0; b < 16; b++) begin
+        score_column[b][i] = entry_score[i][b];
+      end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < PEAK_DEPTH; i++) begin
-      select[i] = (claim_index == 6'(i));
+    held_valid = |(claim_select & entry_valid);
+    for (int b = 0; b < 16; b++) begin
+      held_score[b] = |(claim_select & score_column[b]);
     end
   end
 
@@ -56,7 +60,7 @@ module pts_claim_table #(
     for (int i = 0; i < PEAK_DEPTH; i++) begin
       if (rst | clear) begin
         entry_valid[i] <= 1'b0;
-      end else if (take & select[i]) begin
+      end else if (take & claim_select[i]) begin
         entry_valid[i] <= 1'b1;
       end
     end
@@ -64,7 +68,7 @@ module pts_claim_table #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      if (take & select[i]) begin
+      if (take & claim_select[i]) begin
         entry_score[i]     <= claim_score;
         entry_partner_a[i] <= claim_partner_a;
         entry_partner_b[i] <= claim_partner_b;
@@ -76,15 +80,23 @@ module pts_claim_table #(
   // Acceptance read port
   // ==========================================================================
 
-  // Combinational from the entry flops, so the index is presented in the cycle
-  // the entry is used. An index of PEAK_DEPTH or more reads as an invalid entry.
-  logic [PEAK_DEPTH-1:0] read_select;
+  // Combinational from the entry flops: the one-hot select is presented in
+  // the cycle the entry is used. An all-zero select reads as an invalid entry.
+  logic [28:0]           entry_word   [PEAK_DEPTH];
+  logic [PEAK_DEPTH-1:0] entry_column [29];
 
   always_comb begin
-    read_entry = 29'd0;
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      read_select[i] = (read_index == 6'(i));
-      read_entry     = read_entry | ({29{read_select[i]}} & {entry_valid[i], entry_score[i], entry_partner_a[i], entry_partner_b[i]});
+      entry_word[i]  = {entry_valid[i], entry_score[i], entry_partner_a[i], entry_partner_b[i]};
+      for (int b = 0; b < 29; b++) begin
+        entry_column[b][i] = entry_word[i][b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 29; b++) begin
+      read_entry[b] = |(read_select & entry_column[b]);
     end
   end
 
@@ -94,7 +106,7 @@ module pts_claim_table #(
 
   always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (~claim_valid | (claim_index < 6'(PEAK_DEPTH)));
+      assert (~claim_valid | ((claim_select != '0) & ((claim_select & (claim_select - 1'b1)) == '0)));
       assert (~claim_valid | ~clear);
     end
   end

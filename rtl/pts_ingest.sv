@@ -61,8 +61,7 @@ module pts_ingest (
 
   // Skid buffer
   logic [68:0] skid_entry [SKID_DEPTH];
-  logic [1:0]  skid_write_pointer;
-  logic [1:0]  skid_read_pointer;
+  logic [1:0]  skid_fill;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        ready_next;
@@ -131,24 +130,24 @@ module pts_ingest (
   assign skid_count_next = skid_count + {1'b0, transfer} - {1'b0, pop};
   assign ready_next      = ({1'b0, skid_count_next} + {2'b00, s_axis_tready}) < 3'(SKID_DEPTH);
 
+  // The entries shift towards entry 0 on every pop, so the head beat comes
+  // straight from flip-flops and not through a pointer multiplexer.
+  assign skid_fill = skid_count - {1'b0, pop};
+
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      skid_entry[skid_write_pointer] <= {pin_last, pin_user, pin_data};
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (transfer && (skid_fill == 2'(i))) begin
+        skid_entry[i] <= {pin_last, pin_user, pin_data};
+      end else if (pop && (i < SKID_DEPTH - 1)) begin
+        skid_entry[i] <= skid_entry[(i + 1) % SKID_DEPTH];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_write_pointer <= 2'd0;
-      skid_read_pointer  <= 2'd0;
-      skid_count         <= 2'd0;
+      skid_count <= 2'd0;
     end else begin
-      if (transfer) begin
-        skid_write_pointer <= (skid_write_pointer == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write_pointer + 2'd1;
-      end
-      if (pop) begin
-        skid_read_pointer <= (skid_read_pointer == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read_pointer + 2'd1;
-      end
       skid_count <= skid_count_next;
     end
   end
@@ -165,7 +164,7 @@ module pts_ingest (
   // Head beat
   // ==========================================================================
 
-  assign head         = skid_entry[skid_read_pointer];
+  assign head         = skid_entry[0];
   assign head_data    = head[63:0];
   assign head_segment = head[65:64];
   assign head_type    = head[67:66];
@@ -340,6 +339,16 @@ module pts_ingest (
     config_value     <= head_data[15:0];
     status_dropped   <= dropped_count;
     status_tag       <= pixel_number;
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (~rst) begin
+      assert (~(transfer & ~pop & (skid_count == 2'(SKID_DEPTH))));
+    end
   end
 
 endmodule

@@ -2,62 +2,83 @@
 // pts_min_tree.sv  Best scored lane of four
 // ============================================================================
 
-module pts_min_tree (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic [3:0]  lane_valid,
-  input  logic [63:0] lane_score,
-  input  logic [23:0] lane_const_index,
-  output logic        best_valid,
-  output logic [15:0] best_score,
-  output logic [5:0]  best_const_index
+module pts_min_tree #(
+  parameter int PEAK_DEPTH = 32
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [3:0]            lane_valid,
+  input  logic [63:0]           lane_score,
+  input  logic [23:0]           lane_const_index,
+  output logic                  best_valid,
+  output logic [15:0]           best_score,
+  output logic [5:0]            best_const_index,
+  output logic [PEAK_DEPTH-1:0] best_const_select
 );
 
   // Lane j sits at [16j+15:16j] of lane_score and [6j+5:6j] of lane_const_index.
-  // Every compare keeps the lower lane on equal scores.
+  // best_const_select is best_const_index in one-hot form for the constant
+  // claim table.
 
   // ==========================================================================
-  // Pairs
+  // Pairwise compares
   // ==========================================================================
 
-  logic        low_pick;
-  logic        low_valid;
-  logic [15:0] low_score;
-  logic [5:0]  low_index;
-  logic        high_pick;
-  logic        high_valid;
-  logic [15:0] high_score;
-  logic [5:0]  high_index;
+  // All six compares run side by side. Lane j wins when it is valid, strictly
+  // below every valid lower lane and not above any valid higher lane, which
+  // gives the lower lane on equal scores.
+  logic [15:0] score [4];
+  logic [3:0]  beats [4];
+  logic [3:0]  win;
 
-  assign low_pick   = lane_valid[0] & (~lane_valid[1] | (lane_score[15:0] <= lane_score[31:16]));
-  assign low_valid  = lane_valid[0] | lane_valid[1];
-  assign low_score  = low_pick ? lane_score[15:0] : lane_score[31:16];
-  assign low_index  = low_pick ? lane_const_index[5:0] : lane_const_index[11:6];
-
-  assign high_pick  = lane_valid[2] & (~lane_valid[3] | (lane_score[47:32] <= lane_score[63:48]));
-  assign high_valid = lane_valid[2] | lane_valid[3];
-  assign high_score = high_pick ? lane_score[47:32] : lane_score[63:48];
-  assign high_index = high_pick ? lane_const_index[17:12] : lane_const_index[23:18];
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      score[j] = lane_score[16 * j +: 16];
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (k < j) begin
+          beats[j][k] = ~lane_valid[k] | (score[j] < score[k]);
+        end else if (k > j) begin
+          beats[j][k] = ~lane_valid[k] | (score[j] <= score[k]);
+        end else begin
+          beats[j][k] = 1'b1;
+        end
+      end
+      win[j] = lane_valid[j] & (&beats[j]);
+    end
+  end
 
   // ==========================================================================
-  // Final
+  // Selection
   // ==========================================================================
 
-  logic final_pick;
+  logic [15:0] win_score;
+  logic [5:0]  win_index;
 
-  assign final_pick = low_valid & (~high_valid | (low_score <= high_score));
+  always_comb begin
+    win_score = 16'd0;
+    win_index = 6'd0;
+    for (int j = 0; j < 4; j++) begin
+      win_score = win_score | ({16{win[j]}} & score[j]);
+      win_index = win_index | ({6{win[j]}} & lane_const_index[6 * j +: 6]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       best_valid <= 1'b0;
     end else begin
-      best_valid <= low_valid | high_valid;
+      best_valid <= |lane_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    best_score       <= final_pick ? low_score : high_score;
-    best_const_index <= final_pick ? low_index : high_index;
+    best_score       <= win_score;
+    best_const_index <= win_index;
+    for (int i = 0; i < PEAK_DEPTH; i++) begin
+      best_const_select[i] <= (win_index == 6'(i));
+    end
   end
 
 endmodule

@@ -44,10 +44,13 @@ module pts_output (
   logic        merge_last;
 
   logic        skid_valid;
+  logic        skid_hold;
+  logic        skid_select;
   logic [63:0] skid_data;
   logic [3:0]  skid_user;
   logic        skid_last;
   logic        port_load;
+  logic        port_data_load;
 
   // ==========================================================================
   // Merge
@@ -83,10 +86,11 @@ module pts_output (
   // Skid register
   // ==========================================================================
 
-  // Every accepted word is copied here, so only the valid flag depends on
-  // m_axis_tready.
+  // The skid register follows the merge word whenever it is empty, so its
+  // load enable is a flip-flop and not the accept logic. An empty skid
+  // register is never read.
   always_ff @(posedge clk) begin
-    if (merge_accept) begin
+    if (~skid_hold) begin
       skid_data <= merge_data;
       skid_user <= merge_user;
       skid_last <= merge_last;
@@ -106,18 +110,56 @@ module pts_output (
   always_ff @(posedge clk) begin
     if (rst | rst_port) begin
       m_axis_tvalid <= 1'b0;
-      skid_valid    <= 1'b0;
     end else if (port_load) begin
       m_axis_tvalid <= skid_valid | merge_accept;
-      skid_valid    <= 1'b0;
+    end
+  end
+
+  // Skid valid copies
+  // Three equal flip-flops, each in its own kept process so that synthesis
+  // does not merge them. skid_valid steers the handshakes, skid_hold and
+  // skid_select drive the wide load enables and the port data select.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst | rst_port) begin
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      skid_valid <= 1'b0;
     end else if (merge_accept) begin
       skid_valid <= 1'b1;
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (port_load & (skid_valid | merge_accept)) begin
-      m_axis_tdata <= skid_valid ? skid_data : merge_data;
+    if (rst | rst_port) begin
+      skid_hold <= 1'b0;
+    end else if (port_load) begin
+      skid_hold <= 1'b0;
+    end else if (merge_accept) begin
+      skid_hold <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst | rst_port) begin
+      skid_select <= 1'b0;
+    end else if (port_load) begin
+      skid_select <= 1'b0;
+    end else if (merge_accept) begin
+      skid_select <= 1'b1;
+    end
+  end
+
+  // port data
+  // merge_valid stands for merge_accept here, which it equals whenever the
+  // skid register is empty.
+  assign port_data_load = port_load & (skid_select | merge_valid);
+
+  always_ff @(posedge clk) begin
+    if (port_data_load) begin
+      m_axis_tdata <= skid_select ? skid_data : merge_data;
     end
   end
 
@@ -125,9 +167,9 @@ module pts_output (
     if (rst | rst_port) begin
       m_axis_tuser <= 4'd0;
       m_axis_tlast <= 1'b0;
-    end else if (port_load & (skid_valid | merge_accept)) begin
-      m_axis_tuser <= skid_valid ? skid_user : merge_user;
-      m_axis_tlast <= skid_valid ? skid_last : merge_last;
+    end else if (port_data_load) begin
+      m_axis_tuser <= skid_select ? skid_user : merge_user;
+      m_axis_tlast <= skid_select ? skid_last : merge_last;
     end
   end
 

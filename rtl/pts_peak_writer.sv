@@ -203,11 +203,12 @@ module pts_peak_writer #(
   logic [5:0]  fifo_write_pointer_next;
   logic [5:0]  fifo_read_pointer;
   logic [1:0]  store_count;
-  logic [45:0] store_first;
   logic [45:0] fifo_head;
 
+  // Every kept peak is written, also one that bypasses the FIFO, and a
+  // bypass then advances the read pointer past it. The entry writes then
+  // depend on the arrival alone and not on the write selection.
   assign store_count = {1'b0, keep_first} + {1'b0, keep_second} - {1'b0, bypass};
-  assign store_first = bypass ? second_entry : first_entry;
 
   always_comb begin
     if (fifo_write_pointer == 6'(PEAK_DEPTH - 1)) begin
@@ -228,9 +229,9 @@ module pts_peak_writer #(
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PEAK_DEPTH; j++) begin
-      if ((store_count != 2'd0) & (fifo_write_pointer == 6'(j))) begin
-        fifo[j] <= store_first;
-      end else if ((store_count == 2'd2) & (fifo_write_pointer_next == 6'(j))) begin
+      if (keep_first & (fifo_write_pointer == 6'(j))) begin
+        fifo[j] <= first_entry;
+      end else if (keep_second & (fifo_write_pointer_next == 6'(j))) begin
         fifo[j] <= second_entry;
       end
     end
@@ -242,16 +243,16 @@ module pts_peak_writer #(
       fifo_read_pointer  <= 6'd0;
       stored             <= 6'd0;
     end else begin
-      if (store_count == 2'd2) begin
+      if (keep_first & keep_second) begin
         if (fifo_write_pointer_next == 6'(PEAK_DEPTH - 1)) begin
           fifo_write_pointer <= 6'd0;
         end else begin
           fifo_write_pointer <= fifo_write_pointer_next + 6'd1;
         end
-      end else if (store_count == 2'd1) begin
+      end else if (keep_first) begin
         fifo_write_pointer <= fifo_write_pointer_next;
       end
-      if (pop_stored) begin
+      if (pop_stored | bypass) begin
         if (fifo_read_pointer == 6'(PEAK_DEPTH - 1)) begin
           fifo_read_pointer <= 6'd0;
         end else begin

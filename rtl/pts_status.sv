@@ -38,6 +38,9 @@ module pts_status #(
   logic [15:0] trailer_count;
   logic [15:0] error_count;
   logic [7:0]  overflow_count;
+  logic [15:0] next_trailer_count;
+  logic [15:0] next_error_count;
+  logic [7:0]  next_overflow_count;
 
   // ==========================================================================
   // Request queue
@@ -77,18 +80,31 @@ module pts_status #(
   // Trailer counters
   // ==========================================================================
 
+  // Each counter keeps its incremented value in a register of its own, so
+  // trailer_sent, which arrives late from the output, only selects between
+  // two registers and never enters a carry chain. The incremented copy lags
+  // its counter by one cycle after a count. This is safe because the output
+  // takes nothing in the cycle after a trailer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      trailer_count  <= 16'd0;
-      error_count    <= 16'd0;
-      overflow_count <= 8'd0;
-    end else if (trailer_sent) begin
-      trailer_count <= trailer_count + 16'd1;
-      if (trailer_error) begin
-        error_count <= error_count + 16'd1;
-      end
-      if (trailer_overflow) begin
-        overflow_count <= overflow_count + 8'd1;
+      trailer_count       <= 16'd0;
+      error_count         <= 16'd0;
+      overflow_count      <= 8'd0;
+      next_trailer_count  <= 16'd1;
+      next_error_count    <= 16'd1;
+      next_overflow_count <= 8'd1;
+    end else begin
+      next_trailer_count  <= trailer_count + 16'd1;
+      next_error_count    <= error_count + 16'd1;
+      next_overflow_count <= overflow_count + 8'd1;
+      if (trailer_sent) begin
+        trailer_count <= next_trailer_count;
+        if (trailer_error) begin
+          error_count <= next_error_count;
+        end
+        if (trailer_overflow) begin
+          overflow_count <= next_overflow_count;
+        end
       end
     end
   end
@@ -113,5 +129,17 @@ module pts_status #(
                         queue_dropped[read_pointer],
                         error_count,
                         trailer_count};
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (~rst & trailer_sent) begin
+      assert (next_trailer_count == trailer_count + 16'd1);
+      assert (next_error_count == error_count + 16'd1);
+      assert (next_overflow_count == overflow_count + 8'd1);
+    end
+  end
 
 endmodule
