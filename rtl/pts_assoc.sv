@@ -533,7 +533,15 @@ module pts_assoc #(
       pair_up_amplitude <= next_amplitude;
       pair_window_high  <= next_window_high;
       pair_window_under <= next_window_under;
-      pair_down         <= next_first;
+    end
+  end
+
+  // Cleared between up peaks, so that the acceptance can share the read port
+  always_ff @(posedge clk) begin
+    if (rst | (state == PIXEL_WAIT) | (pair_last & ~take)) begin
+      pair_down <= '0;
+    end else if (take) begin
+      pair_down <= next_first;
     end else if (pair_active) begin
       pair_down <= pair_down << 1;
     end
@@ -942,8 +950,8 @@ module pts_assoc #(
     lookup_trailer      <= issue_trailer;
     lookup_index        <= issue_index;
     lookup_claim        <= claim_entry_up;
-    accept_down_select  <= decode(claim_entry_up[11:6]);
-    accept_const_select <= decode(claim_entry_up[5:0]);
+    accept_down_select  <= decode(claim_entry_up[11:6]) & {PEAK_DEPTH{state == PIXEL_ACCEPT}};
+    accept_const_select <= decode(claim_entry_up[5:0]) & {PEAK_DEPTH{state == PIXEL_ACCEPT}};
     offer_trailer       <= lookup_trailer;
     offer_index         <= lookup_index;
   end
@@ -957,15 +965,14 @@ module pts_assoc #(
     accept_const_position <= const_read_entry[0][13:0];
   end
 
+  // The pair and lane selects are all zero once scoring has drained and the
+  // acceptance selects are zero outside acceptance, so the ports merge by OR.
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 1; j < 4; j++) begin
       const_read_select[j] = lane_in_select[j];
     end
-    down_read_select = pair_down;
-    if (state == PIXEL_ACCEPT) begin
-      down_read_select     = accept_down_select;
-      const_read_select[0] = accept_const_select;
-    end
+    const_read_select[0] = lane_in_select[0] | accept_const_select;
+    down_read_select     = pair_down | accept_down_select;
   end
 
   assign accept_trailer        = offer_trailer;
@@ -1014,6 +1021,10 @@ module pts_assoc #(
 
       // the first claim-table read comes after the last claim write
       assert (~issue_valid | ~claim_in_flight);
+
+      // shared register-file read ports never see two selects
+      assert (~(|pair_down) | ~(|accept_down_select));
+      assert (~(|lane_in_select[0]) | ~(|accept_const_select));
     end
   end
 
