@@ -1,0 +1,170 @@
+# ==============================================================================
+# Makefile  Build targets of the PTS block
+# ==============================================================================
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+include flow/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+BUILD    = build/$(DESIGN_NAME)
+LOGS     = $(BUILD)/logs
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+STAGE    = flow/scripts/stage.sh
+
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+# ------------------------------------------------------------------------------
+# Inputs shared by the OpenROAD stages
+# ------------------------------------------------------------------------------
+COMMON_INPUTS      = flow/scripts/common.tcl \
+                     flow/constraints/pts_flow.sdc \
+                     flow/constraints/pts_common.sdc
+COMMON_SETTINGS    = CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
+
+SYNTH_SETTINGS     = PEAK_DEPTH VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
+                     SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS
+FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT CORE_MARGIN \
+                     PLACE_SITE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+MACRO_SETTINGS     = MACRO_MASTER MACRO_HALO MACRO_CHANNEL NORTH_BAND
+PIN_SETTINGS       = PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+PDN_SETTINGS       = MACRO_HALO
+REGION_SETTINGS    = REGION_MODULES REGION_DENSITY
+PLACE_SETTINGS     = PLACE_DENSITY ROUTING_LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SCAN_SETTINGS      = SCAN_CHAINS
+REPAIR_SETTINGS    = SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: synth floorplan place check-floorplan ci-flow clean-flow FORCE
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: FORCE
+	@$(STAGE) $@ $(LOGS)/1_synth.log \
+	    "$(VERILOG_FILES) flow/scripts/synth.sh flow/scripts/count_cells.tcl" \
+	    "$(call settings,$(SYNTH_SETTINGS))" \
+	    flow/scripts/synth.sh
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+floorplan: $(BUILD)/2_5_region.odb
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v FORCE
+	@$(STAGE) $@ $(LOGS)/2_1_floorplan.log \
+	    "$< flow/scripts/floorplan.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(FLOORPLAN_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/floorplan.tcl
+
+$(BUILD)/2_2_macro_place.odb: $(BUILD)/2_1_floorplan.odb FORCE
+	@$(STAGE) $@ $(LOGS)/2_2_macro_place.log \
+	    "$< flow/scripts/macro_place.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(MACRO_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/macro_place.tcl
+
+$(BUILD)/2_3_pin_place.odb: $(BUILD)/2_2_macro_place.odb FORCE
+	@$(STAGE) $@ $(LOGS)/2_3_pin_place.log \
+	    "$< flow/scripts/pin_place.tcl flow/pins.order $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(PIN_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/pin_place.tcl
+
+$(BUILD)/2_4_pdn.odb: $(BUILD)/2_3_pin_place.odb FORCE
+	@$(STAGE) $@ $(LOGS)/2_4_pdn.log \
+	    "$< flow/scripts/pdn.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(PDN_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/pdn.tcl
+
+$(BUILD)/2_5_region.odb: $(BUILD)/2_4_pdn.odb FORCE
+	@$(STAGE) $@ $(LOGS)/2_5_region.log \
+	    "$< flow/scripts/region.tcl $(BUILD)/1_synth.v $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(REGION_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/region.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_5_region.odb FORCE
+	@$(STAGE) $@ $(LOGS)/3_1_global_place.log \
+	    "$< flow/scripts/global_place.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(PLACE_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/global_place.tcl
+
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_global_place.odb FORCE
+	@$(STAGE) $@ $(LOGS)/3_2_scan.log \
+	    "$< flow/scripts/scan_stitch.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(SCAN_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/scan_stitch.tcl
+
+$(BUILD)/3_3_repair_design.odb: $(BUILD)/3_2_scan.odb FORCE
+	@$(STAGE) $@ $(LOGS)/3_3_repair_design.log \
+	    "$< flow/scripts/repair_design.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(REPAIR_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/repair_design.tcl
+
+$(BUILD)/3_4_repair_timing.odb: $(BUILD)/3_3_repair_design.odb FORCE
+	@$(STAGE) $@ $(LOGS)/3_4_repair_timing.log \
+	    "$< flow/scripts/repair_timing.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(REPAIR_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/repair_timing.tcl
+
+$(BUILD)/3_place.odb: $(BUILD)/3_4_repair_timing.odb FORCE
+	@$(STAGE) $@ $(LOGS)/3_5_detail_place.log \
+	    "$< flow/scripts/detail_place.tcl flow/scripts/report_place.tcl flow/scripts/layout_image.py $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS))" \
+	    $(OPENROAD) flow/scripts/detail_place.tcl
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+CHECK_FLOORPLAN = $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan.log 2>&1 || { cat $(LOGS)/check_floorplan.log; exit 1; }
+	@cat $(LOGS)/check_floorplan.log
+	@echo "check-floorplan: a pin order with two pins swapped must fail"
+	@if CHECK_PINS_ORDER=tests/cases/pins_swapped.order $(CHECK_FLOORPLAN) \
+	        > $(LOGS)/check_floorplan_swapped.log 2>&1; then \
+	    echo "check-floorplan passed a swapped pin order"; exit 1; \
+	 else grep "FAIL" $(LOGS)/check_floorplan_swapped.log; fi
+	@echo "check-floorplan: settings with the wrong aspect must fail"
+	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.mk $(CHECK_FLOORPLAN) \
+	        > $(LOGS)/check_floorplan_aspect.log 2>&1; then \
+	    echo "check-floorplan passed a wrong aspect"; exit 1; \
+	 else grep "FAIL" $(LOGS)/check_floorplan_aspect.log; fi
+
+ci-flow: synth place check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD) build/orfs
+
+FORCE:
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+SIGNOFF   = signoff run signoff/pts.toml -j $(NUM_CORES)
+CASES_TMP = build/cases
+
+.PHONY: ci ci-function ci-model ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+
+# model self-checks, and the committed cases equal the generator's output
+ci-model:
+	python3 model/test_model.py
+	rm -rf $(CASES_TMP)
+	python3 model/gen_cases.py --depth $(PEAK_DEPTH) --out $(CASES_TMP) > /dev/null
+	diff -r -q $(CASES_TMP) tests/cases --exclude='*.order' --exclude='*.mk'
+
+# lock, design, bench and mutants on the RTL
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# constraints and taps on the placed database
+ci-early: $(BUILD)/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_place.odb

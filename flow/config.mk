@@ -1,0 +1,97 @@
+# ==============================================================================
+# config.mk  ORFS synthesis settings for the PTS block
+# ==============================================================================
+
+export PROJECT_ROOT    := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME      = pts
+export DESIGN_NICKNAME  = pts
+export PLATFORM         = ihp-sg13g2
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# The file list is the one in design.json, so synthesis and sign-off read the
+# same RTL.
+DESIGN_FILES           := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES   ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE        ?= $(PROJECT_ROOT)/flow/constraints/pts_flow.sdc
+
+# peak-list depth, legal 24 to 40
+export PEAK_DEPTH      ?= 24
+export VERILOG_TOP_PARAMS = PEAK_DEPTH $(PEAK_DEPTH)
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+export MACRO_MASTER     = RM_IHPSG13_1P_256x64_c2_bm_bist
+# The platform's copy of the Liberty gives A_DOUT a maximum capacitance of
+# 6.4e-14 pF, which stops repair_design (RSZ-0169). The kit's own views are
+# otherwise equal and give 0.064 pF.
+export MACRO_LIB_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/$(MACRO_MASTER).lef
+export ADDITIONAL_LIBS  = $(MACRO_LIB_DIR)/$(MACRO_MASTER)_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(MACRO_LIB_DIR)/$(MACRO_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(MACRO_LIB_DIR)/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+
+# Cells are mapped against the slow corner, the one that sets the clock.
+export LIB_FILES        = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export ABC_CLOCK_PERIOD_IN_PS  = 7500
+
+# The area script maps for delay on this kit; the speed script left slower
+# logic. Its buffers are removed before the floorplan and counted apart.
+export ABC_AREA                = 1
+export REMOVE_ABC_BUFFERS      = 1
+
+# Modules are kept, so every cell of a unit carries its instance path
+# (u_assoc/u_claim_up/...). The placement region then takes the whole claim
+# loop by path, combinational cells included. Flat synthesis names only the
+# registers and would leave the read multiplexers and comparators outside.
+export SYNTH_HIERARCHICAL      = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export CORE_UTILIZATION        = 52
+export CORE_WIDTH_TO_HEIGHT    = 1.4
+export CORE_MARGIN             = 10
+export PLACE_SITE              = CoreSite
+
+export MACRO_HALO              = 10
+export MACRO_CHANNEL           = 100
+export NORTH_BAND              = 120
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = TopMetal1
+export PIN_LAYER_HORIZONTAL    = Metal3
+export PIN_LAYER_VERTICAL      = Metal2
+
+# claim tables, min tree and lanes
+export REGION_MODULES          = pts_claim_table pts_min_tree pts_lane
+export REGION_DENSITY          = 0.65
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export SCAN_CHAINS             = 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY           = 0.62
+export ROUTING_LAYER_ADJUSTMENT = 0.30
+export HOLD_SLACK_MARGIN       = 0.03
+export SETUP_SLACK_MARGIN      = 0.0

@@ -1,0 +1,66 @@
+# ==============================================================================
+# pdn.tcl  Power grid for the cell rows and the SRAM macros
+# ==============================================================================
+
+source flow/scripts/common.tcl
+
+open_stage 2_3_pin_place
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+# The kit has no tap or end cells. Rows are cut around the macros instead,
+# which leaves a keep-out of MACRO_HALO on every side of each macro.
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+# The array supply of the macros runs from VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+# Metal1 and Metal5 both run horizontally here, so the follow-pin rails are
+# tied straight to the vertical TopMetal1 stripes by via stacks. The
+# TopMetal1 stripes are the block's supply pins. TopMetal2 stays empty.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+
+add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+# Horizontal Metal5 straps cross the macros' vertical Metal4 supply stripes.
+# VDD! covers only the 38.8 um beside the pin edge (apart from four central
+# stripes), so the 20 um pitch puts two VDD straps in that band whether the
+# macro stands R0 (band at its foot) or MX (band at its head).
+define_pdn_grid -name sram -macro -cells $::env(MACRO_MASTER) -voltage_domains CORE \
+    -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+
+add_pdn_stripe  -grid sram -layer Metal5 -width 2.00 -spacing 8.00 -pitch 20.0 -offset 4.0
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $reports_dir/grid_$net.rpt
+}
+
+save_stage 2_4_pdn
