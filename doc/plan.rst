@@ -654,7 +654,9 @@ placement. Tie cells are counted apart from the 33,000 but take area.
 
 The floorplan stage derives the outline at D = 24 from the cell area before
 placement, with the scan flip-flops and tie cells that the flow adds, at 52%
-starting utilisation and an aspect ratio of 1.4 to 1. Table 12 gives the result.
+starting utilisation and an aspect ratio of 1.4 to 1. Table 12 gives the result
+of run P3 (commit 1bdf3b6), whose RTL has 2,294 more logic cells than the first
+synthesis at D = 24 after the timing changes.
 The macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
 
 .. list-table:: Table 12. Area and outline at D = 24
@@ -665,14 +667,12 @@ The macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
      - Value
    * - Eight macros
      - 745,444 um2
-   * - Cells with scan flip-flops and 12,432 tie cells
-     - 1,241,291 um2
-   * - Tie cells alone
-     - 90,227 um2
+   * - Cells with scan flip-flops and tie cells
+     - 1,267,663 um2
    * - Core
-     - 2,313.12 x 1,651.86 um (aspect 1.400)
+     - 2,327.52 x 1,663.20 um (aspect 1.399)
    * - Die
-     - 2,333.28 x 1,674.54 um
+     - 2,347.68 x 1,685.88 um
    * - Starting utilisation
      - 52.00%
 
@@ -685,7 +685,7 @@ RTL.
 9 Floorplan
 ===========
 
-The core is a rectangle of 2,313.12 by 1,651.86 um (section 8) with its long side
+The core is a rectangle of 2,327.52 by 1,663.20 um (section 8) with its long side
 north. The drawing shows the arrangement, north at the top.
 
 ::
@@ -717,7 +717,7 @@ The spectrum buffers stand in two columns against the west and east core edges,
 half A west and half B east, in R0 with their pins on the south side. Each has a
 channel of at least 80 um below it for its input registers, capture register and
 drivers. The CFAR sits in the spine between the columns, which is
-2,313.12 - 2 x 784.48, about 744 um wide. The two peak-list macros sit at the
+2,327.52 - 2 x 784.48, about 759 um wide. The two peak-list macros sit at the
 south edge under the columns, flipped (MX) so that their pins face the
 association band. The clock, reset and scan pins are placed between them.
 

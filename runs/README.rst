@@ -1,0 +1,76 @@
+=============
+PTS run table
+=============
+
+1 Runs
+======
+
+Every run used 8 threads. Timing is at the slow corner (slow_1p08V_125C) with
+placement parasitics and ideal clocks, 5% derate and 0.225 ns setup
+uncertainty, with scan flip-flops and clock gates in the netlist. Hold is
+given at the slow and the fast corner. No run has reached global routing, so
+overflow and DRC counts do not exist yet. Table 1 lists the runs.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow / fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2), utilisation
+     - Record
+   * - S1
+     - 759ec44, D = 32
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,150,645 without buffers
+     - synth_first.rst
+   * - S2
+     - 759ec44, D = 24
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 995,578 without buffers
+     - synth_first.rst
+   * - P1
+     - working tree after 759ec44
+     - placement
+     - -2.023
+     - -2,574
+     - -0.703 / -0.292
+     - not run
+     - not run
+     - 1,324,726, 54.18%
+     - place_repair.rst
+   * - P2
+     - working tree after 759ec44
+     - placement
+     - -0.963
+     - -505
+     - -0.698 / -0.290
+     - not run
+     - not run
+     - about 1,325,000
+     - place_repair.rst
+   * - P3
+     - 1bdf3b6
+     - placement
+     - -1.397
+     - -1,537
+     - -0.703 / -0.292
+     - not run
+     - not run
+     - 1,346,631, 54.04%
+     - place_p3.rst
