@@ -9,7 +9,7 @@ open_stage 3_2_scan
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-repair_design -buffer_gain 4.0
+repair_design
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/repair_design_drv.txt
 report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $reports_dir/repair_design_setup.txt
