@@ -74,3 +74,13 @@ overflow and DRC counts do not exist yet. Table 1 lists the runs.
      - not run
      - 1,346,631, 54.04%
      - place_p3.rst
+   * - P4
+     - ea3acef
+     - failed in repair_design
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - place_p4.rst
