@@ -11,7 +11,10 @@ global placement, scan stitching, repair_design, repair_timing and detailed
 placement. The stages took 56, 8, 2, 1, 3, 2, 80, 1, 145, 116 and 62 seconds.
 The report excerpts are in ``p3/`` and the picture is ``placed.png``. The
 floorplan and scan check and ``signoff run --early`` both passed on this
-database (lock, sdc, constrained and exceptions, SIGNOFF PARTIAL).
+database (lock, sdc, constrained and exceptions, SIGNOFF PARTIAL). The same
+flow from a clean clone of commit 2cc8bba, whose flow files equal 1bdf3b6's,
+gave the same timing to the picosecond, so the pinned thread count makes the
+run repeat.
 
 2 Results
 =========
