@@ -1,5 +1,5 @@
 # ==============================================================================
-# config.mk  ORFS synthesis settings for the PTS block
+# config.mk  Flow settings of the PTS block by stage
 # ==============================================================================
 
 export PROJECT_ROOT    := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -52,8 +52,8 @@ export LIB_FILES        = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND      = slang
 export ABC_CLOCK_PERIOD_IN_PS  = 7500
 
-# The area script maps for delay on this kit; the speed script left slower
-# logic. Its buffers are removed before the floorplan and counted apart.
+# ABC's area script, which maps for delay as well. The buffers that ABC adds
+# are removed before the floorplan and counted apart.
 export ABC_AREA                = 1
 export REMOVE_ABC_BUFFERS      = 1
 
@@ -66,6 +66,7 @@ export SYNTH_HIERARCHICAL      = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# starting utilisation with scan flip-flops, tie cells and macros
 export CORE_UTILIZATION        = 52
 export CORE_WIDTH_TO_HEIGHT    = 1.4
 export CORE_MARGIN             = 10
@@ -93,5 +94,4 @@ export SCAN_CHAINS             = 8
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY           = 0.62
 export ROUTING_LAYER_ADJUSTMENT = 0.30
-export HOLD_SLACK_MARGIN       = 0.03
 export SETUP_SLACK_MARGIN      = 0.0

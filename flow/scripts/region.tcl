@@ -27,9 +27,7 @@ foreach inst $members {
 # The band lies between the peak-list macros on the south edge and the
 # channel below the lowest spectrum macros. The region is centred in it and
 # sized for its cells at REGION_DENSITY, twice as wide as high. It is
-# exclusive: an inclusive region is still a fence to the legaliser, which
-# pushed the other cells that global placement had left inside it out by up
-# to 300 um.
+# exclusive, so that global placement keeps other cells out of it.
 set band_low  0
 set band_high 1e9
 foreach inst [macros] {

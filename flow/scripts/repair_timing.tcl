@@ -11,6 +11,6 @@ estimate_parasitics -placement
 
 # Clocks are still ideal, so only setup is repaired here. Hold is repaired
 # once the clock tree is built.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 save_stage 3_4_repair_timing
