@@ -84,3 +84,13 @@ overflow and DRC counts do not exist yet. Table 1 lists the runs.
      - not run
      - 
      - place_p4.rst
+   * - P5
+     - 4cd2d90
+     - placement
+     - -1.213
+     - -742
+     - -0.703 / -0.292
+     - not run
+     - not run
+     - 1,347,078, 54.05%
+     - place_p5.rst
