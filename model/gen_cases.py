@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pts_model as model
-from pts_model import Beat, Config, Gap, Reset, BINS, BEATS
+from pts_model import Beat, Config, Gap, Hold, Reset, BINS, BEATS
 
 # ------------------------------------------------------------------------------
 # Stream builders
@@ -435,16 +435,51 @@ def case_backpressure(depth):
 # Case: errors
 # ------------------------------------------------------------------------------
 
+def half_reuse_aborts(rng, depth):
+    # Pixel p has a full up segment, and a constant beat with TLAST where the
+    # down segment is due aborts it while the CFAR still reads p's up buffer.
+    # Pixel p + 1 aborts on the early TLAST of a three-beat up segment whose
+    # second beat carries the reserved type, which is ignored after a
+    # packet's first beat. Pixel p + 2 reuses p's half at once and must show
+    # none of p's peaks. A second round ends the constant packet one beat
+    # later and aborts p + 1 on a reserved packet after its up segment.
+    entries = []
+    for second in (False, True):
+        first = typical_scene(rng, 4)
+        check = typical_scene(rng, 3)
+        leaked = [first[0], check[1], check[2]]
+        if pixel_words(check, model.RESET_CONFIG, depth) == pixel_words(leaked, model.RESET_CONFIG, depth):
+            raise AssertionError("errors case: pixel after the aborts is not sensitive to the earlier up list")
+        entries += segment_packet(first[0], 0)
+        if not second:
+            entries += segment_packet(first[2], 2, beats=1, last_at=1)
+            entries += [Beat(rng.getrandbits(64), SPECTRUM_USER[0], 0),
+                        Beat(rng.getrandbits(64), RESERVED_USER, 0),
+                        Beat(rng.getrandbits(64), RESERVED_USER, 1)]
+        else:
+            entries += segment_packet(first[2], 2, beats=2, last_at=2)
+            entries += segment_packet(typical_scene(rng, 2)[0], 0) + reserved_packet(3, rng)
+        entries += pixel_packets(check)
+    return entries
+
+
 def case_errors(depth):
-    """Malformed traffic, each fault followed by good pixels that must come out exactly (R6). Inside a
+    """Malformed traffic, each fault followed by good pixels that must come out exactly (R6). It opens on
+    an idle block with aborts that hand a half back while the CFAR may still read it, each followed at
+    once by a good pixel in that half. Inside a
     pixel: early TLAST in each of the three segments, missing TLAST on beat 256 of the up and the
     constant segment (the second swallows the next pixel's up segment, a third swallows a configuration
     packet that must not take effect), a constant segment where the down
     segment is due, a second up segment, a reserved packet, a configuration packet whose write must not
     take effect, a status request that must not be answered, a segment with the invalid segment code, and
-    a one-beat up segment. Between pixels: stray down and constant segments, reserved packets and a
+    a one-beat up segment. A configuration packet between the up and down segments aborts the pixel
+    without its write, and the down and constant segments behind it are dropped and counted as packets
+    between pixels. Between pixels: stray down and constant segments, reserved packets and a
     spectrum packet with segment code 3, all dropped and counted. One good pixel carries changing TUSER
-    on its later beats, which must be ignored. Status requests report the error and drop counts. The case
+    on its later beats, which must be ignored. Status requests report the error and drop counts. An
+    output hold of 9,000 cycles on an empty output then covers eight aborted pixels of four kinds, a
+    good pixel among them and the opening aborts again, so trailers queue and s_axis_tready must hold
+    the source back. The case
     ends with 240 one-beat pixels, which carry the pixel number past 255, and status requests among and
     after them."""
     rng = random.Random(3003)
@@ -456,6 +491,7 @@ def case_errors(depth):
     def fresh():
         return typical_scene(rng, rng.randint(1, 3))
 
+    entries += half_reuse_aborts(rng, depth)
     entries += good()
 
     # early TLAST in each segment
@@ -511,6 +547,18 @@ def case_errors(depth):
     entries += reserved_packet(5, rng)
     entries += good()
 
+    # configuration between the up and down segments, not applied, and the
+    # down and constant segments behind it dropped and counted
+    entries += status_packet()
+    spectra = fresh()
+    entries += segment_packet(spectra[0], 0) + config_packet([(0x00, 0xFF)])
+    entries += segment_packet(spectra[1], 1) + segment_packet(spectra[2], 2)
+    check = typical_scene(rng, 3)
+    if pixel_words(check, model.RESET_CONFIG, depth) == pixel_words(check, dropped, depth):
+        raise AssertionError("errors case: pixel after the configuration between segments is not sensitive to it")
+    entries += pixel_packets(check)
+    entries += status_packet()
+
     # configuration inside a pixel, not applied
     spectra = fresh()
     entries += segment_packet(spectra[0], 0) + segment_packet(spectra[1], 1)
@@ -552,6 +600,24 @@ def case_errors(depth):
                                   later_user=lambda index: rng.getrandbits(4))
     entries += good()
     entries += status_packet()
+
+    # aborted pixels queued behind an output stall, which starts on an empty output
+    entries += [Gap(1500), Hold(9000)]
+    for kind in range(8):
+        spectra = fresh()
+        if kind % 4 == 0:
+            entries += segment_packet(spectra[0], 0) + segment_packet(spectra[2], 2, beats=2, last_at=2)
+        elif kind % 4 == 1:
+            entries += segment_packet(spectra[0], 0, beats=1, last_at=1)
+        elif kind % 4 == 2:
+            entries += segment_packet(spectra[0], 0) + reserved_packet(2, rng)
+        else:
+            entries += segment_packet(spectra[0], 0) + segment_packet(spectra[1], 1, beats=40, last_at=40)
+        if kind == 5:
+            entries += good()
+    entries += half_reuse_aborts(rng, depth)
+    entries += status_packet()
+    entries += good()
 
     # pixel numbers past 255 from one-beat pixels, with status requests on the way
     for number in range(240):
@@ -733,6 +799,99 @@ def twin_peak_pixel(rng, depth):
     return config, spectra
 
 
+# ------------------------------------------------------------------------------
+# Dense peaks across a segment boundary
+# ------------------------------------------------------------------------------
+
+# A list that ends with D peaks on the even bins 976 to 1022 is followed at once
+# by one that starts with D peaks on the odd bins 1 to 47. Points can expose at
+# most four peaks of each burst in one pixel, so six pixels repeat the same
+# burst timing and each shows a different quarter of the list indices.
+BURST_END = 976
+BURST_START = 1
+BURST_GROUPS = 6
+
+
+def burst(bins, first, amplitudes, rng):
+    for k, amplitude in enumerate(amplitudes):
+        index = first + 2 * k
+        bins[index] = amplitude
+        for side in (index - 1, index + 1):
+            if 0 <= side < BINS:
+                bins[side] = rng.randint(250, 500)
+    return bins
+
+
+def burst_amplitudes(rng, count, targets, matched):
+    # target k gets amplitude matched[k] on both of its peaks, any other pair two different ones
+    up = [rng.randint(8500, 10000) for _ in range(count)]
+    down = [rng.randint(8500, 10000) for _ in range(count)]
+    for k in range(count):
+        while up[k] in matched or down[k] in matched or down[k] == up[k]:
+            up[k] = rng.randint(8500, 10000)
+            down[k] = rng.randint(8500, 10000)
+    for target, amplitude in zip(targets, matched):
+        up[target] = amplitude
+        down[target] = amplitude
+    return up, down
+
+
+def require_single_pairs(spectra, config, depth):
+    up, down, _ = (peak_list(bins, config.scale, depth) for bins in spectra)
+    for u, peak in enumerate(up):
+        if model.down_candidates(peak.position, down, config) != [u]:
+            raise AssertionError("burst pixel: up peak %d does not pair with down peak %d alone" % (u, u))
+
+
+def peak_list(bins, scale, depth):
+    return model.peak_list(detected(bins, scale), depth)[0]
+
+
+def up_down_burst_pixel(rng, depth, group):
+    # The up list ends in the burst and the down list starts with one. Down
+    # minus up is about -15600 for every pair, so the gate can only pass a
+    # prefix of the constant list, and constant peaks 0 to 3 decide. With W_R
+    # at 0 a triplet scores its amplitude spread, and four chosen pairs whose
+    # amplitudes equal one constant peak's score 0 and win.
+    targets = [group + BURST_GROUPS * k for k in range(4)]
+    matched = rng.sample(range(8600, 9900), 4)
+    up_amplitude, down_amplitude = burst_amplitudes(rng, depth, targets, matched)
+    spectra = [flat_noise(rng), flat_noise(rng), flat_noise(rng)]
+    burst(spectra[0], BURST_END, up_amplitude, rng)
+    burst(spectra[1], BURST_START, down_amplitude, rng)
+    for k, amplitude in enumerate(matched):
+        index = 200 + 100 * k
+        spectra[2][index - 1:index + 2] = [amplitude // 3, amplitude, amplitude // 3]
+    config = Config(0x18, (-15616) & 0xFFFF, (-15584) & 0xFFFF, 0x4000, 0x00, 0x10)
+    require_counts(spectra, config.scale, (depth, depth, 4))
+    require_single_pairs(spectra, config, depth)
+    require_accepted(spectra, config, depth, [(u, u, k, 0) for k, u in enumerate(targets)])
+    return config, spectra
+
+
+def down_const_burst_pixel(rng, depth, group):
+    # The down list ends in the burst and the constant list starts with one.
+    # Up peaks sit a fixed distance below the down peaks, and with a gate of
+    # 16 bins the first four constant candidates of every pair are 4 group to
+    # 4 group + 3, matched by amplitude to four chosen pairs as above.
+    targets = [group + BURST_GROUPS * k for k in range(4)]
+    const_amplitude = [rng.randint(8500, 10000) for _ in range(depth)]
+    matched = const_amplitude[4 * group:4 * group + 4]
+    if len(set(matched)) != 4:
+        raise AssertionError("burst pixel: matched constant amplitudes repeat")
+    up_amplitude, down_amplitude = burst_amplitudes(rng, depth, targets, matched)
+    distance = 32 + 16 * group
+    spectra = [flat_noise(rng), flat_noise(rng), flat_noise(rng)]
+    burst(spectra[0], BURST_END - distance, up_amplitude, rng)
+    burst(spectra[1], BURST_END, down_amplitude, rng)
+    burst(spectra[2], BURST_START, const_amplitude, rng)
+    config = Config(0x18, 16 * distance - 16, 16 * distance + 16, 0x0100, 0x00, 0x10)
+    require_counts(spectra, config.scale, (depth, depth, depth))
+    require_single_pairs(spectra, config, depth)
+    require_accepted(spectra, config, depth, [(u, u, 4 * group + k, 0) for k, u in enumerate(targets)])
+    return config, spectra
+
+
 def case_gate_ties(depth):
     """Directed pixels with peaks placed at exact sixteenth-of-a-bin positions, each after its own
     configuration packet. Gate (R4): with CG = 16 a pair has constant candidates at residual +32 and -32
@@ -871,6 +1030,12 @@ def case_gate_ties(depth):
 
     # two peaks in one beat
     add(*twin_peak_pixel(rng, depth))
+
+    # dense peaks on both sides of the up-down and the down-constant boundary
+    for group in range(BURST_GROUPS):
+        add(*retry(lambda: up_down_burst_pixel(rng, depth, group)))
+    for group in range(BURST_GROUPS):
+        add(*retry(lambda: down_const_burst_pixel(rng, depth, group)))
 
     for packet in pixels:
         entries += packet

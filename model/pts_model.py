@@ -37,6 +37,9 @@ Beat = namedtuple("Beat", "data user last")
 Word = namedtuple("Word", "data user last")
 Reset = namedtuple("Reset", "required", defaults=(0,))
 Gap = namedtuple("Gap", "cycles")
+# The bench holds m_axis_tready low for a Hold while input goes on. It moves
+# words in time only, so the model passes it by.
+Hold = namedtuple("Hold", "cycles")
 
 Peak = namedtuple("Peak", "position amplitude snr")
 Triplet = namedtuple("Triplet", "up down const score")
@@ -438,6 +441,8 @@ def encode_input(entry):
         return 1 << 69
     if isinstance(entry, Gap):
         return (1 << 70) | (entry.cycles & 0xFFFF)
+    if isinstance(entry, Hold):
+        return (1 << 70) | (1 << 16) | (entry.cycles & 0xFFFF)
     return entry.data | ((entry.user & 0xF) << 64) | ((entry.last & 1) << 68)
 
 
@@ -445,6 +450,8 @@ def decode_input(value):
     if (value >> 69) & 1:
         return Reset()
     if (value >> 70) & 1:
+        if (value >> 16) & 1:
+            return Hold(value & 0xFFFF)
         return Gap(value & 0xFFFF)
     return Beat(value & ((1 << 64) - 1), (value >> 64) & 0xF, (value >> 68) & 1)
 

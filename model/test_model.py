@@ -173,6 +173,19 @@ def test_framing():
     pts.run(segment(0) + segment(1) + config + segment(2))
     assert pts.config == model.RESET_CONFIG
 
+    # a configuration packet between the up and down segments aborts the pixel, and the down and
+    # constant segments behind it are dropped and counted as packets between pixels
+    config_scale = [Beat(model.config_data(0x00, 0x00FF), model.user_bits(model.PACKET_CONFIG), 1)]
+    pts = model.PtsModel(24)
+    output = pts.run(segment(0) + config_scale + segment(1) + segment(2) + status)
+    assert output == [Word(0x0001_0000_0000_0000, 1, 1), Word(0x1800_0002_0001_0001, 2, 1)]
+    assert pts.config == model.RESET_CONFIG
+
+    # the type on a later beat of a segment is ignored, so this three-beat up segment ends on an early TLAST
+    reserved = model.user_bits(model.PACKET_RESERVED)
+    output = model.run_model(segment(0, 1, 0) + segment(0, 2, 2, reserved) + status, 24)
+    assert output == [Word(0x0001_0000_0000_0000, 1, 1), Word(0x1800_0000_0001_0001, 2, 1)]
+
     # missing TLAST drops up to the next TLAST, which here ends the down segment
     output = model.run_model(segment(0, last_at=0) + segment(1) + segment(2) + status, 32)
     assert output == [Word(0x0001_0000_0000_0000, 1, 1), Word(0x2000_0001_0001_0001, 2, 1)]

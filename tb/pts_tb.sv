@@ -282,6 +282,10 @@ module pts_tb;
   int  quiet_left        = -1;
   int  duty              = 8;
   int  stall_left        = 0;
+  int  hold_left         = 0;
+  int  hold_length       = 0;
+  int  hold_starts       = 0;
+  int  hold_waits        = 0;
 
   // ==========================================================================
   // Output checks
@@ -412,6 +416,7 @@ module pts_tb;
     // pixel boundaries for the workload figures
     if (packet_first) packet_user = entry[67:64];
     if (packet_first && entry[67:64] == 4'b0000) begin
+      if (hold_left > 0) hold_starts++;
       if (pixel_starts == 0) first_pixel_cycle = cycle;
       last_pixel_cycle = cycle;
       pixel_starts++;
@@ -465,7 +470,13 @@ module pts_tb;
     // markers
     while (phase == STREAM && !holding && input_index <= input_count) begin
       entry = input_entries[input_index];
-      if (entry[70]) begin
+      if (entry[70] && entry[16]) begin
+        input_index++;
+        hold_left   = int'(entry[15:0]);
+        hold_length = hold_left;
+        hold_starts = 0;
+        hold_waits  = 0;
+      end else if (entry[70]) begin
         input_index++;
         if (entry[15:0] != 0) begin
           phase = GAP;
@@ -517,6 +528,24 @@ module pts_tb;
   // Output side
   // ==========================================================================
   task automatic drive_sink();
+    // output hold
+    // A case can ask for m_axis_tready low over a stretch of its input. The
+    // input must then be held back once two pixels and the output registers
+    // are full, so a hold that never made the source wait is an error.
+    if (hold_left > 0) begin
+      m_axis_tready <= 1'b0;
+      hold_left--;
+      if (core_rst_n && s_axis_tvalid && !s_axis_tready) hold_waits++;
+      if (hold_left == 0) begin
+        $display("BENCH HOLD cycle %0d: %0d cycles, %0d pixels started, source held back %0d cycles",
+                 cycle, hold_length, hold_starts, hold_waits);
+        if (hold_waits == 0)
+          report_error($sformatf("s_axis_tready never held the source back during an output hold of %0d cycles",
+                                 hold_length));
+      end
+      return;
+    end
+
     case (sink_mode)
       "random": begin
         if (cycle % 128 == 0) duty = random_below(5) == 0 ? 8 : 1 + random_below(8);
