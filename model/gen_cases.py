@@ -903,7 +903,8 @@ def case_gate_ties(depth):
     strictly lower score taking the claims of an earlier one, and saturated scores of 65535 in two
     lanes and two triplets. Window edges: down minus up exactly VW_LO and VW_HI (admitted) and one
     sixteenth outside (rejected), arranged so that a wrongly admitted pair would take the claim, with a
-    negative VW_LO, and an empty window (VW_LO above VW_HI). More than four constant candidates and more
+    negative VW_LO, a low edge below position 0 for an up peak at position 40, and an empty window
+    (VW_LO above VW_HI). More than four constant candidates and more
     than eight down candidates, where the better fifth constant and ninth down peak must be ignored.
     List overflow with D + 6 up peaks, exactly D down peaks and D + 1 constant peaks. CFAR edge cells
     17, 18, 1005 and 1006 next to a large first or last bin, cells exactly on the threshold and one count
@@ -913,8 +914,11 @@ def case_gate_ties(depth):
     amplitudes from 1500 to 65535 the best constant is in lane 0, and with wider gates and matched
     amplitudes it is in lane 1, 2 or 3. Two pixels on the same positions admit crossed pairs through a
     gate of one or two bins, so that entries are claimed again with scores spread over the u16 range. A
-    last pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
-    and fractions exactly on a quotient step, each peak accepted."""
+    pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
+    and fractions exactly on a quotient step, each peak accepted. Twelve pixels end with D peaks in the
+    last D/2 beats of one segment and start the next segment with D more (R3), six across the up-down
+    boundary and six across the down-constant boundary, so the peak FIFO fills at full input rate. Each
+    of the six shows a different four of the D list indices in its points."""
     rng = random.Random(5005)
     entries = []
     live = model.RESET_CONFIG
@@ -971,6 +975,12 @@ def case_gate_ties(depth):
     down = [(3120, 12000), (7919, 10000)]
     const = [(16, 10000)]
     add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 362)])
+
+    # window reaching below position 0, where the low bound is clamped
+    up = [(40, 9000)]
+    down = [(24, 9000)]
+    const = [(16, 9000)]
+    add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 48)])
 
     # empty window
     config = Config(0x30, 0x0100, 0x00FF, 0x0040, 0x10, 0x01)

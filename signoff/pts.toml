@@ -40,3 +40,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "pts_assoc"
+text   = ["default: begin"]
+reason = "the association state has seven codes in three bits, and no input leads to the eighth"
