@@ -900,7 +900,8 @@ def case_gate_ties(depth):
     CG = 0 admits only residual 0. Ties: two lanes equal only after the shift by four, two up peaks
     with equal scores on one down and constant peak (the earlier keeps both claims), one up peak with
     equal scores on two down peaks (the lower down index keeps the up claim), a later triplet with a
-    strictly lower score taking the claims of an earlier one, and saturated scores of 65535 in two
+    strictly lower score taking the claims of an earlier one, down entry 17 taken from a score of 20001
+    by one of 9992 while entry 16 holds 1593, and saturated scores of 65535 in two
     lanes and two triplets. Window edges: down minus up exactly VW_LO and VW_HI (admitted) and one
     sixteenth outside (rejected), arranged so that a wrongly admitted pair would take the claim, with a
     negative VW_LO, a low edge below position 0 for an up peak at position 40, and an empty window
@@ -1005,6 +1006,13 @@ def case_gate_ties(depth):
     down = [(12800, 9000)]
     const = [(160, 9000), (320, 9000)]
     add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 0xFFFF)])
+
+    # down entry 17 claimed again, where the held score differs from entry 16's in bit 14
+    config = Config(0x30, 0x0000, 0x00C0, 0x0008, 0x10, 0xFF)
+    up = [(16 * 408, 9000), (16 * 432, 8745), (16 * 438, 9373)]
+    down = [(16 * (100 + 20 * k), 9000) for k in range(16)] + [(16 * 420, 9100), (16 * 440, 10000)]
+    const = [(16, 10000), (64, 10000), (96, 9100)]
+    add(config, exact_pixel(rng, up, down, const, config), [(0, 16, 2, 1593), (2, 17, 0, 9992)])
 
     # list overflow
     config = Config(0x18, 0x0000, 0x1000, 0x0040, 0x10, 0x01)
