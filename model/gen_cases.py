@@ -754,6 +754,28 @@ def index_pixel(rng, depth, gate, wide):
     return config, spectra
 
 
+def weighted_pixel(rng, depth, weight_range, weight_amplitude):
+    # Index-pixel positions with down peaks up to six sixteenths off, and a gate that admits only
+    # the own constant, so every triplet is scored in lane 0 with a residual. Amplitudes stay within
+    # 2,500 of each other, which keeps the scores of odd weights below saturation.
+    count = min(depth, INDEX_TRIPLETS)
+    up = [16 * (16 + INDEX_UP_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    const = [16 * (20 + INDEX_CONST_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    down = [a + 2 * c + rng.randint(-6, 6) for a, c in zip(up, const)]
+    const_amplitude = [rng.randint(28000, 32000) for _ in range(count)]
+    up_amplitude = [amplitude + rng.randint(-2500, 2500) for amplitude in const_amplitude]
+    down_amplitude = [amplitude + rng.randint(-2500, 2500) for amplitude in const_amplitude]
+    config = Config(0x18, (2 * const[0] - 16) & 0xFFFF, 0x4000, 0x0004, weight_range, weight_amplitude)
+    spectra = exact_pixel(rng, list(zip(up, up_amplitude)), list(zip(down, down_amplitude)),
+                          list(zip(const, const_amplitude)), config)
+    result = model.process_pixel(spectra, config, depth)
+    if [(t.up, t.down, t.const) for t in result.accepted] != [(k, k, k) for k in range(count)]:
+        raise AssertionError("weighted pixel: triplet k is not (k, k, k) for every k")
+    if any(t.score == 0xFFFF for t in result.accepted):
+        raise AssertionError("weighted pixel: a score saturates")
+    return config, spectra
+
+
 def contest_pixel(rng, depth, gate, weight_range, weight_amplitude):
     # Index-pixel positions with a gate of a bin or two, so crossed pairs reach constant peaks near
     # their own and entries are claimed again. Scores come mostly from the amplitudes and span the u16
@@ -914,8 +936,9 @@ def case_gate_ties(depth):
     the peak. Four pixels accept triplet (k, k, k) for every list index k below 24: with CG = 0 and
     amplitudes from 1500 to 65535 the best constant is in lane 0, and with wider gates and matched
     amplitudes it is in lane 1, 2 or 3. Two pixels on the same positions admit crossed pairs through a
-    gate of one or two bins, so that entries are claimed again with scores spread over the u16 range. A
-    pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
+    gate of one or two bins, so that entries are claimed again with scores spread over the u16 range.
+    Two more score every triplet in lane 0 with a residual of up to six sixteenths and odd weights
+    (0xB7 and 0x5D, 0x6B and 0xE3), below saturation. A pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
     and fractions exactly on a quotient step, each peak accepted. Twelve pixels end with D peaks in the
     last D/2 beats of one segment and start the next segment with D more (R3), six across the up-down
     boundary and six across the down-constant boundary, so the peak FIFO fills at full input rate. Each
@@ -1045,6 +1068,10 @@ def case_gate_ties(depth):
     # entries claimed again, scores across the u16 range
     add(*contest_pixel(rng, depth, 0x0010, 0xFF, 0x10))
     add(*contest_pixel(rng, depth, 0x0020, 0x80, 0x10))
+
+    # odd weights in lane 0, scores below saturation
+    add(*retry(lambda: weighted_pixel(rng, depth, 0xB7, 0x5D)))
+    add(*retry(lambda: weighted_pixel(rng, depth, 0x6B, 0xE3)))
 
     # two peaks in one beat
     add(*twin_peak_pixel(rng, depth))
