@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pts_model as model
-from pts_model import Beat, Config, Gap, Reset, BINS, BEATS
+from pts_model import Beat, Config, Gap, Hold, Reset, BINS, BEATS
 
 # ------------------------------------------------------------------------------
 # Stream builders
@@ -435,16 +435,51 @@ def case_backpressure(depth):
 # Case: errors
 # ------------------------------------------------------------------------------
 
+def half_reuse_aborts(rng, depth):
+    # Pixel p has a full up segment, and a constant beat with TLAST where the
+    # down segment is due aborts it while the CFAR still reads p's up buffer.
+    # Pixel p + 1 aborts on the early TLAST of a three-beat up segment whose
+    # second beat carries the reserved type, which is ignored after a
+    # packet's first beat. Pixel p + 2 reuses p's half at once and must show
+    # none of p's peaks. A second round ends the constant packet one beat
+    # later and aborts p + 1 on a reserved packet after its up segment.
+    entries = []
+    for second in (False, True):
+        first = typical_scene(rng, 4)
+        check = typical_scene(rng, 3)
+        leaked = [first[0], check[1], check[2]]
+        if pixel_words(check, model.RESET_CONFIG, depth) == pixel_words(leaked, model.RESET_CONFIG, depth):
+            raise AssertionError("errors case: pixel after the aborts is not sensitive to the earlier up list")
+        entries += segment_packet(first[0], 0)
+        if not second:
+            entries += segment_packet(first[2], 2, beats=1, last_at=1)
+            entries += [Beat(rng.getrandbits(64), SPECTRUM_USER[0], 0),
+                        Beat(rng.getrandbits(64), RESERVED_USER, 0),
+                        Beat(rng.getrandbits(64), RESERVED_USER, 1)]
+        else:
+            entries += segment_packet(first[2], 2, beats=2, last_at=2)
+            entries += segment_packet(typical_scene(rng, 2)[0], 0) + reserved_packet(3, rng)
+        entries += pixel_packets(check)
+    return entries
+
+
 def case_errors(depth):
-    """Malformed traffic, each fault followed by good pixels that must come out exactly (R6). Inside a
+    """Malformed traffic, each fault followed by good pixels that must come out exactly (R6). It opens on
+    an idle block with aborts that hand a half back while the CFAR may still read it, each followed at
+    once by a good pixel in that half. Inside a
     pixel: early TLAST in each of the three segments, missing TLAST on beat 256 of the up and the
     constant segment (the second swallows the next pixel's up segment, a third swallows a configuration
     packet that must not take effect), a constant segment where the down
     segment is due, a second up segment, a reserved packet, a configuration packet whose write must not
     take effect, a status request that must not be answered, a segment with the invalid segment code, and
-    a one-beat up segment. Between pixels: stray down and constant segments, reserved packets and a
+    a one-beat up segment. A configuration packet between the up and down segments aborts the pixel
+    without its write, and the down and constant segments behind it are dropped and counted as packets
+    between pixels. Between pixels: stray down and constant segments, reserved packets and a
     spectrum packet with segment code 3, all dropped and counted. One good pixel carries changing TUSER
-    on its later beats, which must be ignored. Status requests report the error and drop counts. The case
+    on its later beats, which must be ignored. Status requests report the error and drop counts. An
+    output hold of 9,000 cycles on an empty output then covers eight aborted pixels of four kinds, a
+    good pixel among them and the opening aborts again, so trailers queue and s_axis_tready must hold
+    the source back. The case
     ends with 240 one-beat pixels, which carry the pixel number past 255, and status requests among and
     after them."""
     rng = random.Random(3003)
@@ -456,6 +491,7 @@ def case_errors(depth):
     def fresh():
         return typical_scene(rng, rng.randint(1, 3))
 
+    entries += half_reuse_aborts(rng, depth)
     entries += good()
 
     # early TLAST in each segment
@@ -511,6 +547,18 @@ def case_errors(depth):
     entries += reserved_packet(5, rng)
     entries += good()
 
+    # configuration between the up and down segments, not applied, and the
+    # down and constant segments behind it dropped and counted
+    entries += status_packet()
+    spectra = fresh()
+    entries += segment_packet(spectra[0], 0) + config_packet([(0x00, 0xFF)])
+    entries += segment_packet(spectra[1], 1) + segment_packet(spectra[2], 2)
+    check = typical_scene(rng, 3)
+    if pixel_words(check, model.RESET_CONFIG, depth) == pixel_words(check, dropped, depth):
+        raise AssertionError("errors case: pixel after the configuration between segments is not sensitive to it")
+    entries += pixel_packets(check)
+    entries += status_packet()
+
     # configuration inside a pixel, not applied
     spectra = fresh()
     entries += segment_packet(spectra[0], 0) + segment_packet(spectra[1], 1)
@@ -552,6 +600,24 @@ def case_errors(depth):
                                   later_user=lambda index: rng.getrandbits(4))
     entries += good()
     entries += status_packet()
+
+    # aborted pixels queued behind an output stall, which starts on an empty output
+    entries += [Gap(1500), Hold(9000)]
+    for kind in range(8):
+        spectra = fresh()
+        if kind % 4 == 0:
+            entries += segment_packet(spectra[0], 0) + segment_packet(spectra[2], 2, beats=2, last_at=2)
+        elif kind % 4 == 1:
+            entries += segment_packet(spectra[0], 0, beats=1, last_at=1)
+        elif kind % 4 == 2:
+            entries += segment_packet(spectra[0], 0) + reserved_packet(2, rng)
+        else:
+            entries += segment_packet(spectra[0], 0) + segment_packet(spectra[1], 1, beats=40, last_at=40)
+        if kind == 5:
+            entries += good()
+    entries += half_reuse_aborts(rng, depth)
+    entries += status_packet()
+    entries += good()
 
     # pixel numbers past 255 from one-beat pixels, with status requests on the way
     for number in range(240):
@@ -688,6 +754,28 @@ def index_pixel(rng, depth, gate, wide):
     return config, spectra
 
 
+def weighted_pixel(rng, depth, weight_range, weight_amplitude):
+    # Index-pixel positions with down peaks up to six sixteenths off, and a gate that admits only
+    # the own constant, so every triplet is scored in lane 0 with a residual. Amplitudes stay within
+    # 2,500 of each other, which keeps the scores of odd weights below saturation.
+    count = min(depth, INDEX_TRIPLETS)
+    up = [16 * (16 + INDEX_UP_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    const = [16 * (20 + INDEX_CONST_STEP * k) + rng.randint(-2, 2) for k in range(count)]
+    down = [a + 2 * c + rng.randint(-6, 6) for a, c in zip(up, const)]
+    const_amplitude = [rng.randint(28000, 32000) for _ in range(count)]
+    up_amplitude = [amplitude + rng.randint(-2500, 2500) for amplitude in const_amplitude]
+    down_amplitude = [amplitude + rng.randint(-2500, 2500) for amplitude in const_amplitude]
+    config = Config(0x18, (2 * const[0] - 16) & 0xFFFF, 0x4000, 0x0004, weight_range, weight_amplitude)
+    spectra = exact_pixel(rng, list(zip(up, up_amplitude)), list(zip(down, down_amplitude)),
+                          list(zip(const, const_amplitude)), config)
+    result = model.process_pixel(spectra, config, depth)
+    if [(t.up, t.down, t.const) for t in result.accepted] != [(k, k, k) for k in range(count)]:
+        raise AssertionError("weighted pixel: triplet k is not (k, k, k) for every k")
+    if any(t.score == 0xFFFF for t in result.accepted):
+        raise AssertionError("weighted pixel: a score saturates")
+    return config, spectra
+
+
 def contest_pixel(rng, depth, gate, weight_range, weight_amplitude):
     # Index-pixel positions with a gate of a bin or two, so crossed pairs reach constant peaks near
     # their own and entries are claimed again. Scores come mostly from the amplitudes and span the u16
@@ -733,6 +821,99 @@ def twin_peak_pixel(rng, depth):
     return config, spectra
 
 
+# ------------------------------------------------------------------------------
+# Dense peaks across a segment boundary
+# ------------------------------------------------------------------------------
+
+# A list that ends with D peaks on the even bins 976 to 1022 is followed at once
+# by one that starts with D peaks on the odd bins 1 to 47. Points can expose at
+# most four peaks of each burst in one pixel, so six pixels repeat the same
+# burst timing and each shows a different quarter of the list indices.
+BURST_END = 976
+BURST_START = 1
+BURST_GROUPS = 6
+
+
+def burst(bins, first, amplitudes, rng):
+    for k, amplitude in enumerate(amplitudes):
+        index = first + 2 * k
+        bins[index] = amplitude
+        for side in (index - 1, index + 1):
+            if 0 <= side < BINS:
+                bins[side] = rng.randint(250, 500)
+    return bins
+
+
+def burst_amplitudes(rng, count, targets, matched):
+    # target k gets amplitude matched[k] on both of its peaks, any other pair two different ones
+    up = [rng.randint(8500, 10000) for _ in range(count)]
+    down = [rng.randint(8500, 10000) for _ in range(count)]
+    for k in range(count):
+        while up[k] in matched or down[k] in matched or down[k] == up[k]:
+            up[k] = rng.randint(8500, 10000)
+            down[k] = rng.randint(8500, 10000)
+    for target, amplitude in zip(targets, matched):
+        up[target] = amplitude
+        down[target] = amplitude
+    return up, down
+
+
+def require_single_pairs(spectra, config, depth):
+    up, down, _ = (peak_list(bins, config.scale, depth) for bins in spectra)
+    for u, peak in enumerate(up):
+        if model.down_candidates(peak.position, down, config) != [u]:
+            raise AssertionError("burst pixel: up peak %d does not pair with down peak %d alone" % (u, u))
+
+
+def peak_list(bins, scale, depth):
+    return model.peak_list(detected(bins, scale), depth)[0]
+
+
+def up_down_burst_pixel(rng, depth, group):
+    # The up list ends in the burst and the down list starts with one. Down
+    # minus up is about -15600 for every pair, so the gate can only pass a
+    # prefix of the constant list, and constant peaks 0 to 3 decide. With W_R
+    # at 0 a triplet scores its amplitude spread, and four chosen pairs whose
+    # amplitudes equal one constant peak's score 0 and win.
+    targets = [group + BURST_GROUPS * k for k in range(4)]
+    matched = rng.sample(range(8600, 9900), 4)
+    up_amplitude, down_amplitude = burst_amplitudes(rng, depth, targets, matched)
+    spectra = [flat_noise(rng), flat_noise(rng), flat_noise(rng)]
+    burst(spectra[0], BURST_END, up_amplitude, rng)
+    burst(spectra[1], BURST_START, down_amplitude, rng)
+    for k, amplitude in enumerate(matched):
+        index = 200 + 100 * k
+        spectra[2][index - 1:index + 2] = [amplitude // 3, amplitude, amplitude // 3]
+    config = Config(0x18, (-15616) & 0xFFFF, (-15584) & 0xFFFF, 0x4000, 0x00, 0x10)
+    require_counts(spectra, config.scale, (depth, depth, 4))
+    require_single_pairs(spectra, config, depth)
+    require_accepted(spectra, config, depth, [(u, u, k, 0) for k, u in enumerate(targets)])
+    return config, spectra
+
+
+def down_const_burst_pixel(rng, depth, group):
+    # The down list ends in the burst and the constant list starts with one.
+    # Up peaks sit a fixed distance below the down peaks, and with a gate of
+    # 16 bins the first four constant candidates of every pair are 4 group to
+    # 4 group + 3, matched by amplitude to four chosen pairs as above.
+    targets = [group + BURST_GROUPS * k for k in range(4)]
+    const_amplitude = [rng.randint(8500, 10000) for _ in range(depth)]
+    matched = const_amplitude[4 * group:4 * group + 4]
+    if len(set(matched)) != 4:
+        raise AssertionError("burst pixel: matched constant amplitudes repeat")
+    up_amplitude, down_amplitude = burst_amplitudes(rng, depth, targets, matched)
+    distance = 32 + 16 * group
+    spectra = [flat_noise(rng), flat_noise(rng), flat_noise(rng)]
+    burst(spectra[0], BURST_END - distance, up_amplitude, rng)
+    burst(spectra[1], BURST_END, down_amplitude, rng)
+    burst(spectra[2], BURST_START, const_amplitude, rng)
+    config = Config(0x18, 16 * distance - 16, 16 * distance + 16, 0x0100, 0x00, 0x10)
+    require_counts(spectra, config.scale, (depth, depth, depth))
+    require_single_pairs(spectra, config, depth)
+    require_accepted(spectra, config, depth, [(u, u, 4 * group + k, 0) for k, u in enumerate(targets)])
+    return config, spectra
+
+
 def case_gate_ties(depth):
     """Directed pixels with peaks placed at exact sixteenth-of-a-bin positions, each after its own
     configuration packet. Gate (R4): with CG = 16 a pair has constant candidates at residual +32 and -32
@@ -741,10 +922,12 @@ def case_gate_ties(depth):
     CG = 0 admits only residual 0. Ties: two lanes equal only after the shift by four, two up peaks
     with equal scores on one down and constant peak (the earlier keeps both claims), one up peak with
     equal scores on two down peaks (the lower down index keeps the up claim), a later triplet with a
-    strictly lower score taking the claims of an earlier one, and saturated scores of 65535 in two
+    strictly lower score taking the claims of an earlier one, down entry 17 taken from a score of 20001
+    by one of 9992 while entry 16 holds 1593, and saturated scores of 65535 in two
     lanes and two triplets. Window edges: down minus up exactly VW_LO and VW_HI (admitted) and one
     sixteenth outside (rejected), arranged so that a wrongly admitted pair would take the claim, with a
-    negative VW_LO, and an empty window (VW_LO above VW_HI). More than four constant candidates and more
+    negative VW_LO, a low edge below position 0 for an up peak at position 40, and an empty window
+    (VW_LO above VW_HI). More than four constant candidates and more
     than eight down candidates, where the better fifth constant and ninth down peak must be ignored.
     List overflow with D + 6 up peaks, exactly D down peaks and D + 1 constant peaks. CFAR edge cells
     17, 18, 1005 and 1006 next to a large first or last bin, cells exactly on the threshold and one count
@@ -753,9 +936,13 @@ def case_gate_ties(depth):
     the peak. Four pixels accept triplet (k, k, k) for every list index k below 24: with CG = 0 and
     amplitudes from 1500 to 65535 the best constant is in lane 0, and with wider gates and matched
     amplitudes it is in lane 1, 2 or 3. Two pixels on the same positions admit crossed pairs through a
-    gate of one or two bins, so that entries are claimed again with scores spread over the u16 range. A
-    last pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
-    and fractions exactly on a quotient step, each peak accepted."""
+    gate of one or two bins, so that entries are claimed again with scores spread over the u16 range.
+    Two more score every triplet in lane 0 with a residual of up to six sixteenths and odd weights
+    (0xB7 and 0x5D, 0x6B and 0xE3), below saturation. A pixel holds three pairs of up peaks two cells apart in one beat, with a valley of 0 between them
+    and fractions exactly on a quotient step, each peak accepted. Twelve pixels end with D peaks in the
+    last D/2 beats of one segment and start the next segment with D more (R3), six across the up-down
+    boundary and six across the down-constant boundary, so the peak FIFO fills at full input rate. Each
+    of the six shows a different four of the D list indices in its points."""
     rng = random.Random(5005)
     entries = []
     live = model.RESET_CONFIG
@@ -813,6 +1000,12 @@ def case_gate_ties(depth):
     const = [(16, 10000)]
     add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 362)])
 
+    # window reaching below position 0, where the low bound is clamped
+    up = [(40, 9000)]
+    down = [(24, 9000)]
+    const = [(16, 9000)]
+    add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 48)])
+
     # empty window
     config = Config(0x30, 0x0100, 0x00FF, 0x0040, 0x10, 0x01)
     add(config, typical_scene(rng, 3), [])
@@ -836,6 +1029,13 @@ def case_gate_ties(depth):
     down = [(12800, 9000)]
     const = [(160, 9000), (320, 9000)]
     add(config, exact_pixel(rng, up, down, const, config), [(0, 0, 0, 0xFFFF)])
+
+    # down entry 17 claimed again, where the held score differs from entry 16's in bit 14
+    config = Config(0x30, 0x0000, 0x00C0, 0x0008, 0x10, 0xFF)
+    up = [(16 * 408, 9000), (16 * 432, 8745), (16 * 438, 9373)]
+    down = [(16 * (100 + 20 * k), 9000) for k in range(16)] + [(16 * 420, 9100), (16 * 440, 10000)]
+    const = [(16, 10000), (64, 10000), (96, 9100)]
+    add(config, exact_pixel(rng, up, down, const, config), [(0, 16, 2, 1593), (2, 17, 0, 9992)])
 
     # list overflow
     config = Config(0x18, 0x0000, 0x1000, 0x0040, 0x10, 0x01)
@@ -869,8 +1069,18 @@ def case_gate_ties(depth):
     add(*contest_pixel(rng, depth, 0x0010, 0xFF, 0x10))
     add(*contest_pixel(rng, depth, 0x0020, 0x80, 0x10))
 
+    # odd weights in lane 0, scores below saturation
+    add(*retry(lambda: weighted_pixel(rng, depth, 0xB7, 0x5D)))
+    add(*retry(lambda: weighted_pixel(rng, depth, 0x6B, 0xE3)))
+
     # two peaks in one beat
     add(*twin_peak_pixel(rng, depth))
+
+    # dense peaks on both sides of the up-down and the down-constant boundary
+    for group in range(BURST_GROUPS):
+        add(*retry(lambda: up_down_burst_pixel(rng, depth, group)))
+    for group in range(BURST_GROUPS):
+        add(*retry(lambda: down_const_burst_pixel(rng, depth, group)))
 
     for packet in pixels:
         entries += packet
