@@ -129,7 +129,61 @@ seed.
      - The first synthesis record, runs/synth_first.rst, and CI's floorplan
        check (aspect 1.4, starting utilisation 52%).
 
-2 Found sound
+2 Cases from the second reading
+===============================
+
+A second reading of the plan against the requirements gave three cases, each
+worked through the plan by hand. Table 2 gives them with the bench runs that
+now show them. All three pass on the design as it stands, so the design was
+not changed.
+
+.. list-table:: Table 2. Cases of the second reading
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Case
+     - Outcome
+     - Why the design holds
+     - Covered by
+   * - S1
+     - Full rate, D = 24. The up segment ends with 24 peaks on the even bins
+       976 to 1022 and the down segment starts with 24 on the odd bins 1 to 47.
+       48 peaks arrive in 24 cycles against one write a cycle, and a FIFO of D
+       entries holds them only if the first peak goes straight to the write
+       register.
+     - Already handled
+     - The open list's peak bypasses an empty FIFO, so the FIFO peaks at
+       exactly 24 of 24 entries. The writer asserts that no kept peak finds it
+       full.
+     - Bench run test=gate_ties: six pixels with this boundary and six with
+       the mirror case at the down to constant boundary, every word against
+       the model, with no overflow flag.
+   * - S2
+     - An abort releases half A while the CFAR still reads its up buffer, and
+       the next pixel in half A overwrites it, so the aborted pixel's peaks
+       reach the next pixel's list.
+     - Already handled
+     - An aborted half is released only after the association has sent its
+       error trailer, which follows the CFAR and the writer (section 3.8 of the
+       plan). Under back-pressure the trailer waits in the output registers,
+       the association stalls behind it, and no further half is released, so
+       the trailers in flight are bounded and none is lost.
+     - Bench runs test=errors (seeds 1 and 2): consecutive aborts followed by
+       a good pixel in the same half, with m_axis_tready high and with output
+       holds of 9,000 cycles.
+   * - S3
+     - A configuration packet (or status request) between two segments of a
+       pixel could hold s_axis_tready low until the pixel ends, which never
+       happens.
+     - Already handled
+     - The packet aborts the pixel and is not applied. The following down and
+       constant segments are dropped and counted (interface specification,
+       sections 4.3 and 4.4), so the stream never stalls.
+     - Bench runs test=errors: both packets between segments, status counts
+       and the next pixel at the reset configuration compared with the model.
+
+3 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the

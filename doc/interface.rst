@@ -248,9 +248,16 @@ to 255 and high on beat 256. The pixels are numbered from 0 after reset. Every
 started pixel takes a number, including one that is later aborted, and the
 trailer reports the number modulo 2\ :sup:`16`.
 
-The block holds two pixels at a time. The first beat of a pixel is therefore
-accepted only once the pixel two places earlier has finished its association.
-With m_axis_tready high this never causes a wait at the full input rate.
+The block holds two pixels at a time. A pixel therefore starts only once the
+pixel two places earlier has finished its association. With m_axis_tready high
+this never causes a wait at the full input rate.
+
+s_axis_tready comes from a flip-flop, so it falls up to three beats after the
+block must hold input back. Those beats are accepted into the input registers
+and wait there, in order, until they can be handled. Wherever this
+specification says that a beat waits with s_axis_tready low, the wait can thus
+begin in the input registers, and s_axis_tready falls at the latest after the
+third such beat.
 
 4.3 Packets between pixels
 --------------------------
@@ -264,8 +271,8 @@ Between pixels, a packet is handled by its type and segment as Table 6 gives.
    * - Packet
      - Action
    * - Spectrum segment, segment 0
-     - Starts a pixel. The first beat waits (s_axis_tready low) until the
-       pixel can be held.
+     - Starts a pixel. The first beat waits (in the input registers, then
+       with s_axis_tready low) until the pixel can be held.
    * - Configuration
      - Every beat writes the addressed register, in beat order. A write to an
        undefined address is ignored.
@@ -579,11 +586,13 @@ says where the order is free.
      - The order of section 6.5 decides. The idle cycles between words are
        free.
    * - First beat of a pixel while two pixels are held
-     - The beat waits with s_axis_tready low. The cycle in which it is accepted
-       is free, within the limits of section 7.
+     - The beat waits in the input registers, and s_axis_tready falls within
+       three beats (section 4.2). The cycle in which the pixel starts is free,
+       within the limits of section 7.
    * - Further status request with four queued
-     - The first beat waits with s_axis_tready low. The cycle in which a place
-       frees is free. No request is lost.
+     - The first beat waits in the input registers, and s_axis_tready falls
+       within three beats (section 4.2). The cycle in which a place frees is
+       free. No request is lost.
    * - Reset during an input transfer
      - The pixel in flight is lost. The rest of the packet is read as a new
        packet (section 8).
