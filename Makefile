@@ -161,9 +161,9 @@ ci-model:
 	python3 model/gen_cases.py --depth $(PEAK_DEPTH) --out $(CASES_TMP) > /dev/null
 	diff -r -q $(CASES_TMP) tests/cases --exclude='*.order' --exclude='*.mk'
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # constraints and taps on the placed database
 ci-early: $(BUILD)/3_place.odb

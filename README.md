@@ -93,7 +93,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on two bad inputs), and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on two bad inputs), and `signoff run --early` on the placed database |
 | `make synth` | ORFS synthesis into build/pts/1_synth.v with the cell counts |
 | `make floorplan`, `make place` | the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
