@@ -2,7 +2,9 @@
 # checks.mk  Project checks beside signoff
 # ==============================================================================
 
-.PHONY: check-reset-x
+.PHONY: project-checks check-reset-x check-scan-shift check-claim-loop check-current-density
+
+project-checks: check-reset-x check-scan-shift check-claim-loop check-current-density
 
 # ==============================================================================
 # Four-state reset simulation
@@ -18,3 +20,71 @@ check-reset-x:
 	 elif ! grep -q "a control output is unknown" $(RESET_X_OUT)/bad_input.log; then \
 	    cat $(RESET_X_OUT)/bad_input.log; echo "check-reset-x failed for another reason"; exit 1; \
 	 else grep "RESET_X \(ERROR\|FAIL\)" $(RESET_X_OUT)/bad_input.log; fi
+
+# ==============================================================================
+# Scan shift simulation
+# ==============================================================================
+# SCAN_NETLIST names a netlist to shift, for example the routed one. Without
+# it the netlist is written from $(BUILD)/3_place.odb.
+SCAN_NETLIST ?=
+SCAN_OUT      = build/scan_shift
+
+check-scan-shift:
+	tests/scan_shift/run.sh $(SCAN_NETLIST)
+	@echo "check-scan-shift: a chain report one flip-flop off must fail"
+	@if OUT=$(SCAN_OUT)_bad_lengths tests/scan_shift/run.sh \
+	        --lengths tests/cases/bad_scan_shift_lengths.txt $(SCAN_NETLIST) \
+	        > $(SCAN_OUT)/bad_lengths.log 2>&1; then \
+	    cat $(SCAN_OUT)/bad_lengths.log; echo "check-scan-shift passed a wrong chain length"; exit 1; \
+	 elif ! grep -q "SCAN ERROR chain 5" $(SCAN_OUT)/bad_lengths.log; then \
+	    cat $(SCAN_OUT)/bad_lengths.log; echo "check-scan-shift failed for another reason"; exit 1; \
+	 else grep "SCAN \(ERROR\|FAIL\)" $(SCAN_OUT)/bad_lengths.log; fi
+	@echo "check-scan-shift: scan_en raised 20 ns before the first edge must fail"
+	@if OUT=$(SCAN_OUT)_bad_enable tests/scan_shift/run.sh \
+	        --plusargs tests/cases/bad_scan_shift_enable.plusargs $(SCAN_NETLIST) \
+	        > $(SCAN_OUT)/bad_enable.log 2>&1; then \
+	    cat $(SCAN_OUT)/bad_enable.log; echo "check-scan-shift passed a late scan_en"; exit 1; \
+	 elif ! grep -q "SCAN FAIL scan_en timing" $(SCAN_OUT)/bad_enable.log; then \
+	    cat $(SCAN_OUT)/bad_enable.log; echo "check-scan-shift failed for another reason"; exit 1; \
+	 else grep "SCAN \(ERROR\|FAIL\)" $(SCAN_OUT)/bad_enable.log; fi
+
+# ==============================================================================
+# Claim-loop report
+# ==============================================================================
+# CLAIM_LOOP_ODB defaults to $(BUILD)/6_final.odb in the script. CLAIM_LOOP_SPEF
+# may name a SPEF, with CORNER standing for slow and fast.
+CLAIM_LOOP = $(OPENROAD) flow/scripts/report_claim_loop.tcl
+
+check-claim-loop:
+	@mkdir -p $(LOGS)
+	$(CLAIM_LOOP) > $(LOGS)/claim_loop.log 2>&1 || { cat $(LOGS)/claim_loop.log; exit 1; }
+	@sed -n '/^Claim loop/,/^Proof/p' $(BUILD)/reports/claim_loop.txt
+	@echo "check-claim-loop: a multicycle path on the entries must fail"
+	@if CLAIM_LOOP_SDC=tests/cases/bad_claim_loop_exception.sdc \
+	    CLAIM_LOOP_REPORT=$(LOGS)/claim_loop_bad_input.txt $(CLAIM_LOOP) \
+	        > $(LOGS)/claim_loop_bad_input.log 2>&1; then \
+	    cat $(LOGS)/claim_loop_bad_input.log; echo "check-claim-loop passed a claim-loop multicycle"; exit 1; \
+	 elif ! grep -q "^FAIL set_multicycle_path names" $(LOGS)/claim_loop_bad_input.log; then \
+	    cat $(LOGS)/claim_loop_bad_input.log; echo "check-claim-loop failed for another reason"; exit 1; \
+	 else grep "^FAIL" $(LOGS)/claim_loop_bad_input.log | cut -c1-160; fi
+
+# ==============================================================================
+# DC current density
+# ==============================================================================
+# The current files come from signoff's ir check, run on the layout in
+# CURRENT_DEF.
+CURRENT_DEF   ?= $(BUILD)/6_final.def
+CURRENT_FILES ?= $(wildcard build/signoff/$(DESIGN_NAME)/ir/*.current.csv)
+CURRENT_CHECK  = $(or $(PYTHON_EXE),python3) flow/scripts/check_current_density.py --lef $(TECH_LEF)
+
+check-current-density:
+	@mkdir -p $(LOGS)
+	@test -n "$(CURRENT_FILES)" || { echo "check-current-density: no ir/NET.current.csv from signoff"; exit 1; }
+	$(CURRENT_CHECK) --def $(CURRENT_DEF) $(CURRENT_FILES)
+	@echo "check-current-density: a rail segment at 1.14 times its limit must fail"
+	@if $(CURRENT_CHECK) --def tests/cases/bad_current_density.def \
+	        tests/cases/bad_current_density.VDD.current.csv > $(LOGS)/current_density_bad_input.log 2>&1; then \
+	    cat $(LOGS)/current_density_bad_input.log; echo "check-current-density passed an overloaded rail"; exit 1; \
+	 elif ! grep -q "worst ratio above 1.0" $(LOGS)/current_density_bad_input.log; then \
+	    cat $(LOGS)/current_density_bad_input.log; echo "check-current-density failed for another reason"; exit 1; \
+	 else cat $(LOGS)/current_density_bad_input.log; fi

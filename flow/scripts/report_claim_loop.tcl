@@ -25,6 +25,7 @@ proc fault {text} {
 set odb  [setting CLAIM_LOOP_ODB $build_dir/6_final.odb]
 set sdc  [setting CLAIM_LOOP_SDC flow/constraints/pts_func.sdc]
 set spef [setting CLAIM_LOOP_SPEF ""]
+set report [setting CLAIM_LOOP_REPORT $reports_dir/claim_loop.txt]
 foreach file [list $odb $sdc] {
     if {![file exists $file]} {
         error "$file not found"
@@ -162,7 +163,7 @@ set feeding_count [dict size $sources]
 # case analysis and disabled arc is read back. One that names a claim-table
 # or feeding object, or that names no pin, cell or net at all (and so covers
 # every path of its clocks), fails.
-set written $build_dir/claim_loop_constraints.sdc
+set written [file rootname $report].sdc
 write_sdc -no_timestamp $written
 set stream [open $written]
 set text [string map [list "\\\n" " "] [read $stream]]
@@ -274,12 +275,10 @@ if {[llength $faults]} {
         lappend lines "  $item"
     }
 } else {
-    lappend lines "Proof holds: only entries and named feeding registers reach the entries, no register"
-    lappend lines "lies between entries, no exception names the loop, and every entry is timed in one period."
+    lappend lines "Proof holds: only entries and named feeding registers reach the entries, no register lies between entries, no exception names the loop, and every entry is timed within one period."
 }
 lappend lines ""
 
-set report $reports_dir/claim_loop.txt
 set stream [open $report w]
 puts $stream [join $lines "\n"]
 close $stream
