@@ -24,9 +24,9 @@ class CheckError(Exception):
 # ------------------------------------------------------------------------------
 # Technology LEF
 # ------------------------------------------------------------------------------
-# Routing limits are in mA per um of width and cut limits in mA per cut. Only
-# the single-value form of DCCURRENTDENSITY is read. A table stops the check,
-# since its width or area lookup is not implemented.
+# Routing limits are in mA per um of width. Cut limits are taken as mA per
+# cut, as the signoff documentation reads this kit's LEF. Only the single-value
+# form of DCCURRENTDENSITY is read, and a table stops the check.
 def read_technology(path):
     layers = []
     info = {}
@@ -109,7 +109,7 @@ def read_def_vias(text, scale, info):
         name = words[1]
         if "+ LAYERS" in " ".join(words):
             index = words.index("LAYERS")
-            bottom, cut, top = words[index + 1:index + 4]
+            bottom, top = words[index + 1], words[index + 3]
             rows, columns = 1, 1
             if "ROWCOL" in words:
                 index = words.index("ROWCOL")
@@ -121,7 +121,7 @@ def read_def_vias(text, scale, info):
             half_y = (rows * size[1] + (rows - 1) * spacing[1]) / 2 + max(enclosure[1], enclosure[3])
             vias[name] = {"layers": (bottom, top), "cuts": rows * columns, "half": (half_x, half_y)}
         else:
-            layers = [words[i + 2] for i, word in enumerate(words) if word == "RECT" and i + 2 < len(words)]
+            layers = [words[i + 1] for i, word in enumerate(words) if word == "RECT" and i + 1 < len(words)]
             cuts = sum(1 for layer in layers if info.get(layer, {}).get("type") == "CUT")
             routing = sorted({layer for layer in layers if info.get(layer, {}).get("type") == "ROUTING"},
                              key=list(info).index)
@@ -264,7 +264,7 @@ class Wiring:
 # ------------------------------------------------------------------------------
 # Current files
 # ------------------------------------------------------------------------------
-def check_net(path, net, wiring, layers, info):
+def check_net(path, wiring, layers, info):
     routing = [name for name in layers if info[name]["type"] == "ROUTING"]
     worst = {}
     counts = defaultdict(lambda: [0, 0, 0])
@@ -350,7 +350,7 @@ def main():
         for path in args.currents:
             net = Path(path).name.removesuffix(".current.csv").split(".")[-1]
             wires, vias = read_net_wiring(net_text, net, scale, via_defs)
-            worst, counts = check_net(path, net, Wiring(wires, vias, via_defs), layers, info)
+            worst, counts = check_net(path, Wiring(wires, vias, via_defs), layers, info)
             for layer in [name for name in layers if name in worst]:
                 ratio, milliamps, amount, unit, kind, x, y = worst[layer]
                 basis = (f"{amount:.3f} um" if unit == "um" else f"{amount} cuts") + ("", "+", "*")[kind]

@@ -208,11 +208,6 @@ foreach line [split $text "\n"] {
 # of its launch, which no multicycle, false path or maximum delay allows.
 set period [get_property [get_clocks core_clk] period]
 
-proc required {path} {
-    set last [lindex [get_property $path points] end]
-    return [expr {[get_property $last arrival] + [get_property $path slack]}]
-}
-
 set loop_sources [concat $entries [dict values $sources]]
 
 # A search frees the paths of the previous one, so each is read at once.
@@ -233,7 +228,8 @@ foreach scene $::env(CORNERS) {
         fault "$scene: [expr {[llength $entry_inputs] - [llength $ends]}] entry inputs have no timed path"
     }
     foreach path $ends {
-        set time [required $path]
+        set last [lindex [get_property $path points] end]
+        set time [expr {[get_property $last arrival] + [get_property $path slack]}]
         if {$time > 1.5 * $period || $time < 0.5 * $period} {
             fault "$scene: [get_full_name [get_property $path endpoint]] is required at $time ns, not within one period"
         }

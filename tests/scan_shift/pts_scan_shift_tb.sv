@@ -147,7 +147,7 @@ module pts_scan_shift_tb;
 
     // enter shift with the clock stopped
     scan_en = 1'b1;
-    #(enable_lead_ns);
+    #(enable_lead_ns - SHIFT_PERIOD_NS / 2.0);
 
     for (cycle = 0; cycle < shifts; cycle = cycle + 1) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
@@ -178,7 +178,7 @@ module pts_scan_shift_tb;
 
     // leave shift with the clock stopped, then capture
     scan_en = 1'b0;
-    #(enable_lead_ns);
+    #(enable_lead_ns - SHIFT_PERIOD_NS / 2.0);
     repeat (CAPTURE_EDGES) begin
       #(SHIFT_PERIOD_NS / 2.0);
       core_clk = 1'b1;
