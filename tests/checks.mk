@@ -2,9 +2,10 @@
 # checks.mk  Project checks beside signoff
 # ==============================================================================
 
-.PHONY: project-checks check-reset-x check-scan-shift check-claim-loop check-current-density
+.PHONY: project-checks check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
+        check-current-density
 
-project-checks: check-reset-x check-scan-shift check-claim-loop check-current-density
+project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-current-density
 
 # ==============================================================================
 # Four-state reset simulation
@@ -20,6 +21,22 @@ check-reset-x:
 	 elif ! grep -q "a control output is unknown" $(RESET_X_OUT)/bad_input.log; then \
 	    cat $(RESET_X_OUT)/bad_input.log; echo "check-reset-x failed for another reason"; exit 1; \
 	 else grep "RESET_X \(ERROR\|FAIL\)" $(RESET_X_OUT)/bad_input.log; fi
+
+# The same bench on a netlist. Gates pass on an unknown that an RTL if or
+# case statement resolves, so this run is the stricter one. RESET_X_NETLIST
+# names the netlist, or "placed" writes it from $(BUILD)/3_place.odb.
+RESET_X_NETLIST ?= placed
+RESET_X_NETLIST_OUT = build/reset_x_netlist
+
+check-reset-x-netlist:
+	tests/reset_x/run.sh --netlist $(RESET_X_NETLIST)
+	@echo "check-reset-x-netlist: a port reset held low must fail"
+	@if tests/reset_x/run.sh --netlist $(RESET_X_NETLIST) tests/cases/bad_reset_x_port.plusargs \
+	        > $(RESET_X_NETLIST_OUT)/bad_input.log 2>&1; then \
+	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist passed a port reset held low"; exit 1; \
+	 elif ! grep -q "a control output is unknown" $(RESET_X_NETLIST_OUT)/bad_input.log; then \
+	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist failed for another reason"; exit 1; \
+	 else grep "RESET_X FAIL" $(RESET_X_NETLIST_OUT)/bad_input.log; fi
 
 # ==============================================================================
 # Scan shift simulation

@@ -54,9 +54,13 @@ module pts_reset_x_tb;
   );
 
   // ==========================================================================
-  // Clock gate models
+  // Cell models
   // ==========================================================================
-
+`ifdef NETLIST
+  initial begin
+    `include "flop_delays.vh"
+  end
+`else
   // Icarus 12 leaves the timing-check copies of the kit gate's pins undriven,
   // so they are tied to the pins here to keep the gated clocks known.
   `define TIE_GATE(gate) \
@@ -79,6 +83,7 @@ module pts_reset_x_tb;
   `TIE_GATE(dut.u_assoc.g_lane[1].u_lane.u_clock_gate.u_gate)
   `TIE_GATE(dut.u_assoc.g_lane[2].u_lane.u_clock_gate.u_gate)
   `TIE_GATE(dut.u_assoc.g_lane[3].u_lane.u_clock_gate.u_gate)
+`endif
 
   // ==========================================================================
   // Injected fault
@@ -333,8 +338,12 @@ module pts_reset_x_tb;
         begin
           repeat (reset_at) @(posedge core_clk);
           source_stop = 1'b1;
+`ifdef NETLIST
+          $display("RESET_X reset at cycle %0d with %0d words out", cycle, words_lost);
+`else
           $display("RESET_X reset at cycle %0d with association state %0d and %0d words out",
                    cycle, dut.u_assoc.state, words_lost);
+`endif
           hold_reset;
         end
       join
