@@ -243,6 +243,10 @@ module pts_reset_x_tb;
   // ==========================================================================
   // Port checks
   // ==========================================================================
+
+  // Each edge samples what the previous edge left on the ports. The outputs
+  // set at the third reset edge are therefore seen at the fourth, and ready
+  // due by the eighth edge after release is seen at the ninth.
   always @(posedge core_clk) begin
     cycle = cycle + 1;
 

@@ -59,12 +59,13 @@ module pts_scan_shift_tb;
   real    enable_lead_ns = SHIFT_PERIOD_NS;
   integer error_count = 0;
   integer chain;
+  integer i;
   integer value;
 
   initial begin
-    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+    for (i = 0; i < CHAINS; i = i + 1) begin
       value = 0;
-      case (chain)
+      case (i)
         0: void'($value$plusargs("length0=%d", value));
         1: void'($value$plusargs("length1=%d", value));
         2: void'($value$plusargs("length2=%d", value));
@@ -74,12 +75,12 @@ module pts_scan_shift_tb;
         6: void'($value$plusargs("length6=%d", value));
         7: void'($value$plusargs("length7=%d", value));
       endcase
-      length[chain] = value;
-      if (length[chain] < 1 || length[chain] + MARGIN >= DEPTH) begin
-        $display("SCAN FAIL chain %0d has no usable length (%0d)", chain, length[chain]);
+      length[i] = value;
+      if (length[i] < 1 || length[i] + MARGIN >= DEPTH) begin
+        $display("SCAN FAIL chain %0d has no usable length (%0d)", i, length[i]);
         $finish;
       end
-      if (length[chain] > longest) longest = length[chain];
+      if (length[i] > longest) longest = length[i];
     end
     shifts = longest + MARGIN;
     void'($value$plusargs("enable_lead_ns=%f", enable_lead_ns));
@@ -97,7 +98,7 @@ module pts_scan_shift_tb;
   // ==========================================================================
 
   // The flow gives scan_en a setup multicycle of five functional cycles, so it
-  // may change only that long before the next rising edge of core_clk.
+  // must change at least that long before the next rising edge of core_clk.
   realtime enable_changed = -1.0e6;
 
   always @(scan_en) enable_changed = $realtime;
