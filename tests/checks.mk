@@ -30,13 +30,13 @@ RESET_X_NETLIST_OUT = build/reset_x_netlist
 
 check-reset-x-netlist:
 	tests/reset_x/run.sh --netlist $(RESET_X_NETLIST)
-	@echo "check-reset-x-netlist: a port reset held low must fail"
-	@if tests/reset_x/run.sh --netlist $(RESET_X_NETLIST) tests/cases/bad_reset_x_port.plusargs \
+	@echo "check-reset-x-netlist: a lane gate enable without its reset term must fail"
+	@if tests/reset_x/run.sh --netlist $(RESET_X_NETLIST) tests/cases/bad_reset_x_lane_gate.plusargs \
 	        > $(RESET_X_NETLIST_OUT)/bad_input.log 2>&1; then \
-	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist passed a port reset held low"; exit 1; \
+	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist passed a lane gate without reset"; exit 1; \
 	 elif ! grep -q "a control output is unknown" $(RESET_X_NETLIST_OUT)/bad_input.log; then \
 	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist failed for another reason"; exit 1; \
-	 else grep "RESET_X FAIL" $(RESET_X_NETLIST_OUT)/bad_input.log; fi
+	 else grep "RESET_X \(ERROR\|FAIL\)" $(RESET_X_NETLIST_OUT)/bad_input.log; fi
 
 # ==============================================================================
 # Scan shift simulation

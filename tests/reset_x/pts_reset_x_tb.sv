@@ -99,6 +99,34 @@ module pts_reset_x_tb;
       force dut.rst_port = port_reset_held;
   end
 
+  // +fault=lane_gate drops the reset term from lane 0's gate enable, so that
+  // an unknown enable at power-up keeps the lane's flops unknown. A netlist
+  // run shows it and an RTL run does not, because Icarus takes a rise to x as
+  // a clock edge and an RTL if statement resolves an unknown condition.
+`ifdef NETLIST
+  wire lane_active_without_reset = dut.\u_assoc/lane_in_valid[0]
+                                 | dut.\u_assoc/g_lane[0].u_lane/input_valid
+                                 | dut.\u_assoc/g_lane[0].u_lane/measure_valid
+                                 | dut.\u_assoc/g_lane[0].u_lane/product_valid
+                                 | dut.\u_assoc/lane_out_valid[0] ;
+
+  initial begin
+    if ($test$plusargs("fault=lane_gate"))
+      force dut.\u_assoc/g_lane[0].u_lane/active  = lane_active_without_reset;
+  end
+`else
+  wire lane_active_without_reset = dut.u_assoc.g_lane[0].u_lane.in_valid
+                                 | dut.u_assoc.g_lane[0].u_lane.input_valid
+                                 | dut.u_assoc.g_lane[0].u_lane.measure_valid
+                                 | dut.u_assoc.g_lane[0].u_lane.product_valid
+                                 | dut.u_assoc.g_lane[0].u_lane.out_valid;
+
+  initial begin
+    if ($test$plusargs("fault=lane_gate"))
+      force dut.u_assoc.g_lane[0].u_lane.active = lane_active_without_reset;
+  end
+`endif
+
   // ==========================================================================
   // Settings
   // ==========================================================================
@@ -330,6 +358,12 @@ module pts_reset_x_tb;
       send_beat({8'h00, 40'd0, 16'h00ff}, USER_CONFIG, 1'b1);
       send_pixel(0);
       send_beat(64'd0, USER_STATUS, 1'b1);
+    end else if (test_name == "first_pixel") begin
+      // The first beat of a pixel in the first cycle after reset.
+      checking = 1'b1;
+      expect_word({3'd0, 15'd3360, 14'd80, 16'd40, 16'd0}, 4'd0, 1'b0);
+      expect_word({12'd0, 4'd0, 8'd1, 8'd3, 8'd3, 8'd1, 16'd0}, 4'd1, 1'b1);
+      send_pixel(0);
     end else if (test_name == "mid_traffic") begin
       // The busy pixel keeps 24 peaks in each list, so reset_at can put the
       // reset among its scored pairs or its output words. The next pixel is

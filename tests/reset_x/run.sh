@@ -86,7 +86,7 @@ if [ -n "$PLUSARGS" ]; then
     [ -f "$PLUSARGS" ] || fail "plusargs file $PLUSARGS not found"
     RUNS=$(basename "$PLUSARGS" .plusargs)
 else
-    RUNS="power_up mid_traffic_scoring mid_traffic_accepting"
+    RUNS="power_up first_pixel mid_traffic_scoring mid_traffic_accepting"
 fi
 
 # ------------------------------------------------------------------------------
@@ -105,6 +105,7 @@ fi
 plusargs_of() {
     case $1 in
         power_up)               echo "+test=power_up +seed=1" ;;
+        first_pixel)            echo "+test=first_pixel +seed=3" ;;
         mid_traffic_scoring)    echo "+test=mid_traffic +seed=1 +reset_at=1100" ;;
         mid_traffic_accepting)  echo "+test=mid_traffic +seed=2 +reset_at=1276" ;;
         *)                      tr '\n' ' ' < "$PLUSARGS" ;;
