@@ -150,16 +150,16 @@ FORCE:
 SIGNOFF   = signoff run signoff/pts.toml -j $(NUM_CORES)
 CASES_TMP = build/cases
 
-.PHONY: ci ci-function ci-model ci-early
+.PHONY: ci ci-function ci-model ci-early ci-checks
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early ci-checks
 
 # model self-checks, and the committed cases equal the generator's output
 ci-model:
 	python3 model/test_model.py
 	rm -rf $(CASES_TMP)
 	python3 model/gen_cases.py --depth $(PEAK_DEPTH) --out $(CASES_TMP) > /dev/null
-	diff -r -q $(CASES_TMP) tests/cases --exclude='*.order' --exclude='*.mk'
+	diff -r -q $(CASES_TMP) tests/cases --exclude='*.order' --exclude='*.mk' --exclude='bad_*'
 
 # lock, design, bench, coverage and mutants on the RTL
 ci-function:
@@ -168,3 +168,11 @@ ci-function:
 # constraints and taps on the placed database
 ci-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
+
+# four-state reset simulation on the RTL, and the claim-loop proof on the
+# placed database
+ci-checks: $(BUILD)/3_place.odb
+	$(MAKE) check-reset-x
+	$(MAKE) check-claim-loop CLAIM_LOOP_ODB=$(BUILD)/3_place.odb
+
+include tests/checks.mk

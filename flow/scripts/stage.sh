@@ -23,7 +23,10 @@ for input in $inputs; do
     fi
 done
 
-current=$(sha256sum $inputs; printf 'settings %s\ncommand %s\n' "$settings" "$*")
+# The thread count is left out of the sums: run P5 gave the same figures
+# at 2 and 6 threads, and a check run with fewer threads must not rebuild.
+command=$(printf '%s' "$*" | sed 's/ -threads [0-9]*//')
+current=$(sha256sum $inputs; printf 'settings %s\ncommand %s\n' "$settings" "$command")
 
 if [ -f "$output" ] && [ -f "$sums" ] && [ "$(cat "$sums")" = "$current" ]; then
     echo "$output is up to date"
