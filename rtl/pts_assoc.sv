@@ -225,14 +225,20 @@ module pts_assoc #(
   assign read_word         = peak_read_data[64 * current_half +: 64];
   assign read_arrived      = peak_read_valid[current_half];
 
+  // The address follows the state alone, because each state has at most one
+  // kind of request. The request compares stay off the long address wires.
   always_comb begin
-    if (copy_request) begin
-      peak_read_address = copy_address;
-    end else if (fetch_request) begin
-      peak_read_address = {2'b00, fetch_pointer};
-    end else begin
-      peak_read_address = {2'b00, accept_pointer};
-    end
+    case (state)
+      PIXEL_COPY: begin
+        peak_read_address = copy_address;
+      end
+      PIXEL_ACCEPT: begin
+        peak_read_address = {2'b00, accept_pointer};
+      end
+      default: begin
+        peak_read_address = {2'b00, fetch_pointer};
+      end
+    endcase
   end
 
   // Tags of copy and window reads in flight, three cycles to read_data
@@ -302,6 +308,16 @@ module pts_assoc #(
 
     for (genvar j = 0; j < 4; j++) begin : g_port
       assign const_read_entry[j][b] = |(const_read_select[j] & const_column);
+    end
+  end
+
+  // Lane constant words, registered here beside the register file. Port 0
+  // also gives the acceptance its constant position.
+  logic [29:0] lane_const_entry [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      lane_const_entry[j] <= const_read_entry[j];
     end
   end
 
@@ -778,11 +794,11 @@ module pts_assoc #(
       .weight_amplitude   (amplitude_weight),
       .in_valid           (lane_in_valid[j]),
       .in_difference      (select_difference),
-      .in_const_position  (const_read_entry[j][13:0]),
+      .in_const_position  (lane_const_entry[j][13:0]),
       .in_pair_largest    (select_largest),
       .in_pair_smallest   (select_smallest),
       .in_pair_spread     (select_spread),
-      .in_const_amplitude (const_read_entry[j][29:14]),
+      .in_const_amplitude (lane_const_entry[j][29:14]),
       .in_const_index     (encode(lane_in_select[j])),
       .out_valid          (lane_out_valid[j]),
       .out_score          (lane_out_score[16 * j +: 16]),
@@ -962,7 +978,6 @@ module pts_assoc #(
     accept_claim_const    <= {claim_entry_const[28], claim_entry_const[11:0]};
     accept_down_position  <= down_read_position;
     accept_down_amplitude <= down_read_amplitude;
-    accept_const_position <= const_read_entry[0][13:0];
   end
 
   // The pair and lane selects are all zero once scoring has drained and the
@@ -975,6 +990,7 @@ module pts_assoc #(
     down_read_select     = pair_down | accept_down_select;
   end
 
+  assign accept_const_position = lane_const_entry[0][13:0];
   assign accept_trailer        = offer_trailer;
   assign accept_up_index       = offer_index;
   assign accept_up_position    = read_word[13:0];

@@ -27,40 +27,27 @@ module pts_claim_table #(
   // Claim loop
   // ==========================================================================
 
-  // Read, compare and write of one entry close in a single cycle. Triplets
-  // arrive in increasing order, so the strict compare keeps the earlier one on
-  // equal scores. Nothing may be added here: no bypass, no retiming. The entry
-  // comes as a one-hot select from a register, which keeps a decoder out of
-  // the loop.
-  logic        held_valid;
-  logic [15:0] held_score;
-  logic        take;
-
-  // Each read bit is one balanced AND-OR reduction across the entries.
-  logic [PEAK_DEPTH-1:0] score_column [16];
+  // Each entry compares claim_score with its own stored score, so its write
+  // enable needs only its own flops, its select bit and claim_score, and no
+  // read of the selected entry sits in the loop. Claims arrive in increasing
+  // triplet order, which lets the strict compare keep the earlier triplet on
+  // equal scores. Consecutive claims can name the same entry, and the loop
+  // takes no bypass, retiming or added state.
+  logic [PEAK_DEPTH-1:0] below;
+  logic [PEAK_DEPTH-1:0] take;
 
   always_comb begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      for (int b = 0; b < 16; b++) begin
-        score_column[b][i] = entry_score[i][b];
-      end
+      below[i] = claim_score < entry_score[i];
+      take[i]  = claim_valid & claim_select[i] & (~entry_valid[i] | below[i]);
     end
   end
-
-  always_comb begin
-    held_valid = |(claim_select & entry_valid);
-    for (int b = 0; b < 16; b++) begin
-      held_score[b] = |(claim_select & score_column[b]);
-    end
-  end
-
-  assign take = claim_valid & (~held_valid | (claim_score < held_score));
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
       if (rst | clear) begin
         entry_valid[i] <= 1'b0;
-      end else if (take & claim_select[i]) begin
+      end else if (take[i]) begin
         entry_valid[i] <= 1'b1;
       end
     end
@@ -68,7 +55,7 @@ module pts_claim_table #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      if (take & claim_select[i]) begin
+      if (take[i]) begin
         entry_score[i]     <= claim_score;
         entry_partner_a[i] <= claim_partner_a;
         entry_partner_b[i] <= claim_partner_b;

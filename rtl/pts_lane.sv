@@ -23,6 +23,9 @@ module pts_lane (
 
   // in_difference is f_down - f_up in two's complement. The pair inputs are the
   // larger, the smaller and the difference of the up and down amplitudes.
+  // The constant entry comes from flops beside the constant register file,
+  // loaded on the same edge as the input registers here, and skips them.
+  // Only a registered word then crosses to the lanes, never the read itself.
 
   // ==========================================================================
   // Clock gate
@@ -48,11 +51,9 @@ module pts_lane (
   // ==========================================================================
 
   logic [14:0] difference;
-  logic [13:0] const_position;
   logic [15:0] pair_largest;
   logic [15:0] pair_smallest;
   logic [15:0] pair_spread;
-  logic [15:0] const_amplitude;
   logic [5:0]  input_index;
 
   always_ff @(posedge gated_clk) begin
@@ -64,13 +65,11 @@ module pts_lane (
   end
 
   always_ff @(posedge gated_clk) begin
-    difference      <= in_difference;
-    const_position  <= in_const_position;
-    pair_largest    <= in_pair_largest;
-    pair_smallest   <= in_pair_smallest;
-    pair_spread     <= in_pair_spread;
-    const_amplitude <= in_const_amplitude;
-    input_index     <= in_const_index;
+    difference    <= in_difference;
+    pair_largest  <= in_pair_largest;
+    pair_smallest <= in_pair_smallest;
+    pair_spread   <= in_pair_spread;
+    input_index   <= in_const_index;
   end
 
   // ==========================================================================
@@ -90,13 +89,13 @@ module pts_lane (
   logic [15:0] spread;
   logic [5:0]  measure_index;
 
-  assign doubled_const  = {2'b00, const_position, 1'b0};
+  assign doubled_const  = {2'b00, in_const_position, 1'b0};
   assign deviation_down = {{2{difference[14]}}, difference} - doubled_const;
   assign deviation_up   = 16'(doubled_const - {{2{difference[14]}}, difference});
   assign residual_next  = deviation_down[16] ? deviation_up : deviation_down[15:0];
 
-  assign above_smallest = {1'b0, const_amplitude} - {1'b0, pair_smallest};
-  assign below_largest  = {1'b0, pair_largest} - {1'b0, const_amplitude};
+  assign above_smallest = {1'b0, in_const_amplitude} - {1'b0, pair_smallest};
+  assign below_largest  = {1'b0, pair_largest} - {1'b0, in_const_amplitude};
 
   always_comb begin
     if (below_largest[16]) begin
