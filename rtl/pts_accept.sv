@@ -105,8 +105,11 @@ module pts_accept (
     end
   end
 
+  // The word loads whenever the register is free, valid or not, which keeps
+  // the claim test and accept_valid off the wide load enable. A word that
+  // was not loaded is never marked valid.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (accept_ready) begin
       word_data <= accept_trailer ? trailer_word : point_word;
       word_user <= accept_trailer ? USER_TRAILER : USER_POINT;
       word_last <= accept_trailer;

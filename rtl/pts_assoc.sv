@@ -98,6 +98,8 @@ module pts_assoc #(
   pixel_state_t state;
   logic         current_half;
   logic [15:0]  pixel_number;
+  (* keep *)
+  logic [15:0]  pixel_following;
   logic         pixel_error;
   logic         pixel_finish;
 
@@ -219,10 +221,13 @@ module pts_assoc #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        read_arrived;
 
+  // Only the pixel's own buffer is read, and a buffer returns zero outside
+  // its read_valid cycle. The two data buses then merge by OR, which keeps
+  // current_half off the read data.
   assign read_request      = copy_request | fetch_request | accept_request;
   assign read_granted      = read_request & peak_read_grant[current_half];
   assign peak_read_enable  = {read_request & current_half, read_request & ~current_half};
-  assign read_word         = peak_read_data[64 * current_half +: 64];
+  assign read_word         = peak_read_data[63:0] | peak_read_data[127:64];
   assign read_arrived      = peak_read_valid[current_half];
 
   // The address follows the state alone, because each state has at most one
@@ -331,6 +336,11 @@ module pts_assoc #(
   // Pixel control
   // ==========================================================================
 
+  // The increment is kept apart from its load enable. Synthesis otherwise
+  // feeds pixel_finish in as the carry and puts a 16-bit ripple behind the
+  // output handshake.
+  assign pixel_following = pixel_number + 16'd1;
+
   logic [7:0] copy_end;
   logic       fetch_busy;
   logic       score_done;
@@ -400,7 +410,7 @@ module pts_assoc #(
           if (pixel_finish) begin
             state        <= PIXEL_WAIT;
             current_half <= ~current_half;
-            pixel_number <= pixel_number + 16'd1;
+            pixel_number <= pixel_following;
             pixel_error  <= 1'b0;
           end
         end

@@ -50,6 +50,8 @@ module pts_lane (
   // Input registers
   // ==========================================================================
 
+  logic [7:0]  range_weight;
+  logic [7:0]  amplitude_weight;
   logic [14:0] difference;
   logic [15:0] pair_largest;
   logic [15:0] pair_smallest;
@@ -62,6 +64,14 @@ module pts_lane (
     end else begin
       input_valid <= in_valid;
     end
+  end
+
+  // Each lane keeps its own copy of the weights beside its product rows. The
+  // weights hold still for the whole pixel, and every item passes the input
+  // stage, which loads the copy, a cycle before its products are formed.
+  always_ff @(posedge gated_clk) begin
+    range_weight     <= weight_range;
+    amplitude_weight <= weight_amplitude;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -148,8 +158,8 @@ module pts_lane (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rows[i]     = weight_range[i] ? (25'(residual) << i) : 25'd0;
-      rows[i + 8] = weight_amplitude[i] ? (25'(spread) << i) : 25'd0;
+      rows[i]     = range_weight[i] ? (25'(residual) << i) : 25'd0;
+      rows[i + 8] = amplitude_weight[i] ? (25'(spread) << i) : 25'd0;
     end
   end
 

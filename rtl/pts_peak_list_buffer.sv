@@ -33,7 +33,7 @@ module pts_peak_list_buffer (
 
   pts_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (write_enable | read_enable | request_enable | capture_pending | rst),
+    .enable    (write_enable | read_enable | request_enable | capture_pending | read_valid | rst),
     .scan_en   (scan_en),
     .gated_clk (buffer_clk)
   );
@@ -81,9 +81,13 @@ module pts_peak_list_buffer (
     end
   end
 
+  // read_data is zero outside the read_valid cycle, so the association can
+  // merge both buffers by OR.
   always_ff @(posedge buffer_clk) begin
     if (capture_pending) begin
       read_data <= macro_data;
+    end else begin
+      read_data <= 64'd0;
     end
   end
 
