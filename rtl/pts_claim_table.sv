@@ -40,9 +40,26 @@ module pts_claim_table #(
   (* keep *)
   logic [PEAK_DEPTH-1:0] take;
 
+  // Strict less-than as a log-depth tree of (less, equal) pairs. claim_score
+  // reaches the entries last, through its fan-out to every entry, and a
+  // ripple compare would put sixteen more gates behind it.
+  function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less  = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 0; k < 16; k = k + 2 * span) begin
+        less[k]  = less[k + span] | (equal[k + span] & less[k]);
+        equal[k] = equal[k + span] & equal[k];
+      end
+    end
+    return less[0];
+  endfunction
+
   always_comb begin
     for (int i = 0; i < PEAK_DEPTH; i++) begin
-      below[i] = claim_score < entry_score[i];
+      below[i] = less_than(claim_score, entry_score[i]);
       take[i]  = claim_valid & claim_select[i] & (~entry_valid[i] | below[i]);
     end
   end
