@@ -33,11 +33,7 @@ module pts_claim_table #(
   // triplet order, which lets the strict compare keep the earlier triplet on
   // equal scores. Consecutive claims can name the same entry, and the loop
   // takes no bypass, retiming or added state.
-  // take is kept as one net for each entry. Otherwise synthesis folds the
-  // compare into each of the 29 load multiplexers, and placement then buffers
-  // the compare and the select in two trees one after the other.
   logic [PEAK_DEPTH-1:0] below;
-  (* keep *)
   logic [PEAK_DEPTH-1:0] take;
 
   // Strict less-than as a log-depth tree of (less, equal) pairs. claim_score
