@@ -106,8 +106,8 @@ module pts_accept (
   end
 
   // The word loads whenever the register is free, valid or not, which keeps
-  // the claim test and accept_valid off the wide load enable. A word that
-  // was not loaded is never marked valid.
+  // the claim test and accept_valid off the wide load enable. word_valid
+  // still follows load, so an unused word is never seen.
   always_ff @(posedge clk) begin
     if (accept_ready) begin
       word_data <= accept_trailer ? trailer_word : point_word;

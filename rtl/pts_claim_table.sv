@@ -37,8 +37,8 @@ module pts_claim_table #(
   logic [PEAK_DEPTH-1:0] take;
 
   // Strict less-than as a log-depth tree of (less, equal) pairs. claim_score
-  // reaches the entries last, through its fan-out to every entry, and a
-  // ripple compare would put sixteen more gates behind it.
+  // arrives last, through its fan-out to every entry, and a ripple compare
+  // would add a gate for each bit behind it.
   function automatic logic less_than(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] less;
     logic [15:0] equal;

@@ -23,9 +23,9 @@ module pts_lane (
 
   // in_difference is f_down - f_up in two's complement. The pair inputs are the
   // larger, the smaller and the difference of the up and down amplitudes.
-  // The constant entry comes from flops beside the constant register file,
-  // loaded on the same edge as the input registers here, and skips them.
-  // Only a registered word then crosses to the lanes, never the read itself.
+  // in_const_position and in_const_amplitude are already registered beside
+  // the constant register file, on the same edge as the input registers
+  // below, and are used as they arrive.
 
   // ==========================================================================
   // Clock gate
