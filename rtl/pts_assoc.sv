@@ -98,6 +98,8 @@ module pts_assoc #(
   pixel_state_t state;
   logic         current_half;
   logic [15:0]  pixel_number;
+  (* keep *)
+  logic [15:0]  pixel_following;
   logic         pixel_error;
   logic         pixel_finish;
 
@@ -219,20 +221,29 @@ module pts_assoc #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        read_arrived;
 
+  // Only the pixel's own buffer is read, and a buffer returns zero outside
+  // its read_valid cycle. The two data buses then merge by OR, which keeps
+  // current_half off the read data.
   assign read_request      = copy_request | fetch_request | accept_request;
   assign read_granted      = read_request & peak_read_grant[current_half];
   assign peak_read_enable  = {read_request & current_half, read_request & ~current_half};
-  assign read_word         = peak_read_data[64 * current_half +: 64];
+  assign read_word         = peak_read_data[63:0] | peak_read_data[127:64];
   assign read_arrived      = peak_read_valid[current_half];
 
+  // The address follows the state alone, because each state has at most one
+  // kind of request. The request compares stay off the long address wires.
   always_comb begin
-    if (copy_request) begin
-      peak_read_address = copy_address;
-    end else if (fetch_request) begin
-      peak_read_address = {2'b00, fetch_pointer};
-    end else begin
-      peak_read_address = {2'b00, accept_pointer};
-    end
+    case (state)
+      PIXEL_COPY: begin
+        peak_read_address = copy_address;
+      end
+      PIXEL_ACCEPT: begin
+        peak_read_address = {2'b00, accept_pointer};
+      end
+      default: begin
+        peak_read_address = {2'b00, fetch_pointer};
+      end
+    endcase
   end
 
   // Tags of copy and window reads in flight, three cycles to read_data
@@ -305,6 +316,16 @@ module pts_assoc #(
     end
   end
 
+  // Lane constant words, registered here beside the register file. Port 0
+  // also gives the acceptance its constant position.
+  logic [29:0] lane_const_entry [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      lane_const_entry[j] <= const_read_entry[j];
+    end
+  end
+
   logic [13:0] down_read_position;
   logic [15:0] down_read_amplitude;
 
@@ -314,6 +335,11 @@ module pts_assoc #(
   // ==========================================================================
   // Pixel control
   // ==========================================================================
+
+  // The increment is kept apart from its load enable. Synthesis otherwise
+  // feeds pixel_finish in as the carry and puts a 16-bit ripple behind the
+  // output handshake.
+  assign pixel_following = pixel_number + 16'd1;
 
   logic [7:0] copy_end;
   logic       fetch_busy;
@@ -384,7 +410,7 @@ module pts_assoc #(
           if (pixel_finish) begin
             state        <= PIXEL_WAIT;
             current_half <= ~current_half;
-            pixel_number <= pixel_number + 16'd1;
+            pixel_number <= pixel_following;
             pixel_error  <= 1'b0;
           end
         end
@@ -778,11 +804,11 @@ module pts_assoc #(
       .weight_amplitude   (amplitude_weight),
       .in_valid           (lane_in_valid[j]),
       .in_difference      (select_difference),
-      .in_const_position  (const_read_entry[j][13:0]),
+      .in_const_position  (lane_const_entry[j][13:0]),
       .in_pair_largest    (select_largest),
       .in_pair_smallest   (select_smallest),
       .in_pair_spread     (select_spread),
-      .in_const_amplitude (const_read_entry[j][29:14]),
+      .in_const_amplitude (lane_const_entry[j][29:14]),
       .in_const_index     (encode(lane_in_select[j])),
       .out_valid          (lane_out_valid[j]),
       .out_score          (lane_out_score[16 * j +: 16]),
@@ -962,7 +988,6 @@ module pts_assoc #(
     accept_claim_const    <= {claim_entry_const[28], claim_entry_const[11:0]};
     accept_down_position  <= down_read_position;
     accept_down_amplitude <= down_read_amplitude;
-    accept_const_position <= const_read_entry[0][13:0];
   end
 
   // The pair and lane selects are all zero once scoring has drained and the
@@ -975,6 +1000,7 @@ module pts_assoc #(
     down_read_select     = pair_down | accept_down_select;
   end
 
+  assign accept_const_position = lane_const_entry[0][13:0];
   assign accept_trailer        = offer_trailer;
   assign accept_up_index       = offer_index;
   assign accept_up_position    = read_word[13:0];

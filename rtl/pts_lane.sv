@@ -23,6 +23,9 @@ module pts_lane (
 
   // in_difference is f_down - f_up in two's complement. The pair inputs are the
   // larger, the smaller and the difference of the up and down amplitudes.
+  // in_const_position and in_const_amplitude are already registered beside
+  // the constant register file, on the same edge as the input registers
+  // below, and are used as they arrive.
 
   // ==========================================================================
   // Clock gate
@@ -47,12 +50,12 @@ module pts_lane (
   // Input registers
   // ==========================================================================
 
+  logic [7:0]  range_weight;
+  logic [7:0]  amplitude_weight;
   logic [14:0] difference;
-  logic [13:0] const_position;
   logic [15:0] pair_largest;
   logic [15:0] pair_smallest;
   logic [15:0] pair_spread;
-  logic [15:0] const_amplitude;
   logic [5:0]  input_index;
 
   always_ff @(posedge gated_clk) begin
@@ -63,14 +66,20 @@ module pts_lane (
     end
   end
 
+  // Each lane keeps its own copy of the weights beside its product rows. The
+  // weights hold still for the whole pixel, and every item passes the input
+  // stage, which loads the copy, a cycle before its products are formed.
   always_ff @(posedge gated_clk) begin
-    difference      <= in_difference;
-    const_position  <= in_const_position;
-    pair_largest    <= in_pair_largest;
-    pair_smallest   <= in_pair_smallest;
-    pair_spread     <= in_pair_spread;
-    const_amplitude <= in_const_amplitude;
-    input_index     <= in_const_index;
+    range_weight     <= weight_range;
+    amplitude_weight <= weight_amplitude;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    difference    <= in_difference;
+    pair_largest  <= in_pair_largest;
+    pair_smallest <= in_pair_smallest;
+    pair_spread   <= in_pair_spread;
+    input_index   <= in_const_index;
   end
 
   // ==========================================================================
@@ -90,13 +99,13 @@ module pts_lane (
   logic [15:0] spread;
   logic [5:0]  measure_index;
 
-  assign doubled_const  = {2'b00, const_position, 1'b0};
+  assign doubled_const  = {2'b00, in_const_position, 1'b0};
   assign deviation_down = {{2{difference[14]}}, difference} - doubled_const;
   assign deviation_up   = 16'(doubled_const - {{2{difference[14]}}, difference});
   assign residual_next  = deviation_down[16] ? deviation_up : deviation_down[15:0];
 
-  assign above_smallest = {1'b0, const_amplitude} - {1'b0, pair_smallest};
-  assign below_largest  = {1'b0, pair_largest} - {1'b0, const_amplitude};
+  assign above_smallest = {1'b0, in_const_amplitude} - {1'b0, pair_smallest};
+  assign below_largest  = {1'b0, pair_largest} - {1'b0, in_const_amplitude};
 
   always_comb begin
     if (below_largest[16]) begin
@@ -149,8 +158,8 @@ module pts_lane (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rows[i]     = weight_range[i] ? (25'(residual) << i) : 25'd0;
-      rows[i + 8] = weight_amplitude[i] ? (25'(spread) << i) : 25'd0;
+      rows[i]     = range_weight[i] ? (25'(residual) << i) : 25'd0;
+      rows[i + 8] = amplitude_weight[i] ? (25'(spread) << i) : 25'd0;
     end
   end
 
