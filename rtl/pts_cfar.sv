@@ -511,7 +511,7 @@ module pts_cfar (
   end
 
   // ==========================================================================
-  // Stage E: threshold, interpolation quotient, compaction
+  // Stage E: threshold and interpolation quotient
   // ==========================================================================
 
   // q = floor(8a/b) lies in 0..8 because a <= b at a local maximum, so q is
@@ -549,7 +549,7 @@ module pts_cfar (
     end
   end
 
-  logic        refined_valid [2];
+  logic        refined_pass [2];
   logic [15:0] refined_center [2];
   logic [15:0] refined_snr [2];
   logic [3:0]  refined_quotient [2];
@@ -557,51 +557,37 @@ module pts_cfar (
   logic [9:0]  refined_cell [2];
   logic        refined_first;
   logic        refined_last;
-  logic        shift_down;
-
-  // Move the upper peak into slot 0 when the lower candidate failed.
-  assign shift_down = ~threshold_pass[0];
 
   always_ff @(posedge datapath_clk) begin
     if (rst) begin
-      refined_valid[0] <= 1'b0;
-      refined_valid[1] <= 1'b0;
-      refined_first    <= 1'b0;
-      refined_last     <= 1'b0;
+      refined_pass[0] <= 1'b0;
+      refined_pass[1] <= 1'b0;
+      refined_first   <= 1'b0;
+      refined_last    <= 1'b0;
     end else begin
-      refined_valid[0] <= threshold_pass[0] | threshold_pass[1];
-      refined_valid[1] <= threshold_pass[0] & threshold_pass[1];
-      refined_first    <= measure_first;
-      refined_last     <= measure_last;
+      refined_pass[0] <= threshold_pass[0];
+      refined_pass[1] <= threshold_pass[1];
+      refined_first   <= measure_first;
+      refined_last    <= measure_last;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (shift_down) begin
-      refined_center[0]   <= measure_center[1];
-      refined_snr[0]      <= measure_snr[1];
-      refined_quotient[0] <= quotient[1];
-      refined_rising[0]   <= measure_rising[1];
-      refined_cell[0]     <= measure_cell[1];
-    end else begin
-      refined_center[0]   <= measure_center[0];
-      refined_snr[0]      <= measure_snr[0];
-      refined_quotient[0] <= quotient[0];
-      refined_rising[0]   <= measure_rising[0];
-      refined_cell[0]     <= measure_cell[0];
+    for (int s = 0; s < 2; s++) begin
+      refined_center[s]   <= measure_center[s];
+      refined_snr[s]      <= measure_snr[s];
+      refined_quotient[s] <= quotient[s];
+      refined_rising[s]   <= measure_rising[s];
+      refined_cell[s]     <= measure_cell[s];
     end
-    refined_center[1]   <= measure_center[1];
-    refined_snr[1]      <= measure_snr[1];
-    refined_quotient[1] <= quotient[1];
-    refined_rising[1]   <= measure_rising[1];
-    refined_cell[1]     <= measure_cell[1];
   end
 
   // ==========================================================================
-  // Stage F: position and output
+  // Stage F: position, compaction and output
   // ==========================================================================
 
   logic [13:0] position [2];
+  logic [45:0] refined_entry [2];
 
   always_comb begin
     logic [9:0] cell_below;
@@ -612,6 +598,7 @@ module pts_cfar (
       end else begin
         position[s] = {cell_below, 4'd0 - refined_quotient[s]};
       end
+      refined_entry[s] = {refined_snr[s], refined_center[s], position[s]};
     end
   end
 
@@ -624,16 +611,18 @@ module pts_cfar (
       segment_begin <= 1'b0;
       segment_end   <= 1'b0;
     end else begin
-      peak_valid    <= {refined_valid[1], refined_valid[0]};
+      peak_valid[0] <= refined_pass[0] | refined_pass[1];
+      peak_valid[1] <= refined_pass[0] & refined_pass[1];
       segment_begin <= refined_first;
       segment_end   <= refined_last;
     end
   end
 
+  // Slot 0 takes the upper peak when the lower candidate failed. The select
+  // is a register, so the threshold compare stays off the 46-bit fan-out.
   always_ff @(posedge datapath_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      peak_entry[46*s +: 46] <= {refined_snr[s], refined_center[s], position[s]};
-    end
+    peak_entry[45:0]  <= refined_pass[0] ? refined_entry[0] : refined_entry[1];
+    peak_entry[91:46] <= refined_entry[1];
   end
 
   // ==========================================================================

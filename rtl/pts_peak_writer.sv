@@ -46,6 +46,8 @@ module pts_peak_writer #(
   logic [1:0] open_segment;
   logic [5:0] arrival_count;
   logic       arrival_overflow;
+  logic       list_room_first;
+  logic       list_room_second;
 
   logic [5:0] count_base;
   logic       overflow_base;
@@ -54,10 +56,12 @@ module pts_peak_writer #(
   logic [5:0] count_next;
   logic       overflow_next;
 
+  // The list limits are compared one cycle ahead, so a kept peak is decided
+  // by two gates after the CFAR registers.
   assign count_base    = segment_begin ? 6'd0 : arrival_count;
   assign overflow_base = segment_begin ? 1'b0 : arrival_overflow;
-  assign keep_first    = peak_valid[0] & (count_base < 6'(PEAK_DEPTH));
-  assign keep_second   = peak_valid[1] & (count_base < 6'(PEAK_DEPTH - 1));
+  assign keep_first    = peak_valid[0] & (segment_begin | list_room_first);
+  assign keep_second   = peak_valid[1] & (segment_begin | list_room_second);
   assign count_next    = count_base + {5'd0, keep_first} + {5'd0, keep_second};
   assign overflow_next = overflow_base
                        | (peak_valid[0] & ~keep_first)
@@ -70,9 +74,13 @@ module pts_peak_writer #(
       open_segment     <= 2'd0;
       arrival_count    <= 6'd0;
       arrival_overflow <= 1'b0;
+      list_room_first  <= 1'b1;
+      list_room_second <= 1'b1;
     end else begin
       arrival_count    <= count_next;
       arrival_overflow <= overflow_next;
+      list_room_first  <= count_next < 6'(PEAK_DEPTH);
+      list_room_second <= count_next < 6'(PEAK_DEPTH - 1);
       if (segment_begin) begin
         open         <= 1'b1;
         open_half    <= event_half;
@@ -159,7 +167,9 @@ module pts_peak_writer #(
   // Finished lists are written out of the FIFO first. Only the open list may
   // pass an arriving peak straight to the write register. Without that
   // bypass, a list ending with PEAK_DEPTH peaks in its last PEAK_DEPTH/2 beats
-  // followed by one starting the same way would need one entry more.
+  // followed by one starting the same way would need one entry more. Stored
+  // peaks with no finished list queued belong to the open list, so the pop
+  // does not wait for segment_begin.
   always_comb begin
     pop_stored = 1'b0;
     bypass     = 1'b0;
@@ -171,12 +181,10 @@ module pts_peak_writer #(
         pop_stored = 1'b1;
         retire     = (write_index + 6'd1 == head_count);
       end
+    end else if (stored != 6'd0) begin
+      pop_stored = 1'b1;
     end else if (write_open) begin
-      if (stored != 6'd0) begin
-        pop_stored = 1'b1;
-      end else begin
-        bypass = keep_first;
-      end
+      bypass = keep_first;
     end
   end
 
@@ -198,23 +206,45 @@ module pts_peak_writer #(
   // Peak FIFO
   // ==========================================================================
 
-  logic [45:0] fifo [PEAK_DEPTH];
-  logic [5:0]  fifo_write_pointer;
-  logic [5:0]  fifo_write_pointer_next;
-  logic [5:0]  fifo_read_pointer;
-  logic [1:0]  store_count;
-  logic [45:0] fifo_head;
+  logic [45:0]           fifo [PEAK_DEPTH];
+  logic [PEAK_DEPTH-1:0] first_slot;
+  logic [PEAK_DEPTH-1:0] second_slot;
+  logic [5:0]            fifo_read_pointer;
+  logic [1:0]            store_count;
+  logic [45:0]           fifo_head;
+  logic                  first_room;
+  logic                  second_room;
 
   // Every kept peak is written, also one that bypasses the FIFO, and a
-  // bypass then advances the read pointer past it. The entry writes then
-  // depend on the arrival alone and not on the write selection.
+  // bypass then advances the read pointer past it.
   assign store_count = {1'b0, keep_first} + {1'b0, keep_second} - {1'b0, bypass};
 
-  always_comb begin
-    if (fifo_write_pointer == 6'(PEAK_DEPTH - 1)) begin
-      fifo_write_pointer_next = 6'd0;
-    end else begin
-      fifo_write_pointer_next = fifo_write_pointer + 6'd1;
+  // one-hot write pointer
+  assign second_slot = {first_slot[PEAK_DEPTH-2:0], first_slot[PEAK_DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_slot <= PEAK_DEPTH'(1);
+    end else if (keep_first & keep_second) begin
+      first_slot <= {second_slot[PEAK_DEPTH-2:0], second_slot[PEAK_DEPTH-1]};
+    end else if (keep_first) begin
+      first_slot <= second_slot;
+    end
+  end
+
+  // The two slots at the write pointer are loaded in every cycle in which
+  // they hold no live entry, whether a peak arrives or not. The enables then
+  // come from registers and the arrival drives only the data. A live slot
+  // takes a new peak only in the cycle in which the write port reads it.
+  assign first_room  = (stored != 6'(PEAK_DEPTH)) | pop_stored;
+  assign second_room = (stored < 6'(PEAK_DEPTH - 1))
+                     | ((stored == 6'(PEAK_DEPTH - 1)) & pop_stored);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PEAK_DEPTH; j++) begin
+      if ((first_slot[j] & first_room) | (second_slot[j] & second_room)) begin
+        fifo[j] <= first_slot[j] ? first_entry : second_entry;
+      end
     end
   end
 
@@ -228,30 +258,10 @@ module pts_peak_writer #(
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < PEAK_DEPTH; j++) begin
-      if (keep_first & (fifo_write_pointer == 6'(j))) begin
-        fifo[j] <= first_entry;
-      end else if (keep_second & (fifo_write_pointer_next == 6'(j))) begin
-        fifo[j] <= second_entry;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write_pointer <= 6'd0;
-      fifo_read_pointer  <= 6'd0;
-      stored             <= 6'd0;
+      fifo_read_pointer <= 6'd0;
+      stored            <= 6'd0;
     end else begin
-      if (keep_first & keep_second) begin
-        if (fifo_write_pointer_next == 6'(PEAK_DEPTH - 1)) begin
-          fifo_write_pointer <= 6'd0;
-        end else begin
-          fifo_write_pointer <= fifo_write_pointer_next + 6'd1;
-        end
-      end else if (keep_first) begin
-        fifo_write_pointer <= fifo_write_pointer_next;
-      end
       if (pop_stored | bypass) begin
         if (fifo_read_pointer == 6'(PEAK_DEPTH - 1)) begin
           fifo_read_pointer <= 6'd0;
@@ -340,13 +350,14 @@ module pts_peak_writer #(
   end
 
   // ==========================================================================
-  // Assertions
+  // Interface checks
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (stored + {4'd0, store_count} - {5'd0, pop_stored} <= 6'(PEAK_DEPTH));
+      assert (~(keep_first & ~first_room) & ~(keep_second & ~second_room));
       assert (~(pop_stored & (stored == 6'd0)));
+      assert (head_queued | write_open | (stored == 6'd0));
       assert (~(event_push & ~retire & (event_count == 3'(EVENT_DEPTH))));
       assert ((peak_valid == 2'd0) | write_open);
     end
