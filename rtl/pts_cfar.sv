@@ -27,8 +27,8 @@ module pts_cfar (
   // keeps it behind the previous segment's end and ahead of the next begin.
   // The datapath clock runs on for DRAIN_CYCLES after the last read or abort,
   // which empties the pipeline and the abort line.
-  localparam int ABORT_DELAY  = 15;
-  localparam int DRAIN_CYCLES = 16;
+  localparam int ABORT_DELAY  = 16;
+  localparam int DRAIN_CYCLES = 17;
 
   // ==========================================================================
   // Read sequencer
@@ -170,8 +170,8 @@ module pts_cfar (
   // Beat line
   // ==========================================================================
 
-  // select_line[2] matches the buffer whose read_data is valid this cycle
-  logic [5:0]  select_line [3];
+  // read_line[2] is high in the cycle in which a read_data is valid
+  logic [2:0]  read_line;
   logic [63:0] arriving;
   logic        arriving_valid;
   logic [63:0] beat_line [10];
@@ -179,24 +179,21 @@ module pts_cfar (
 
   always_ff @(posedge datapath_clk) begin
     if (rst) begin
-      select_line[0] <= 6'd0;
-      select_line[1] <= 6'd0;
-      select_line[2] <= 6'd0;
+      read_line <= 3'd0;
     end else begin
-      select_line[0] <= read_enable;
-      select_line[1] <= select_line[0];
-      select_line[2] <= select_line[1];
+      read_line <= {read_line[1:0], |read_enable};
     end
   end
 
+  // Every buffer holds its read_data at zero outside the valid cycle.
   always_comb begin
     arriving = 64'd0;
     for (int j = 0; j < 6; j++) begin
-      arriving = arriving | (read_data[64*j +: 64] & {64{select_line[2][j]}});
+      arriving = arriving | read_data[64*j +: 64];
     end
   end
 
-  assign arriving_valid = |select_line[2];
+  assign arriving_valid = read_line[2];
 
   always_ff @(posedge datapath_clk) begin
     beat_line[0] <= arriving;
@@ -324,7 +321,7 @@ module pts_cfar (
   end
 
   // ==========================================================================
-  // Decision: edge rule, local maximum, candidate selection
+  // Decision: edge rule, window sums, local maxima
   // ==========================================================================
 
   logic        decision_valid;
@@ -374,6 +371,44 @@ module pts_cfar (
     end
   end
 
+  // ==========================================================================
+  // Candidate selection
+  // ==========================================================================
+
+  logic [20:0] selection_sum [4];
+  logic [3:0]  selection_maximum;
+  logic [7:0]  selection_beat;
+  logic        selection_first;
+  logic        selection_last;
+  logic [15:0] selection_magnitude [6];
+
+  always_ff @(posedge datapath_clk) begin
+    if (rst) begin
+      selection_maximum <= 4'd0;
+      selection_first   <= 1'b0;
+      selection_last    <= 1'b0;
+    end else begin
+      selection_maximum <= local_maximum;
+      selection_first   <= decision_valid & decision_first;
+      selection_last    <= decision_valid & decision_last;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      selection_sum[r] <= window_sum[r];
+    end
+    selection_beat <= decision_index;
+  end
+
+  // the same six cells, one line position further on
+  assign selection_magnitude[0] = beat_line[9][63:48];
+  assign selection_magnitude[1] = beat_line[8][15:0];
+  assign selection_magnitude[2] = beat_line[8][31:16];
+  assign selection_magnitude[3] = beat_line[8][47:32];
+  assign selection_magnitude[4] = beat_line[8][63:48];
+  assign selection_magnitude[5] = beat_line[7][15:0];
+
   // At most two local maxima share a beat, never adjacent, so the upper
   // candidate can only sit at offset 2 or 3.
   logic       lower_found;
@@ -382,19 +417,19 @@ module pts_cfar (
   logic [1:0] upper_offset;
 
   always_comb begin
-    lower_found = |local_maximum;
-    upper_found = (local_maximum[0] & (local_maximum[2] | local_maximum[3]))
-                | (local_maximum[1] & local_maximum[3]);
-    if (local_maximum[0]) begin
+    lower_found = |selection_maximum;
+    upper_found = (selection_maximum[0] & (selection_maximum[2] | selection_maximum[3]))
+                | (selection_maximum[1] & selection_maximum[3]);
+    if (selection_maximum[0]) begin
       lower_offset = 2'd0;
-    end else if (local_maximum[1]) begin
+    end else if (selection_maximum[1]) begin
       lower_offset = 2'd1;
-    end else if (local_maximum[2]) begin
+    end else if (selection_maximum[2]) begin
       lower_offset = 2'd2;
     end else begin
       lower_offset = 2'd3;
     end
-    upper_offset = local_maximum[2] ? 2'd2 : 2'd3;
+    upper_offset = selection_maximum[2] ? 2'd2 : 2'd3;
   end
 
   // ==========================================================================
@@ -421,30 +456,32 @@ module pts_cfar (
     end else begin
       candidate_valid[0] <= lower_found;
       candidate_valid[1] <= upper_found;
-      candidate_first    <= decision_valid & decision_first;
-      candidate_last     <= decision_valid & decision_last;
+      candidate_first    <= selection_first;
+      candidate_last     <= selection_last;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
     candidate_offset[0]   <= lower_offset;
     candidate_offset[1]   <= upper_offset;
-    candidate_sum[0]      <= window_sum[lower_offset];
-    candidate_sum[1]      <= window_sum[upper_offset];
-    candidate_previous[0] <= magnitude[3'(lower_offset)];
-    candidate_previous[1] <= magnitude[3'(upper_offset)];
-    candidate_center[0]   <= magnitude[3'(lower_offset) + 3'd1];
-    candidate_center[1]   <= magnitude[3'(upper_offset) + 3'd1];
-    candidate_next[0]     <= magnitude[3'(lower_offset) + 3'd2];
-    candidate_next[1]     <= magnitude[3'(upper_offset) + 3'd2];
-    candidate_beat        <= decision_index;
+    candidate_sum[0]      <= selection_sum[lower_offset];
+    candidate_sum[1]      <= selection_sum[upper_offset];
+    candidate_previous[0] <= selection_magnitude[3'(lower_offset)];
+    candidate_previous[1] <= selection_magnitude[3'(upper_offset)];
+    candidate_center[0]   <= selection_magnitude[3'(lower_offset) + 3'd1];
+    candidate_center[1]   <= selection_magnitude[3'(upper_offset) + 3'd1];
+    candidate_next[0]     <= selection_magnitude[3'(lower_offset) + 3'd2];
+    candidate_next[1]     <= selection_magnitude[3'(upper_offset) + 3'd2];
+    candidate_beat        <= selection_beat;
   end
 
-  // scale of the half being processed, taken with the segment's first beat
+  // Scale of the half being processed, loaded as the segment's first beat
+  // leaves the selection stage. The previous segment's last candidates take
+  // their products in that cycle, still with the old scale.
   always_ff @(posedge datapath_clk) begin
     if (rst) begin
       scale <= 8'd0;
-    end else if (decision_valid & decision_first) begin
+    end else if (selection_first) begin
       scale <= active_half ? cfar_scale[15:8] : cfar_scale[7:0];
     end
   end
@@ -463,6 +500,7 @@ module pts_cfar (
   logic [16:0] measure_curvature [2];
   logic        measure_rising [2];
   logic [9:0]  measure_cell [2];
+  logic [9:0]  measure_cell_below [2];
   logic        measure_first;
   logic        measure_last;
 
@@ -499,6 +537,7 @@ module pts_cfar (
       measure_snr[s]          <= excess[s][16] ? 16'd0 : excess[s][15:0];
       measure_rising[s]       <= candidate_next[s] >= candidate_previous[s];
       measure_cell[s]         <= {candidate_beat, candidate_offset[s]};
+      measure_cell_below[s]   <= {candidate_beat, candidate_offset[s]} - 10'd1;
       measure_curvature[s]    <= {candidate_center[s], 1'b0}
                                - {1'b0, candidate_previous[s]}
                                - {1'b0, candidate_next[s]};
@@ -555,6 +594,7 @@ module pts_cfar (
   logic [3:0]  refined_quotient [2];
   logic        refined_rising [2];
   logic [9:0]  refined_cell [2];
+  logic [9:0]  refined_cell_below [2];
   logic        refined_first;
   logic        refined_last;
 
@@ -574,11 +614,12 @@ module pts_cfar (
 
   always_ff @(posedge datapath_clk) begin
     for (int s = 0; s < 2; s++) begin
-      refined_center[s]   <= measure_center[s];
-      refined_snr[s]      <= measure_snr[s];
-      refined_quotient[s] <= quotient[s];
-      refined_rising[s]   <= measure_rising[s];
-      refined_cell[s]     <= measure_cell[s];
+      refined_center[s]     <= measure_center[s];
+      refined_snr[s]        <= measure_snr[s];
+      refined_quotient[s]   <= quotient[s];
+      refined_rising[s]     <= measure_rising[s];
+      refined_cell[s]       <= measure_cell[s];
+      refined_cell_below[s] <= measure_cell_below[s];
     end
   end
 
@@ -590,13 +631,11 @@ module pts_cfar (
   logic [45:0] refined_entry [2];
 
   always_comb begin
-    logic [9:0] cell_below;
     for (int s = 0; s < 2; s++) begin
-      cell_below = refined_cell[s] - 10'd1;
       if (refined_rising[s] | (refined_quotient[s] == 4'd0)) begin
         position[s] = {refined_cell[s], refined_quotient[s]};
       end else begin
-        position[s] = {cell_below, 4'd0 - refined_quotient[s]};
+        position[s] = {refined_cell_below[s], 4'd0 - refined_quotient[s]};
       end
       refined_entry[s] = {refined_snr[s], refined_center[s], position[s]};
     end

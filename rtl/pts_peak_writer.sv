@@ -112,7 +112,7 @@ module pts_peak_writer #(
 
   always_ff @(posedge clk) begin
     if (event_push) begin
-      event_entry_abort[event_write_pointer]          <= pixel_abort;
+      event_entry_abort[event_write_pointer]    <= pixel_abort;
       event_entry_half[event_write_pointer]     <= event_half;
       event_entry_segment[event_write_pointer]  <= event_segment;
       event_entry_count[event_write_pointer]    <= count_next;
@@ -132,7 +132,7 @@ module pts_peak_writer #(
       if (retire) begin
         event_read_pointer <= event_read_pointer + 2'd1;
       end
-      event_count <= event_count + {2'd0, event_push} - {2'd0, retire};
+      event_count <= event_count_next;
     end
   end
 
@@ -149,6 +149,7 @@ module pts_peak_writer #(
   logic [5:0] write_index;
   logic [5:0] stored;
   logic       write_open;
+  logic       head_stall;
   logic       pop_stored;
   logic       bypass;
   logic       write_any;
@@ -175,7 +176,7 @@ module pts_peak_writer #(
     bypass     = 1'b0;
     retire     = 1'b0;
     if (head_queued) begin
-      if (head_abort | (write_index == head_count)) begin
+      if (head_stall) begin
         retire = 1'b1;
       end else begin
         pop_stored = 1'b1;
@@ -192,13 +193,52 @@ module pts_peak_writer #(
   assign write_half    = head_queued ? head_half : (segment_begin ? event_half : open_half);
   assign write_segment = head_queued ? head_segment : (segment_begin ? event_segment : open_segment);
 
+  logic [5:0] write_index_next;
+
+  always_comb begin
+    if (retire) begin
+      write_index_next = 6'd0;
+    end else if (write_any) begin
+      write_index_next = write_index + 6'd1;
+    end else begin
+      write_index_next = write_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= 6'd0;
-    end else if (retire) begin
-      write_index <= 6'd0;
-    end else if (write_any) begin
-      write_index <= write_index + 6'd1;
+    end else begin
+      write_index <= write_index_next;
+    end
+  end
+
+  // A head that is an abort, or whose list is already written, retires
+  // without a write. This is decided for the next head a cycle early, so the
+  // pop and the FIFO write enables are a few gates from registers.
+  logic [2:0] event_count_next;
+  logic [1:0] head_pointer_next;
+  logic       head_stall_next;
+
+  assign event_count_next  = event_count + {2'd0, event_push} - {2'd0, retire};
+  assign head_pointer_next = event_read_pointer + {1'b0, retire};
+
+  always_comb begin
+    if (event_count_next == 3'd0) begin
+      head_stall_next = 1'b0;
+    end else if (event_count == {2'd0, retire}) begin
+      head_stall_next = pixel_abort | (write_index_next == count_next);
+    end else begin
+      head_stall_next = event_entry_abort[head_pointer_next]
+                      | (write_index_next == event_entry_count[head_pointer_next]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_stall <= 1'b0;
+    end else begin
+      head_stall <= head_stall_next;
     end
   end
 
@@ -236,9 +276,13 @@ module pts_peak_writer #(
   // they hold no live entry, whether a peak arrives or not. The enables then
   // come from registers and the arrival drives only the data. A live slot
   // takes a new peak only in the cycle in which the write port reads it.
-  assign first_room  = (stored != 6'(PEAK_DEPTH)) | pop_stored;
-  assign second_room = (stored < 6'(PEAK_DEPTH - 1))
-                     | ((stored == 6'(PEAK_DEPTH - 1)) & pop_stored);
+  logic [5:0] stored_next;
+  logic       stored_full;
+  logic       stored_last;
+
+  assign stored_next = stored + {4'd0, store_count} - {5'd0, pop_stored};
+  assign first_room  = ~stored_full | pop_stored;
+  assign second_room = (~stored_full & ~stored_last) | (stored_last & pop_stored);
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < PEAK_DEPTH; j++) begin
@@ -261,6 +305,8 @@ module pts_peak_writer #(
     if (rst) begin
       fifo_read_pointer <= 6'd0;
       stored            <= 6'd0;
+      stored_full       <= 1'b0;
+      stored_last       <= 1'b0;
     end else begin
       if (pop_stored | bypass) begin
         if (fifo_read_pointer == 6'(PEAK_DEPTH - 1)) begin
@@ -269,7 +315,9 @@ module pts_peak_writer #(
           fifo_read_pointer <= fifo_read_pointer + 6'd1;
         end
       end
-      stored <= stored + {4'd0, store_count} - {5'd0, pop_stored};
+      stored      <= stored_next;
+      stored_full <= stored_next == 6'(PEAK_DEPTH);
+      stored_last <= stored_next == 6'(PEAK_DEPTH - 1);
     end
   end
 
@@ -291,10 +339,13 @@ module pts_peak_writer #(
     end
   end
 
+  // The address and entry registers also load in a cycle that writes nothing
+  // when a peak arrives, which keeps the list decision off their 54 enables.
+  // They are only read with a write enable.
   always_ff @(posedge clk) begin
-    if (write_any) begin
+    if (pop_stored | peak_valid[0]) begin
       list_write_address <= {write_segment, write_index};
-      write_entry        <= bypass ? first_entry : fifo_head;
+      write_entry        <= pop_stored ? fifo_head : first_entry;
     end
   end
 
@@ -356,6 +407,7 @@ module pts_peak_writer #(
   always_ff @(posedge clk) begin
     if (~rst) begin
       assert (~(keep_first & ~first_room) & ~(keep_second & ~second_room));
+      assert (~head_queued | (head_stall == (head_abort | (write_index == head_count))));
       assert (~(pop_stored & (stored == 6'd0)));
       assert (head_queued | write_open | (stored == 6'd0));
       assert (~(event_push & ~retire & (event_count == 3'(EVENT_DEPTH))));

@@ -21,6 +21,7 @@ module pts_spectrum_buffer (
   logic [7:0]  access_address;
   logic [63:0] access_data;
   logic        capture_pending;
+  logic        capture_valid;
   logic [63:0] macro_data;
 
   // ==========================================================================
@@ -29,7 +30,7 @@ module pts_spectrum_buffer (
 
   // Reset opens the gate, because a synchronous reset cannot clear the
   // access and capture flags behind a closed gate.
-  assign gate_enable = write_enable | read_enable | access | capture_pending | rst;
+  assign gate_enable = write_enable | read_enable | access | capture_pending | capture_valid | rst;
 
   pts_clock_gate u_clock_gate (
     .clk       (clk),
@@ -85,14 +86,20 @@ module pts_spectrum_buffer (
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       capture_pending <= 1'b0;
+      capture_valid   <= 1'b0;
     end else begin
       capture_pending <= access & ~access_write;
+      capture_valid   <= capture_pending;
     end
   end
 
+  // read_data is zero outside its valid cycle, so the CFAR merges the six
+  // buffers with an OR and needs no select on the long wires.
   always_ff @(posedge gated_clk) begin
     if (capture_pending) begin
       read_data <= macro_data;
+    end else begin
+      read_data <= 64'd0;
     end
   end
 
