@@ -353,12 +353,20 @@ module pts_cfar (
   assign magnitude[4] = beat_line[7][63:48];
   assign magnitude[5] = beat_line[6][15:0];
 
+  // The edge flags choose among L + R, 2L and 2R after the adder, so their
+  // fan-out runs beside the carry chain instead of ahead of it. A cell never
+  // lacks both windows.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       left_valid[r]  = left_whole | (left_part & (r >= 2));
       right_valid[r] = right_whole | (right_part & (r <= 1));
-      window_sum[r]  = {1'b0, left_valid[r] ? left_sum[r] : right_sum[r]}
-                     + {1'b0, right_valid[r] ? right_sum[r] : left_sum[r]};
+      if (left_valid[r] & right_valid[r]) begin
+        window_sum[r] = {1'b0, left_sum[r]} + {1'b0, right_sum[r]};
+      end else if (left_valid[r]) begin
+        window_sum[r] = {left_sum[r], 1'b0};
+      end else begin
+        window_sum[r] = {right_sum[r], 1'b0};
+      end
       local_maximum[r] = decision_valid
                        & (magnitude[r+1] > magnitude[r])
                        & (magnitude[r+1] >= magnitude[r+2]);

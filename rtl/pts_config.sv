@@ -44,6 +44,48 @@ module pts_config (
   logic [7:0]  live_weight_amplitude;
 
   // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // Writes and snapshot requests come a long way from the ingest registers
+  // and are registered here before they fan out. Both take the same extra
+  // cycle, so a snapshot still sees every write that came before it.
+  logic        write_cfar_scale;
+  logic        write_window_low;
+  logic        write_window_high;
+  logic        write_gate;
+  logic        write_weight_range;
+  logic        write_weight_amplitude;
+  logic [15:0] write_value;
+  logic        take;
+  logic        take_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_cfar_scale       <= 1'b0;
+      write_window_low       <= 1'b0;
+      write_window_high      <= 1'b0;
+      write_gate             <= 1'b0;
+      write_weight_range     <= 1'b0;
+      write_weight_amplitude <= 1'b0;
+      take                   <= 1'b0;
+    end else begin
+      write_cfar_scale       <= config_write && (config_address == ADDRESS_CFAR_SCALE);
+      write_window_low       <= config_write && (config_address == ADDRESS_WINDOW_LOW);
+      write_window_high      <= config_write && (config_address == ADDRESS_WINDOW_HIGH);
+      write_gate             <= config_write && (config_address == ADDRESS_GATE);
+      write_weight_range     <= config_write && (config_address == ADDRESS_WEIGHT_RANGE);
+      write_weight_amplitude <= config_write && (config_address == ADDRESS_WEIGHT_AMPLITUDE);
+      take                   <= snapshot_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_value <= config_value;
+    take_half   <= snapshot_half;
+  end
+
+  // ==========================================================================
   // Live registers
   // ==========================================================================
 
@@ -55,16 +97,25 @@ module pts_config (
       live_gate             <= RESET_GATE;
       live_weight_range     <= RESET_WEIGHT_RANGE;
       live_weight_amplitude <= RESET_WEIGHT_AMPLITUDE;
-    end else if (config_write) begin
-      case (config_address)
-        ADDRESS_CFAR_SCALE       : live_cfar_scale       <= config_value[7:0];
-        ADDRESS_WINDOW_LOW       : live_window_low       <= config_value;
-        ADDRESS_WINDOW_HIGH      : live_window_high      <= config_value;
-        ADDRESS_GATE             : live_gate             <= config_value;
-        ADDRESS_WEIGHT_RANGE     : live_weight_range     <= config_value[7:0];
-        ADDRESS_WEIGHT_AMPLITUDE : live_weight_amplitude <= config_value[7:0];
-        default                  : ;
-      endcase
+    end else begin
+      if (write_cfar_scale) begin
+        live_cfar_scale <= write_value[7:0];
+      end
+      if (write_window_low) begin
+        live_window_low <= write_value;
+      end
+      if (write_window_high) begin
+        live_window_high <= write_value;
+      end
+      if (write_gate) begin
+        live_gate <= write_value;
+      end
+      if (write_weight_range) begin
+        live_weight_range <= write_value[7:0];
+      end
+      if (write_weight_amplitude) begin
+        live_weight_amplitude <= write_value[7:0];
+      end
     end
   end
 
@@ -81,7 +132,7 @@ module pts_config (
         gate[16*half +: 16]            <= RESET_GATE;
         weight_range[8*half +: 8]      <= RESET_WEIGHT_RANGE;
         weight_amplitude[8*half +: 8]  <= RESET_WEIGHT_AMPLITUDE;
-      end else if (snapshot_take && (32'(snapshot_half) == half)) begin
+      end else if (take && (32'(take_half) == half)) begin
         cfar_scale[8*half +: 8]        <= live_cfar_scale;
         window_low[16*half +: 16]      <= live_window_low;
         window_high[16*half +: 16]     <= live_window_high;

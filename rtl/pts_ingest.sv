@@ -61,7 +61,6 @@ module pts_ingest (
 
   // Skid buffer
   logic [68:0] skid_entry [SKID_DEPTH];
-  logic [1:0]  skid_fill;
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        ready_next;
@@ -131,15 +130,18 @@ module pts_ingest (
   assign ready_next      = ({1'b0, skid_count_next} + {2'b00, s_axis_tready}) < 3'(SKID_DEPTH);
 
   // The entries shift towards entry 0 on every pop, so the head beat comes
-  // straight from flip-flops and not through a pointer multiplexer.
-  assign skid_fill = skid_count - {1'b0, pop};
-
+  // straight from flip-flops and not through a pointer multiplexer. Pop is
+  // the last select, because it waits for the status queue.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (transfer && (skid_fill == 2'(i))) begin
+      if (pop) begin
+        if (transfer && (skid_count == 2'(i + 1))) begin
+          skid_entry[i] <= {pin_last, pin_user, pin_data};
+        end else if (i < SKID_DEPTH - 1) begin
+          skid_entry[i] <= skid_entry[(i + 1) % SKID_DEPTH];
+        end
+      end else if (transfer && (skid_count == 2'(i))) begin
         skid_entry[i] <= {pin_last, pin_user, pin_data};
-      end else if (pop && (i < SKID_DEPTH - 1)) begin
-        skid_entry[i] <= skid_entry[(i + 1) % SKID_DEPTH];
       end
     end
   end

@@ -148,6 +148,7 @@ module pts_peak_writer #(
   logic       head_overflow;
   logic [5:0] write_index;
   logic [5:0] stored;
+  logic [5:0] stored_next;
   logic       write_open;
   logic       head_stall;
   logic       pop_stored;
@@ -172,19 +173,15 @@ module pts_peak_writer #(
   // peaks with no finished list queued belong to the open list, so the pop
   // does not wait for segment_begin.
   always_comb begin
-    pop_stored = 1'b0;
     bypass     = 1'b0;
     retire     = 1'b0;
     if (head_queued) begin
       if (head_stall) begin
         retire = 1'b1;
       end else begin
-        pop_stored = 1'b1;
-        retire     = (write_index + 6'd1 == head_count);
+        retire = (write_index + 6'd1 == head_count);
       end
-    end else if (stored != 6'd0) begin
-      pop_stored = 1'b1;
-    end else if (write_open) begin
+    end else if ((stored == 6'd0) & write_open) begin
       bypass = keep_first;
     end
   end
@@ -214,8 +211,8 @@ module pts_peak_writer #(
   end
 
   // A head that is an abort, or whose list is already written, retires
-  // without a write. This is decided for the next head a cycle early, so the
-  // pop and the FIFO write enables are a few gates from registers.
+  // without a write. This and the pop are decided a cycle early, so the FIFO
+  // write enables are a few gates from registers.
   logic [2:0] event_count_next;
   logic [1:0] head_pointer_next;
   logic       head_stall_next;
@@ -237,8 +234,10 @@ module pts_peak_writer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       head_stall <= 1'b0;
+      pop_stored <= 1'b0;
     end else begin
       head_stall <= head_stall_next;
+      pop_stored <= (event_count_next != 3'd0) ? ~head_stall_next : (stored_next != 6'd0);
     end
   end
 
@@ -276,7 +275,6 @@ module pts_peak_writer #(
   // they hold no live entry, whether a peak arrives or not. The enables then
   // come from registers and the arrival drives only the data. A live slot
   // takes a new peak only in the cycle in which the write port reads it.
-  logic [5:0] stored_next;
   logic       stored_full;
   logic       stored_last;
 
@@ -409,6 +407,7 @@ module pts_peak_writer #(
       assert (~(keep_first & ~first_room) & ~(keep_second & ~second_room));
       assert (~head_queued | (head_stall == (head_abort | (write_index == head_count))));
       assert (~(pop_stored & (stored == 6'd0)));
+      assert (pop_stored == (head_queued ? ~head_stall : (stored != 6'd0)));
       assert (head_queued | write_open | (stored == 6'd0));
       assert (~(event_push & ~retire & (event_count == 3'(EVENT_DEPTH))));
       assert ((peak_valid == 2'd0) | write_open);
