@@ -46,6 +46,8 @@ module pts_peak_writer #(
   logic [1:0] open_segment;
   logic [5:0] arrival_count;
   logic       arrival_overflow;
+  logic       list_room_first;
+  logic       list_room_second;
 
   logic [5:0] count_base;
   logic       overflow_base;
@@ -54,10 +56,12 @@ module pts_peak_writer #(
   logic [5:0] count_next;
   logic       overflow_next;
 
+  // The list limits are compared one cycle ahead, so a kept peak is decided
+  // by two gates after the CFAR registers.
   assign count_base    = segment_begin ? 6'd0 : arrival_count;
   assign overflow_base = segment_begin ? 1'b0 : arrival_overflow;
-  assign keep_first    = peak_valid[0] & (count_base < 6'(PEAK_DEPTH));
-  assign keep_second   = peak_valid[1] & (count_base < 6'(PEAK_DEPTH - 1));
+  assign keep_first    = peak_valid[0] & (segment_begin | list_room_first);
+  assign keep_second   = peak_valid[1] & (segment_begin | list_room_second);
   assign count_next    = count_base + {5'd0, keep_first} + {5'd0, keep_second};
   assign overflow_next = overflow_base
                        | (peak_valid[0] & ~keep_first)
@@ -70,9 +74,13 @@ module pts_peak_writer #(
       open_segment     <= 2'd0;
       arrival_count    <= 6'd0;
       arrival_overflow <= 1'b0;
+      list_room_first  <= 1'b1;
+      list_room_second <= 1'b1;
     end else begin
       arrival_count    <= count_next;
       arrival_overflow <= overflow_next;
+      list_room_first  <= count_next < 6'(PEAK_DEPTH);
+      list_room_second <= count_next < 6'(PEAK_DEPTH - 1);
       if (segment_begin) begin
         open         <= 1'b1;
         open_half    <= event_half;
@@ -104,7 +112,7 @@ module pts_peak_writer #(
 
   always_ff @(posedge clk) begin
     if (event_push) begin
-      event_entry_abort[event_write_pointer]          <= pixel_abort;
+      event_entry_abort[event_write_pointer]    <= pixel_abort;
       event_entry_half[event_write_pointer]     <= event_half;
       event_entry_segment[event_write_pointer]  <= event_segment;
       event_entry_count[event_write_pointer]    <= count_next;
@@ -124,7 +132,7 @@ module pts_peak_writer #(
       if (retire) begin
         event_read_pointer <= event_read_pointer + 2'd1;
       end
-      event_count <= event_count + {2'd0, event_push} - {2'd0, retire};
+      event_count <= event_count_next;
     end
   end
 
@@ -140,7 +148,9 @@ module pts_peak_writer #(
   logic       head_overflow;
   logic [5:0] write_index;
   logic [5:0] stored;
+  logic [5:0] stored_next;
   logic       write_open;
+  logic       head_stall;
   logic       pop_stored;
   logic       bypass;
   logic       write_any;
@@ -159,24 +169,20 @@ module pts_peak_writer #(
   // Finished lists are written out of the FIFO first. Only the open list may
   // pass an arriving peak straight to the write register. Without that
   // bypass, a list ending with PEAK_DEPTH peaks in its last PEAK_DEPTH/2 beats
-  // followed by one starting the same way would need one entry more.
+  // followed by one starting the same way would need one entry more. Stored
+  // peaks with no finished list queued belong to the open list, so the pop
+  // does not wait for segment_begin.
   always_comb begin
-    pop_stored = 1'b0;
     bypass     = 1'b0;
     retire     = 1'b0;
     if (head_queued) begin
-      if (head_abort | (write_index == head_count)) begin
+      if (head_stall) begin
         retire = 1'b1;
       end else begin
-        pop_stored = 1'b1;
-        retire     = (write_index + 6'd1 == head_count);
+        retire = (write_index + 6'd1 == head_count);
       end
-    end else if (write_open) begin
-      if (stored != 6'd0) begin
-        pop_stored = 1'b1;
-      end else begin
-        bypass = keep_first;
-      end
+    end else if ((stored == 6'd0) & write_open) begin
+      bypass = keep_first;
     end
   end
 
@@ -184,13 +190,54 @@ module pts_peak_writer #(
   assign write_half    = head_queued ? head_half : (segment_begin ? event_half : open_half);
   assign write_segment = head_queued ? head_segment : (segment_begin ? event_segment : open_segment);
 
+  logic [5:0] write_index_next;
+
+  always_comb begin
+    if (retire) begin
+      write_index_next = 6'd0;
+    end else if (write_any) begin
+      write_index_next = write_index + 6'd1;
+    end else begin
+      write_index_next = write_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= 6'd0;
-    end else if (retire) begin
-      write_index <= 6'd0;
-    end else if (write_any) begin
-      write_index <= write_index + 6'd1;
+    end else begin
+      write_index <= write_index_next;
+    end
+  end
+
+  // A head that is an abort, or whose list is already written, retires
+  // without a write. This and the pop are decided a cycle early, so the FIFO
+  // write enables are a few gates from registers.
+  logic [2:0] event_count_next;
+  logic [1:0] head_pointer_next;
+  logic       head_stall_next;
+
+  assign event_count_next  = event_count + {2'd0, event_push} - {2'd0, retire};
+  assign head_pointer_next = event_read_pointer + {1'b0, retire};
+
+  always_comb begin
+    if (event_count_next == 3'd0) begin
+      head_stall_next = 1'b0;
+    end else if (event_count == {2'd0, retire}) begin
+      head_stall_next = pixel_abort | (write_index_next == count_next);
+    end else begin
+      head_stall_next = event_entry_abort[head_pointer_next]
+                      | (write_index_next == event_entry_count[head_pointer_next]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_stall <= 1'b0;
+      pop_stored <= 1'b0;
+    end else begin
+      head_stall <= head_stall_next;
+      pop_stored <= (event_count_next != 3'd0) ? ~head_stall_next : (stored_next != 6'd0);
     end
   end
 
@@ -198,23 +245,48 @@ module pts_peak_writer #(
   // Peak FIFO
   // ==========================================================================
 
-  logic [45:0] fifo [PEAK_DEPTH];
-  logic [5:0]  fifo_write_pointer;
-  logic [5:0]  fifo_write_pointer_next;
-  logic [5:0]  fifo_read_pointer;
-  logic [1:0]  store_count;
-  logic [45:0] fifo_head;
+  logic [45:0]           fifo [PEAK_DEPTH];
+  logic [PEAK_DEPTH-1:0] first_slot;
+  logic [PEAK_DEPTH-1:0] second_slot;
+  logic [5:0]            fifo_read_pointer;
+  logic [1:0]            store_count;
+  logic [45:0]           fifo_head;
+  logic                  first_room;
+  logic                  second_room;
 
   // Every kept peak is written, also one that bypasses the FIFO, and a
-  // bypass then advances the read pointer past it. The entry writes then
-  // depend on the arrival alone and not on the write selection.
+  // bypass then advances the read pointer past it.
   assign store_count = {1'b0, keep_first} + {1'b0, keep_second} - {1'b0, bypass};
 
-  always_comb begin
-    if (fifo_write_pointer == 6'(PEAK_DEPTH - 1)) begin
-      fifo_write_pointer_next = 6'd0;
-    end else begin
-      fifo_write_pointer_next = fifo_write_pointer + 6'd1;
+  // one-hot write pointer
+  assign second_slot = {first_slot[PEAK_DEPTH-2:0], first_slot[PEAK_DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_slot <= PEAK_DEPTH'(1);
+    end else if (keep_first & keep_second) begin
+      first_slot <= {second_slot[PEAK_DEPTH-2:0], second_slot[PEAK_DEPTH-1]};
+    end else if (keep_first) begin
+      first_slot <= second_slot;
+    end
+  end
+
+  // The two slots at the write pointer are loaded in every cycle in which
+  // they hold no live entry, whether a peak arrives or not. The enables then
+  // come from registers and the arrival drives only the data. A live slot
+  // takes a new peak only in the cycle in which the write port reads it.
+  logic       stored_full;
+  logic       stored_last;
+
+  assign stored_next = stored + {4'd0, store_count} - {5'd0, pop_stored};
+  assign first_room  = ~stored_full | pop_stored;
+  assign second_room = (~stored_full & ~stored_last) | (stored_last & pop_stored);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < PEAK_DEPTH; j++) begin
+      if ((first_slot[j] & first_room) | (second_slot[j] & second_room)) begin
+        fifo[j] <= first_slot[j] ? first_entry : second_entry;
+      end
     end
   end
 
@@ -228,30 +300,12 @@ module pts_peak_writer #(
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < PEAK_DEPTH; j++) begin
-      if (keep_first & (fifo_write_pointer == 6'(j))) begin
-        fifo[j] <= first_entry;
-      end else if (keep_second & (fifo_write_pointer_next == 6'(j))) begin
-        fifo[j] <= second_entry;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write_pointer <= 6'd0;
-      fifo_read_pointer  <= 6'd0;
-      stored             <= 6'd0;
+      fifo_read_pointer <= 6'd0;
+      stored            <= 6'd0;
+      stored_full       <= 1'b0;
+      stored_last       <= 1'b0;
     end else begin
-      if (keep_first & keep_second) begin
-        if (fifo_write_pointer_next == 6'(PEAK_DEPTH - 1)) begin
-          fifo_write_pointer <= 6'd0;
-        end else begin
-          fifo_write_pointer <= fifo_write_pointer_next + 6'd1;
-        end
-      end else if (keep_first) begin
-        fifo_write_pointer <= fifo_write_pointer_next;
-      end
       if (pop_stored | bypass) begin
         if (fifo_read_pointer == 6'(PEAK_DEPTH - 1)) begin
           fifo_read_pointer <= 6'd0;
@@ -259,7 +313,9 @@ module pts_peak_writer #(
           fifo_read_pointer <= fifo_read_pointer + 6'd1;
         end
       end
-      stored <= stored + {4'd0, store_count} - {5'd0, pop_stored};
+      stored      <= stored_next;
+      stored_full <= stored_next == 6'(PEAK_DEPTH);
+      stored_last <= stored_next == 6'(PEAK_DEPTH - 1);
     end
   end
 
@@ -281,10 +337,13 @@ module pts_peak_writer #(
     end
   end
 
+  // The address and entry registers also load in a cycle that writes nothing
+  // when a peak arrives, which keeps the list decision off their 54 enables.
+  // They are only read with a write enable.
   always_ff @(posedge clk) begin
-    if (write_any) begin
+    if (pop_stored | peak_valid[0]) begin
       list_write_address <= {write_segment, write_index};
-      write_entry        <= bypass ? first_entry : fifo_head;
+      write_entry        <= pop_stored ? fifo_head : first_entry;
     end
   end
 
@@ -340,13 +399,16 @@ module pts_peak_writer #(
   end
 
   // ==========================================================================
-  // Assertions
+  // Interface checks
   // ==========================================================================
 
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (stored + {4'd0, store_count} - {5'd0, pop_stored} <= 6'(PEAK_DEPTH));
+      assert (~(keep_first & ~first_room) & ~(keep_second & ~second_room));
+      assert (~head_queued | (head_stall == (head_abort | (write_index == head_count))));
       assert (~(pop_stored & (stored == 6'd0)));
+      assert (pop_stored == (head_queued ? ~head_stall : (stored != 6'd0)));
+      assert (head_queued | write_open | (stored == 6'd0));
       assert (~(event_push & ~retire & (event_count == 3'(EVENT_DEPTH))));
       assert ((peak_valid == 2'd0) | write_open);
     end
