@@ -9,9 +9,10 @@ open_stage 2_5_region
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 
-# Timing-driven placement stays off. Timing is repaired once the chains are
-# stitched, because the scan connections change the flip-flops' loads.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# Timing-driven, because the worst paths were weak drivers on nets that cross
+# the claim-loop region's edge. It takes four times as long and leaves the
+# repair stages little to do.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
 # ------------------------------------------------------------------------------
 # Claim-loop region
