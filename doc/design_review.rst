@@ -44,7 +44,7 @@ seed.
        the previous pixel's register files are released. The latency budget
        ends at 679 cycles at D = 40 (PTS architecture plan, section 5).
      - Bench run test=workload, whose pixels include this burst at D = 24,
-       and the goal bench_latency_cycles of at most 720 (520 measured).
+       and the goal bench_latency_cycles of at most 720 (522 measured at commit 65aff37).
    * - R3
      - At D = 40, a down segment ending with 40 peaks in its last 20 beats
        followed by a constant segment starting with 40 peaks in its first 20

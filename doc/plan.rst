@@ -273,8 +273,11 @@ lower index.
 
 The read, the compare and the write of an entry happen in one cycle, because
 triplets of consecutive cycles often claim the same up peak and may claim the
-same down or constant peak. The path has no bypass, retiming, timing exception or
-added state.
+same down or constant peak. Each entry compares s with its own stored score in
+parallel with the other entries, and the one-hot select of the claimed peak
+picks which entry may write. The selected entry's score is therefore never
+multiplexed into a shared comparator. The path has no bypass, retiming, timing
+exception or added state.
 
 3.7 Acceptance and output
 -------------------------
@@ -496,13 +499,14 @@ and the acceptance 4 cycles beyond its D table reads.
      - 193
      - 41
 
-The workload run measured a worst latency of 520 cycles at D = 24, against 527
-in the budget. The other inputs of the association are ready well before cycle
-297. The down list of pixel p is complete at about cycle 45 and copied into the
-register file by cycle 130 at D = 40, since the copy shares the port with at most
-D constant writes. The previous pixel released its register files near cycle -89,
-long before the CFAR starts the constant segment at cycle 3, and the up peaks are
-read from a macro that no writer uses at that time.
+The workload run measured a worst latency of 522 cycles at D = 24 (commit
+65aff37), against 527 in the budget. The other inputs of the association are
+ready well before cycle 297. The down list of pixel p is complete at about cycle
+45 and copied into the register file by cycle 130 at D = 40, since the copy
+shares the port with at most D constant writes. The previous pixel released its
+register files near cycle -89, long before the CFAR starts the constant segment
+at cycle 3, and the up peaks are read from a macro that no writer uses at that
+time.
 
 Under back-pressure on m_axis, acceptance stalls first, then the association,
 then the CFAR at the next constant segment, and finally ingest at the first beat
@@ -557,9 +561,9 @@ repair here.
 7.3 Claim loop
 --------------
 
-The claim loop runs from the index and score registers and the table entries
-through the read multiplexer, the compare and the write enable back into the
-entries. Table 10 gives its budget at the slow corner.
+The claim loop runs from the select and score registers and each table entry
+through that entry's own compare and write enable back into the entry. Table 10
+gives its budget at the slow corner.
 
 .. list-table:: Table 10. Claim loop
    :header-rows: 1
@@ -568,26 +572,28 @@ entries. Table 10 gives its budget at the slow corner.
    * - Stage
      - ns
    * - Clock to Q
-     - 0.35
-   * - Index fan-out to the 29 read multiplexers
-     - 0.60
-   * - 24:1 read multiplexer (five 2:1 levels)
+     - 0.40
+   * - Score fan-out to the 3 D entry comparators
      - 1.50
-   * - 16-bit compare with the valid bit
-     - 1.00
-   * - Write-enable fan-out to the D entries
+   * - 16-bit compare, four levels of (less, equal) pairs
      - 0.80
+   * - Write enable with the select bit and the valid bit
+     - 0.30
+   * - Enable fan-out to the 29 flip-flops of the entry
+     - 0.60
    * - Data multiplexer at the entry
      - 0.30
    * - Total
-     - 4.55
+     - 3.90
 
 The period less setup uncertainty, flip-flop setup and 5% derate leaves about
-6.7 ns, a margin of about 2.1 ns. With pessimistic stage delays the loop takes
-about 6.4 ns of the 7.275 ns left after uncertainty. At D = 40 the read
-multiplexer grows by one 2:1 level, about 0.3 ns (estimate). The loop closes only
-if each table's flip-flops sit together, which section 9 provides. Its worst path
-and slack at both corners are reported with each full run.
+6.7 ns, a margin of about 2.8 ns. The first design read the selected entry
+through a shared 24:1 multiplexer into one comparator. That placed the select
+fan-out, the read and the enable fan-out to all 24 entries in series, and it
+missed by 0.92 ns at placement (run P5). The compare for each entry costs about
+700 cells in each table. At D = 40 the score fan-out grows by about one buffer
+level (0.3 ns, estimate). Its worst path and slack at both corners are reported
+with each full run by the claim-loop report (make check-claim-loop).
 
 7.4 Stream ports
 ----------------

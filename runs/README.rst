@@ -94,3 +94,33 @@ overflow and DRC counts do not exist yet. Table 1 lists the runs.
      - not run
      - 1,347,078, 54.05%
      - place_p5.rst
+   * - P6
+     - 65aff37
+     - placement
+     - -0.519
+     - -6.2
+     - -0.698 / -0.290
+     - not run
+     - not run
+     - 
+     - place_p6.rst
+   * - P7
+     - 65aff37, whole association region
+     - placement
+     - -0.563
+     - -5.3
+     - -0.701 / -0.291
+     - not run
+     - not run
+     - 
+     - place_p6.rst
+   * - P8
+     - 3ce72dd
+     - placement
+     - +0.011
+     - 0
+     - -0.694 / -0.288
+     - not run
+     - not run
+     - 53.75%
+     - place_p6.rst
