@@ -183,7 +183,49 @@ not changed.
      - Bench runs test=errors: both packets between segments, status counts
        and the next pixel at the reset configuration compared with the model.
 
-3 Found sound
+3 Changes after the review
+==========================
+
+The claim table's compare was changed after run P5 from one comparator behind
+a shared read to one comparator for each entry (PTS plan, section 3.6). The
+change was reviewed against the requirements and the plan in the same way, by
+working cases through it: equal scores, the same entry in consecutive cycles,
+clear or reset with a claim, empty and multi-hot selects, and the read port in
+the cycle of a write. An exhaustive simulation of the compare over all pairs of
+16-bit scores gave no mismatch. Table 3 gives the faults that it found.
+
+.. list-table:: Table 3. Review of the per-entry compare
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The function's return statement is not read by Yosys's own Verilog
+       front end, so synthesis would stop with it.
+     - Minor
+     - None needed. The flow reads the RTL with the slang front end
+       (SYNTH_HDL_FRONTEND), as does sign-off.
+     - CI synthesis in every landing.
+   * - C2
+     - The plan's budget of 0.8 ns for the log-depth compare does not survive
+       synthesis, which maps a chain of eight to ten cells (about 1.6 ns with
+       the enable).
+     - Minor
+     - The budget now gives the measured path of run P8 (PTS plan, section
+       7.3). The loop still closes with 0.305 ns at placement.
+     - The claim-loop report at placement (CI) and in every full run.
+   * - C3
+     - The cost was given at D = 24 only. At D = 40 the per-entry compares add
+       about 1,180 cells to each table.
+     - Minor
+     - The plan gives both figures. D stays 24.
+     - The cell count of each synthesis (runs/).
+
+4 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the

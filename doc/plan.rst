@@ -563,37 +563,39 @@ repair here.
 
 The claim loop runs from the select and score registers and each table entry
 through that entry's own compare and write enable back into the entry. Table 10
-gives its budget at the slow corner.
+gives the worst claim-loop path of run P8 at the slow corner, with placement
+parasitics and ideal clocks.
 
-.. list-table:: Table 10. Claim loop
+.. list-table:: Table 10. Claim loop in run P8
    :header-rows: 1
    :widths: 70 30
 
    * - Stage
      - ns
-   * - Clock to Q
-     - 0.40
+   * - Clock to Q of the min tree's score register (0.25 pF load)
+     - 1.27
    * - Score fan-out to the 3 D entry comparators
-     - 1.50
-   * - 16-bit compare, four levels of (less, equal) pairs
-     - 0.80
-   * - Write enable with the select bit and the valid bit
-     - 0.30
+     - 2.82
+   * - 16-bit compare with the select and valid bits
+     - 1.62
    * - Enable fan-out to the 29 flip-flops of the entry
-     - 0.60
+     - 0.64
    * - Data multiplexer at the entry
-     - 0.30
+     - 0.28
    * - Total
-     - 3.90
+     - 6.63
 
-The period less setup uncertainty, flip-flop setup and 5% derate leaves about
-6.7 ns, a margin of about 2.8 ns. The first design read the selected entry
-through a shared 24:1 multiplexer into one comparator. That placed the select
-fan-out, the read and the enable fan-out to all 24 entries in series, and it
-missed by 0.92 ns at placement (run P5). The compare for each entry costs about
-700 cells in each table. At D = 40 the score fan-out grows by about one buffer
-level (0.3 ns, estimate). Its worst path and slack at both corners are reported
-with each full run by the claim-loop report (make check-claim-loop).
+Against 6.94 ns required after uncertainty and setup, this leaves 0.305 ns at
+the slow corner and 4.36 ns at the fast corner. The compare is written as a
+log-depth tree, but synthesis maps it to a chain of eight to ten cells, so the
+compare takes about three times a tree's 0.5 ns. The first design read the
+selected entry through a shared 24:1 multiplexer into one comparator. That put
+the select fan-out, the read and the enable fan-out to all 24 entries in series,
+and it missed by 0.92 ns at placement (run P5). The compare for each entry costs
+about 690 cells in each table at D = 24 and about 1,180 at D = 40. At D = 40 the
+score fan-out also grows by about one buffer level (0.3 ns, estimate). The
+worst path and slack at both corners are reported with each full run by the
+claim-loop report (make check-claim-loop).
 
 7.4 Stream ports
 ----------------
