@@ -663,11 +663,11 @@ placement. Tie cells are counted apart from the 33,000 but take area.
 The floorplan stage derives the outline at D = 24 from the cell area before
 placement, with the scan flip-flops and tie cells that the flow adds, at 52%
 starting utilisation and an aspect ratio of 1.4 to 1. Table 12 gives the result
-of run P3 (commit 1bdf3b6), whose RTL has 2,294 more logic cells than the first
-synthesis at D = 24 after the timing changes.
-The macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
+for the frozen RTL (commit 65aff37, 68,251 logic cells), taken from the
+floorplan report of run P8 (commit 3ce72dd). The macro size comes from the
+kit's datasheet, 784.48 by 118.78 um each.
 
-.. list-table:: Table 12. Area and outline at D = 24
+.. list-table:: Table 12. Area and outline of the frozen RTL at D = 24
    :header-rows: 1
    :widths: 60 40
 
@@ -676,24 +676,24 @@ The macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
    * - Eight macros
      - 745,444 um2
    * - Cells with scan flip-flops and tie cells
-     - 1,267,663 um2
+     - 1,304,354 um2
    * - Core
-     - 2,327.52 x 1,663.20 um (aspect 1.399)
+     - 2,348.64 x 1,678.32 um (aspect 1.399), 3,941,769 um2
    * - Die
-     - 2,347.68 x 1,685.88 um
+     - 2,368.80 x 1,701.00 um, 4,029,329 um2
    * - Starting utilisation
      - 52.00%
 
 The core is rounded to whole rows and sites, and the die adds a margin of about
 10 um on each side. This outline replaces the estimate of 2,050 by 1,465 um made
-before synthesis, which assumed 0.8 mm2 of cells. The outline is fixed at RTL
-freeze, which has not been declared, and until then it follows the area of the
-RTL.
+before synthesis, which assumed 0.8 mm2 of cells, and the outline of 2,327.52 by
+1,663.20 um of the RTL before the timing changes (run P3). It is fixed from the
+RTL freeze on.
 
 9 Floorplan
 ===========
 
-The core is a rectangle of 2,327.52 by 1,663.20 um (section 8) with its long side
+The core is a rectangle of 2,348.64 by 1,678.32 um (section 8) with its long side
 north. The drawing shows the arrangement, north at the top.
 
 ::
@@ -725,7 +725,7 @@ The spectrum buffers stand in two columns against the west and east core edges,
 half A west and half B east, in R0 with their pins on the south side. Each has a
 channel of at least 80 um below it for its input registers, capture register and
 drivers. The CFAR sits in the spine between the columns, which is
-2,327.52 - 2 x 784.48, about 759 um wide. The two peak-list macros sit at the
+2,348.64 - 2 x 784.48, about 780 um wide. The two peak-list macros sit at the
 south edge under the columns, flipped (MX) so that their pins face the
 association band. The clock, reset and scan pins are placed between them.
 
