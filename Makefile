@@ -34,8 +34,15 @@ REGION_SETTINGS    = REGION_MODULES REGION_DENSITY
 PLACE_SETTINGS     = PLACE_DENSITY ROUTING_LAYER_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_SETTINGS      = SCAN_CHAINS
 REPAIR_SETTINGS    = SETUP_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS       = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
+GRT_SETTINGS       = GRT_ADJUSTMENT_METAL2 GRT_ADJUSTMENT_METAL3 GRT_ADJUSTMENT_UPPER \
+                     ANTENNA_CELL ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
+FILL_SETTINGS      = FILL_MASTERS
+DRT_SETTINGS       = DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS FILL_MASTERS MAX_ROUTING_LAYER
+FINAL_SETTINGS     = FILL_MASTERS RCX_RULES
 
-.PHONY: synth floorplan place check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts route final gds views check-floorplan ci-flow clean-flow FORCE
 
 # ==============================================================================
 # Synthesis
@@ -119,6 +126,81 @@ $(BUILD)/3_place.odb: $(BUILD)/3_4_repair_timing.odb FORCE
 	    $(OPENROAD) flow/scripts/detail_place.tcl
 
 # ==============================================================================
+# Clock tree and routing
+# ==============================================================================
+# These stages are not part of CI. Each reports its peak memory in its log.
+TIMED = /usr/bin/time -f 'stage peak memory %M kB'
+
+cts: $(BUILD)/4_1_cts.odb
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb FORCE
+	@$(STAGE) $@ $(LOGS)/4_1_cts.log \
+	    "$< flow/scripts/cts.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(CTS_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/cts.tcl
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb FORCE
+	@$(STAGE) $@ $(LOGS)/5_1_grt.log \
+	    "$< flow/scripts/global_route.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(GRT_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/global_route.tcl
+
+$(BUILD)/5_2_fill.odb: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAGE) $@ $(LOGS)/5_2_fill.log \
+	    "$< flow/scripts/fill.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(FILL_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/fill.tcl
+
+route: $(BUILD)/5_3_drt.odb
+
+$(BUILD)/5_3_drt.odb: $(BUILD)/5_2_fill.odb FORCE
+	@$(STAGE) $@ $(LOGS)/5_3_drt.log \
+	    "$< flow/scripts/detail_route.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(DRT_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/detail_route.tcl
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_drt.odb FORCE
+	@$(STAGE) $@ $(LOGS)/6_final.log \
+	    "$< flow/scripts/final.tcl $(BUILD)/1_synth.v $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(FINAL_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/final.tcl
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written for build/pts. Streamed from anywhere else, the GDS would lose its
+# signal vias with only a warning.
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MACRO_MASTER).gds
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
+	@$(STAGE) $@ $(LOGS)/6_gds.log \
+	    "$< $(BUILD)/6_final.def flow/scripts/stream.sh" \
+	    "$(call settings,GDS_INPUTS KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY)" \
+	    flow/scripts/stream.sh $(BUILD) $(GDS_INPUTS)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+VIEWS = $(BUILD)/views
+
+views: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds  $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(BUILD)/6_final.v    $(VIEWS)/$(DESIGN_NAME).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+	cp flow/pins.order       $(VIEWS)/$(DESIGN_NAME).pins.order
+	for corner in $(CORNERS); do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl \
+	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(VIEWS)
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 CHECK_FLOORPLAN = $(OPENROAD) flow/scripts/check_floorplan.tcl
@@ -168,3 +250,22 @@ ci-function:
 # constraints and taps on the placed database
 ci-early: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# The whole run, every group, mode and corner, on the routed block. The
+# project's own checks are the make targets that tests/checks.mk lists in
+# OWN_CHECKS. Every one runs even when an earlier one fails.
+OWN_CHECKS ?=
+-include tests/checks.mk
+
+.PHONY: signoff
+
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/pts || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
