@@ -110,10 +110,14 @@ export HOLD_SLACK_MARGIN       = 0.03
 # Global route
 # ------------------------------------------------------------------------------
 # Capacity taken off each layer for the router. Metal2 carries the macro and
-# cell pins and is the most crowded, so it loses the most.
+# cell pins and loses the most. The horizontal layers keep nearly all their
+# tracks, because the channels between the spectrum macros open onto the
+# CFAR spine through a short stretch of rows, and every channel's wires cross
+# it horizontally. With 0.50 on Metal3 and 0.15 above, global route did not
+# converge there.
 export GRT_ADJUSTMENT_METAL2   = 0.65
-export GRT_ADJUSTMENT_METAL3   = 0.50
-export GRT_ADJUSTMENT_UPPER    = 0.15
+export GRT_ADJUSTMENT_METAL3   = 0.15
+export GRT_ADJUSTMENT_UPPER    = 0.00
 export ANTENNA_CELL            = sg13g2_antennanp
 export ANTENNA_ITERATIONS      = 5
 

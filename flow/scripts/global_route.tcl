@@ -92,6 +92,20 @@ pin_access
 global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+# Routed wires move a few hold endpoints below zero, mostly on scan inputs and
+# macro inputs. Only hold is repaired here, and the moved cells are routed
+# again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/grt_congestion_hold.rpt
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
