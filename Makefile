@@ -39,7 +39,7 @@ CTS_SETTINGS       = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SETUP_SLACK_MARGIN HOLD_S
 GRT_SETTINGS       = GRT_ADJUSTMENT_METAL2 GRT_ADJUSTMENT_METAL3 GRT_ADJUSTMENT_UPPER HOLD_SLACK_MARGIN \
                      ANTENNA_CELL ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
 FILL_SETTINGS      = FILL_MASTERS
-DRT_SETTINGS       = DRT_END_ITERATION ANTENNA_CELL ANTENNA_ITERATIONS FILL_MASTERS MAX_ROUTING_LAYER
+DRT_SETTINGS       = DRT_END_ITERATION DRT_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS FILL_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL_SETTINGS     = FILL_MASTERS RCX_RULES
 
 .PHONY: synth floorplan place cts route final gds views check-floorplan ci-flow clean-flow FORCE
@@ -257,14 +257,15 @@ ci-early: $(BUILD)/3_place.odb
 # The whole run, every group, mode and corner, on the routed block. The
 # project's own checks are the make targets that tests/checks.mk lists in
 # OWN_CHECKS. Every one runs even when an earlier one fails.
-OWN_CHECKS ?=
+OWN_CHECKS   ?=
+SIGNOFF_ARGS ?=
 -include tests/checks.mk
 
 .PHONY: signoff
 
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/pts || status=1; \
+	$(SIGNOFF) --out build/signoff/pts $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || status=1; \
 	done; \

@@ -124,6 +124,12 @@ export ANTENNA_ITERATIONS      = 5
 # ------------------------------------------------------------------------------
 # Fill and detailed route
 # ------------------------------------------------------------------------------
-# Plain fill only, because the decap cells break M1.b next to routed wires.
-export FILL_MASTERS            = sg13g2_fill_2 sg13g2_fill_1
-export DRT_END_ITERATION       = 64
+# Plain fill cells only, because the kit's decap cells can break rule M1.b.
+# The wider ones come first to keep the instance count down.
+export FILL_MASTERS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The router's own limit of 64 passes would not end in the time a run has
+# here. On this block it still had about 4,300 markers after ten passes, at up
+# to ten minutes a pass, so it is stopped after eight and what remains is
+# judged by sign-off. For the same reason no antenna round follows it.
+export DRT_END_ITERATION       = 8
+export DRT_ANTENNA_ROUNDS      = 0

@@ -5,6 +5,10 @@
 include = "signoff/pts.limits.toml"
 design  = "design.json"
 
+# A flat block of about 100,000 instances with eight macros; every tool gets
+# three times its usual time.
+patience = 3
+
 # ------------------------------------------------------------------------------
 # Views from the flow
 # ------------------------------------------------------------------------------

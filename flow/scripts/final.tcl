@@ -79,6 +79,22 @@ report_checks -path_delay max -scenes slow -to $claim_flops -format full_clock_e
 # ------------------------------------------------------------------------------
 # Area
 # ------------------------------------------------------------------------------
+# Filler cells are counted as logic by cell_counts, so their area is given
+# apart.
 set counts [cell_counts]
 report_cell_counts $counts $reports_dir/final_cells.txt "Routed design"
+
+set fill_count 0
+set fill_area  0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::env(FILL_MASTERS)} {
+        incr fill_count
+        set fill_area [expr {$fill_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set stream [open $reports_dir/final_cells.txt a]
+puts $stream [format "  %-30s %12s" "filler cells" $fill_count]
+puts $stream [format "  %-30s %12.1f" "filler area (um2)" $fill_area]
+close $stream
 report_design_area

@@ -15,15 +15,20 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $build_dir/6_final.odb
 
+# The SDC's driving cells are skipped while it is read, because
+# write_timing_model would count the clock port's driver into every arc. The
+# chip level gives its own drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+
 set ::clock_tree_built 1
 read_sdc flow/constraints/pts_func.sdc
-read_spef $build_dir/6_final.spef
 
-# The source latency stays out of the model, and the clock port is driven by
-# an ideal source, because write_timing_model would otherwise count the
-# SDC's driving cell into every arc.
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+read_spef $build_dir/6_final.spef
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [get_ports core_clk]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 
