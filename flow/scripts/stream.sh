@@ -5,7 +5,9 @@
 set -eu
 
 # stream.sh BUILD_FOLDER GDS_FILES...
-build=$1
+# The folder is resolved first, because build/ is a link and the technology
+# file's relative LEF paths must count from the DEF's real folder.
+build=$(realpath "$1")
 shift
 
 python3 "$FLOW_HOME/util/generate_klayout_tech.py" \
