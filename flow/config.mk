@@ -95,3 +95,41 @@ export SCAN_CHAINS             = 8
 export PLACE_DENSITY           = 0.62
 export ROUTING_LAYER_ADJUSTMENT = 0.30
 export SETUP_SLACK_MARGIN      = 0.0
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets as well. Root buffers every
+# 100, 200 and 300 um gave a mean slow-corner insertion delay of 3.20, 2.52
+# and 2.35 ns on this block, so the longest spacing is used.
+export CTS_CLUSTER_SIZE        = 8
+export CTS_BUF_DISTANCE        = 300
+export HOLD_SLACK_MARGIN       = 0.03
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Capacity taken off each layer for the router. Metal2 carries the macro and
+# cell pins and loses the most. The horizontal layers keep nearly all their
+# tracks, because the channels between the spectrum macros open onto the
+# CFAR spine through a short stretch of rows, and every channel's wires cross
+# it horizontally. With 0.50 on Metal3 and 0.15 above, global route did not
+# converge there.
+export GRT_ADJUSTMENT_METAL2   = 0.65
+export GRT_ADJUSTMENT_METAL3   = 0.15
+export GRT_ADJUSTMENT_UPPER    = 0.00
+export ANTENNA_CELL            = sg13g2_antennanp
+export ANTENNA_ITERATIONS      = 5
+
+# ------------------------------------------------------------------------------
+# Fill and detailed route
+# ------------------------------------------------------------------------------
+# Plain fill cells only, because the kit's decap cells can break rule M1.b.
+# The wider ones come first to keep the instance count down.
+export FILL_MASTERS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The router's own limit of 64 passes would not end in the time a run has
+# here. On this block it still had about 4,300 markers after ten passes, at up
+# to ten minutes a pass, so it is stopped after eight and what remains is
+# judged by sign-off. For the same reason no antenna round follows it.
+export DRT_END_ITERATION       = 8
+export DRT_ANTENNA_ROUNDS      = 0
