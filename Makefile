@@ -268,12 +268,16 @@ include tests/checks.mk
 OWN_CHECKS   ?= check-floorplan project-checks
 SIGNOFF_ARGS ?=
 
+# the own checks read the routed netlist and its extraction
+SIGNOFF_NETLISTS = SCAN_NETLIST=$(BUILD)/6_final.v RESET_X_NETLIST=$(BUILD)/6_final.v \
+                   CLAIM_LOOP_SPEF=$(BUILD)/6_final.spef
+
 .PHONY: signoff
 
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/pts $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || status=1; \
+	    $(MAKE) $$check $(SIGNOFF_NETLISTS) || status=1; \
 	done; \
 	exit $$status
