@@ -5,11 +5,14 @@ PTS run table
 1 Runs
 ======
 
-Every run used 8 threads. Timing is at the slow corner (slow_1p08V_125C) with
-placement parasitics and ideal clocks, 5% derate and 0.225 ns setup
-uncertainty, with scan flip-flops and clock gates in the netlist. Hold is
-given at the slow and the fast corner. No run has reached global routing, so
-overflow and DRC counts do not exist yet. Table 1 lists the runs.
+The placement runs (S, P) give timing at the slow corner (slow_1p08V_125C)
+with placement parasitics and ideal clocks, 5% derate and 0.225 ns setup
+uncertainty, with scan flip-flops and clock gates in the netlist. Runs S1 to
+P4 used 8 threads, P5 to P8 2 to 8, and P5 and P8 gave the same figures at
+every thread count tried. The routed runs (R) give the slack of the whole
+sign-off run, extracted, at the worst corner of func mode, with 6 threads.
+Hold is given at the slow and the fast corner. DRC is the router's marker
+count and the kit's deck count. Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -124,3 +127,23 @@ overflow and DRC counts do not exist yet. Table 1 lists the runs.
      - not run
      - 53.75%
      - place_p6.rst
+   * - R1
+     - c075cc7 flow, RTL of 4cd2d90
+     - GDS, whole sign-off
+     - -1.896
+     - -1,150
+     - -0.107 / -0.079
+     - 0
+     - 4,478 router, 898 deck
+     - 1,524,029, 58.6%
+     - route_r1.rst
+   * - R2
+     - 37cacba (frozen RTL 65aff37)
+     - GDS, whole sign-off
+     - -0.974
+     - -25.1
+     - -0.049 / -0.030
+     - 0
+     - 2,035 router, 400 deck
+     - 1,530,379, 57.7%
+     - route_r2.rst
