@@ -89,3 +89,8 @@ max    = 768
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 720
+
+# outline of the frozen RTL at 52% starting utilization, 1.4:1, long side north
+[[goal]]
+figure = "die_area_um2"
+max    = 4029329
