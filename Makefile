@@ -213,6 +213,11 @@ check-floorplan: $(BUILD)/3_place.odb
 	        > $(LOGS)/check_floorplan_swapped.log 2>&1; then \
 	    echo "check-floorplan passed a swapped pin order"; exit 1; \
 	 else grep "FAIL" $(LOGS)/check_floorplan_swapped.log; fi
+	@echo "check-floorplan: stream pins above the macro columns must fail"
+	@if CHECK_PINS_ORDER=tests/cases/pins_over_columns.order $(CHECK_FLOORPLAN) \
+	        > $(LOGS)/check_floorplan_columns.log 2>&1; then \
+	    echo "check-floorplan passed pins above the macro columns"; exit 1; \
+	 else grep "FAIL north span" $(LOGS)/check_floorplan_columns.log; fi
 	@echo "check-floorplan: settings with the wrong aspect must fail"
 	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.mk $(CHECK_FLOORPLAN) \
 	        > $(LOGS)/check_floorplan_aspect.log 2>&1; then \

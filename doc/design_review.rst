@@ -225,7 +225,48 @@ the cycle of a write. An exhaustive simulation of the compare over all pairs of
      - The plan gives both figures. D stays 24.
      - The cell count of each synthesis (runs/).
 
-4 Found sound
+4 Floorplan findings after routing
+==================================
+
+The first routed runs (R1 and R2) left about 2,000 router markers, 99% of them
+inside the macros' outlines. Reading the macro LEF and the routed layout gave
+the cause: both stream spans stood above the macro columns, so nets from the
+pin registers ran over the macros, where the Metal4 tracks that global route
+counted lie in slivers of 0.26 um between the macro's supply stripes and
+obstructions. The floorplan change that answers it was reviewed against the
+plan before it was made. Table 4 gives the two findings of that review with
+the run that covers each.
+
+.. list-table:: Table 4. Floorplan findings
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With the stream pins moved above the spine, global route can still
+       send a net over a macro on Metal4, where about 175 track centres per
+       column fall in slivers that the router cannot use.
+     - Major
+     - Metal4 is blocked over each macro and its halo after the power grid is
+       built (PTS plan, section 9). The few nets that must pass a macro use
+       Metal5 between the macro straps or TopMetal1.
+     - Run R3: global route without overflow and no signal wire on Metal4
+       over a macro; the floorplan check's blockage items.
+   * - F2
+     - Placing the whole output unit at the pins would stretch R2's worst
+       path, status_valid to the association's fetch pointer, which runs
+       through the output's ready term in one cycle.
+     - Major
+     - Only the output port registers stand at the pins. The merge, settle and
+       skid logic is held in a placement region in the spine above the claim
+       loop, together with the status and acceptance units.
+     - Run R3: the worst setup paths after the tree and at sign-off.
+
+5 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the

@@ -698,9 +698,9 @@ north. The drawing shows the arrangement, north at the top.
 
 ::
 
-     s_axis pins 0 to 70 (west half)   m_axis pins 71 to 141 (east half)
+                       s_axis 0 to 70 | m_axis 71 to 141
    +-----------------------------------------------------------------------+
-   | north band: input registers, write drivers, output skid               |
+   | north band                 pin registers, ingest                      |
    |+---------------------+                         +---------------------+|
    || spectrum A up    R0 |                         | spectrum B up    R0 ||
    |+---------------------+                         +---------------------+|
@@ -711,10 +711,10 @@ north. The drawing shows the arrangement, north at the top.
    |  channel                                                     channel  |
    |+---------------------+                         +---------------------+|
    || spectrum A const R0 |                         | spectrum B const R0 ||
-   |+---------------------+                         +---------------------+|
+   |+---------------------+      output control     +---------------------+|
    |  channel                                                     channel  |
    | association band: down and constant register files, lanes,            |
-   | min tree and claim tables in the middle, acceptance, output           |
+   | min tree and claim tables in the middle, acceptance, status           |
    |+---------------------+                         +---------------------+|
    || peak list A      MX |    clock, reset, scan   | peak list B      MX ||
    |+---------------------+                         +---------------------+|
@@ -729,12 +729,31 @@ drivers. The CFAR sits in the spine between the columns, which is
 south edge under the columns, flipped (MX) so that their pins face the
 association band. The clock, reset and scan pins are placed between them.
 
+The 142 stream pins stand above the spine, s_axis west of m_axis and each bus
+bit-ascending from west to east, over 37% to 49% and 51% to 63% of the north
+edge (about 600 um, a pitch of about 4 um). The pin registers and the ingest
+sit at the head of the spine, so every write bus runs down the spine and along
+a channel to its macro's pin edge, and no signal has to cross a macro. Over a
+macro, Metal4 holds the macro's 2.81 um supply stripes with obstructions
+between them, and the slivers between are narrower than a wire, so Metal4 is
+blocked over each macro and its halo. The few nets that must pass a macro use
+Metal5 between the macro straps or TopMetal1 between the core stripes.
+
+Only the output port registers stand at the pins. The merge, settle and skid
+logic of the output unit answers the status unit and the association in the
+same cycle (status_valid to the association's fetch pointer runs through the
+output's ready term), so it is held in a placement region in the spine just
+above the claim loop, together with the status and acceptance units. Each macro pin with a single partner cell has that cell
+in the first rows outside the halo, straight across from the pin: the register
+or driver ahead of each input and the capture logic behind each A_DOUT, whose
+limit is 64 fF.
+
 The three macro rows with their channels take 3 x (118.78 + 80), about 596 um of
 height, and the peak-list row 119 um, which leaves about 937 um for the north band
 and the association band. An 80 um channel offers about 190 tracks on each of the
 horizontal layers Metal3 and Metal5 (0.42 um pitch), about 330 once the Metal5
 straps are taken out, against about 145 nets of one buffer (64 DIN, 64 DOUT,
-8 address, control and clock). The 142 north pins have a pitch of about 16.3 um.
+8 address, control and clock).
 
 The claim tables, the min tree and the lanes are held in one placement region in
 the middle of the association band. The three claim tables hold 2,088 flip-flops

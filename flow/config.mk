@@ -127,9 +127,7 @@ export ANTENNA_ITERATIONS      = 5
 # Plain fill cells only, because the kit's decap cells can break rule M1.b.
 # The wider ones come first to keep the instance count down.
 export FILL_MASTERS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# The router's own limit of 64 passes would not end in the time a run has
-# here. On this block it still had about 4,300 markers after ten passes, at up
-# to ten minutes a pass, so it is stopped after eight and what remains is
-# judged by sign-off. For the same reason no antenna round follows it.
-export DRT_END_ITERATION       = 8
+# The router's own limit of 64 passes. Antenna repair follows in the ECO
+# stage, which routes again in any case.
+export DRT_END_ITERATION       = 64
 export DRT_ANTENNA_ROUNDS      = 0

@@ -263,6 +263,83 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin list" [expr {$listed == $signal_ports}] "$listed pins listed, $signal_ports signal ports"
 
+# The stream pins stand above the spine between the spectrum columns, so that
+# no net from a pin register crosses a macro.
+set spine_x0 [$die xMin]
+set spine_x1 [$die xMax]
+dict for {slot inst} $macros {
+    if {[string match spectrum_a_* $slot]} {
+        set spine_x0 [expr {max($spine_x0, [[$inst getBBox] xMax] + $halo_dbu)}]
+    } elseif {[string match spectrum_b_* $slot]} {
+        set spine_x1 [expr {min($spine_x1, [[$inst getBBox] xMin] - $halo_dbu)}]
+    }
+}
+foreach span $spans {
+    lassign $span edge from to names
+    if {$edge ne "north"} {
+        continue
+    }
+    set span_x0 [expr {$from * [$die dx]}]
+    set span_x1 [expr {$to * [$die dx]}]
+    verdict "north span [lindex $names 0] above the spine" [expr {$span_x0 >= $spine_x0 && $span_x1 <= $spine_x1}] \
+        [format "%.2f to %.2f um, spine %.2f to %.2f um" [microns $span_x0] [microns $span_x1] [microns $spine_x0] [microns $spine_x1]]
+}
+
+# ------------------------------------------------------------------------------
+# Macro surroundings
+# ------------------------------------------------------------------------------
+# Metal4 is blocked over each macro and its halo.
+set metal4 [$tech findLayer Metal4]
+dict for {slot inst} $macros {
+    set box [$inst getBBox]
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set blockage [$obstruction getBBox]
+        if {[$blockage getTechLayer] eq $metal4 &&
+            [$blockage xMin] <= [$box xMin] - $halo_dbu && [$blockage yMin] <= [$box yMin] - $halo_dbu &&
+            [$blockage xMax] >= [$box xMax] + $halo_dbu && [$blockage yMax] >= [$box yMax] + $halo_dbu} {
+            set covered 1
+        }
+    }
+    verdict "Metal4 blockage $slot" $covered [expr {$covered ? "macro and halo covered" : "no Metal4 blockage over the macro and its halo"}]
+}
+
+# A macro pin with a single partner cell has it close by, to keep the macro's
+# output load and input slew low.
+set pin_reach      50.0
+set far_partners   0
+set worst_distance 0.0
+set worst_pin      ""
+dict for {slot inst} $macros {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set partners {}
+        foreach other [$net getITerms] {
+            if {![[[$other getInst] getMaster] isBlock]} {
+                lappend partners $other
+            }
+        }
+        if {[llength $partners] != 1} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [[lindex $partners 0] getAvgXY] found cell_x cell_y
+        set distance [microns [expr {abs($pin_x - $cell_x) + abs($pin_y - $cell_y)}]]
+        if {$distance > $worst_distance} {
+            set worst_distance $distance
+            set worst_pin "$slot/[[$iterm getMTerm] getName]"
+        }
+        if {$distance > $pin_reach} {
+            incr far_partners
+        }
+    }
+}
+verdict "macro pin partners" [expr {$far_partners == 0}] \
+    [format "%d single partners beyond %.0f um, worst %.1f um at %s" $far_partners $pin_reach $worst_distance $worst_pin]
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------

@@ -63,4 +63,21 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $reports_dir/grid_$net.rpt
 }
 
+# ------------------------------------------------------------------------------
+# Metal4 over the macros
+# ------------------------------------------------------------------------------
+# Over a macro, Metal4 holds its 2.81 um supply stripes with obstructions
+# between them, and the slivers left are narrower than a wire. Global route
+# still counts their tracks, so the router was sent over the macros and left
+# shorts there. The blockage covers each macro and its halo, and is added
+# after pdngen so that the macro grid keeps its Metal4 to Metal5 vias.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set halo   [dbu $::env(MACRO_HALO)]
+foreach inst [macros] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [block] $metal4 \
+        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 save_stage 2_4_pdn

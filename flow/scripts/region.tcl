@@ -58,6 +58,43 @@ foreach inst $members {
     $group addInst $inst
 }
 
+# ------------------------------------------------------------------------------
+# Output control beside the association
+# ------------------------------------------------------------------------------
+# Only the output port registers belong at the pins. The merge, settle and
+# skid logic answers status_valid and the association's result word in the
+# same cycle (status_valid to u_assoc/fetch_pointer runs through the output's
+# ready term), so it is fenced in the spine just above the claim loop,
+# together with the status and acceptance units. With the output logic fenced
+# alone, timing-driven placement stopped on status_valid (RSZ-2008).
+set output_members {}
+set output_area 0.0
+foreach inst [unit_cells {u_output u_status u_accept}] {
+    if {[regexp {^u_output/m_axis_t[a-z]+(\[[0-9]+\])?\$} [$inst getName]]} {
+        continue
+    }
+    lappend output_members $inst
+    set master [$inst getMaster]
+    set output_area [expr {$output_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+if {![llength $output_members]} {
+    error "no output control cells in u_output"
+}
+
+set output_height [expr {sqrt($output_area / $::env(REGION_DENSITY) / 2)}]
+set output_width  [expr {2 * $output_height}]
+set output_y0     [expr {$centre_y + $height / 2 + $::env(MACRO_HALO)}]
+set output_box    [list [expr {$centre_x - $output_width / 2}] $output_y0 \
+                        [expr {$centre_x + $output_width / 2}] [expr {$output_y0 + $output_height}]]
+
+set output_region [odb::dbRegion_create [block] output_control]
+$output_region setRegionType EXCLUSIVE
+odb::dbBox_create $output_region {*}[lmap value $output_box {dbu $value}]
+set output_group [odb::dbGroup_create $output_region output_control]
+foreach inst $output_members {
+    $output_group addInst $inst
+}
+
 set stream [open $reports_dir/region.txt w]
 puts $stream [format "%-24s %s" "units" $paths]
 puts $stream [format "%-24s %d" "cells" [llength $members]]
@@ -66,6 +103,8 @@ puts $stream [format "%-24s (%.2f %.2f) (%.2f %.2f)" "region" \
     [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}] \
     [expr {$centre_x + $width / 2}] [expr {$centre_y + $height / 2}]]
 puts $stream [format "%-24s %.2f to %.2f um" "association band" $band_low $band_high]
+puts $stream [format "%-24s %d" "output control cells" [llength $output_members]]
+puts $stream [format "%-24s (%.2f %.2f) (%.2f %.2f)" "output control region" {*}$output_box]
 close $stream
 puts [exec cat $reports_dir/region.txt]
 
