@@ -69,21 +69,44 @@ check-scan-shift:
 # Claim-loop report
 # ==============================================================================
 # CLAIM_LOOP_ODB defaults to $(BUILD)/6_final.odb in the script. CLAIM_LOOP_SPEF
-# may name a SPEF, with CORNER standing for slow and fast.
-CLAIM_LOOP = $(OPENROAD) flow/scripts/report_claim_loop.tcl
+# may name a SPEF, with CORNER standing for sign-off's corner name; make signoff
+# gives it sign-off's own extraction. Without it the script estimates
+# parasitics from placement, as CI does. Each corner is timed in a session of
+# its own, and the two reports are joined in claim_loop.txt.
+CLAIM_LOOP         = $(OPENROAD) flow/scripts/report_claim_loop.tcl
+CLAIM_LOOP_REPORTS = $(BUILD)/reports
+CLAIM_LOOP_BAD     = $(LOGS)/claim_loop_bad
 
 check-claim-loop:
-	@mkdir -p $(LOGS)
-	$(CLAIM_LOOP) > $(LOGS)/claim_loop.log 2>&1 || { cat $(LOGS)/claim_loop.log; exit 1; }
-	@sed -n '/^Claim loop/,/^Proof/p' $(BUILD)/reports/claim_loop.txt
+	@mkdir -p $(LOGS) $(CLAIM_LOOP_REPORTS)
+	@rm -f $(foreach corner,$(CORNERS),$(CLAIM_LOOP_REPORTS)/claim_loop_$(corner).txt)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	    echo "check-claim-loop: corner $$corner"; \
+	    CLAIM_LOOP_CORNER=$$corner $(CLAIM_LOOP) > $(LOGS)/claim_loop_$$corner.log 2>&1 || status=1; \
+	    test -f $(CLAIM_LOOP_REPORTS)/claim_loop_$$corner.txt || { cat $(LOGS)/claim_loop_$$corner.log; exit 1; }; \
+	done; \
+	cat $(foreach corner,$(CORNERS),$(CLAIM_LOOP_REPORTS)/claim_loop_$(corner).txt) > $(CLAIM_LOOP_REPORTS)/claim_loop.txt; \
+	sed -n '/^Claim loop/,/^Proof/p' $(CLAIM_LOOP_REPORTS)/claim_loop.txt; \
+	echo $$status > $(LOGS)/claim_loop.status
 	@echo "check-claim-loop: a multicycle path on the entries must fail"
-	@if CLAIM_LOOP_SDC=tests/cases/bad_claim_loop_exception.sdc \
-	    CLAIM_LOOP_REPORT=$(LOGS)/claim_loop_bad_input.txt $(CLAIM_LOOP) \
-	        > $(LOGS)/claim_loop_bad_input.log 2>&1; then \
-	    cat $(LOGS)/claim_loop_bad_input.log; echo "check-claim-loop passed a claim-loop multicycle"; exit 1; \
-	 elif ! grep -q "^FAIL set_multicycle_path names" $(LOGS)/claim_loop_bad_input.log; then \
-	    cat $(LOGS)/claim_loop_bad_input.log; echo "check-claim-loop failed for another reason"; exit 1; \
-	 else grep "^FAIL" $(LOGS)/claim_loop_bad_input.log | cut -c1-160; fi
+	@if CLAIM_LOOP_SPEF= CLAIM_LOOP_SDC=tests/cases/bad_claim_loop_exception.sdc \
+	    CLAIM_LOOP_REPORT=$(CLAIM_LOOP_BAD)_exception.txt $(CLAIM_LOOP) \
+	        > $(CLAIM_LOOP_BAD)_exception.log 2>&1; then \
+	    cat $(CLAIM_LOOP_BAD)_exception.log; echo "check-claim-loop passed a claim-loop multicycle"; exit 1; \
+	 elif ! grep -q "^FAIL set_multicycle_path names" $(CLAIM_LOOP_BAD)_exception.log; then \
+	    cat $(CLAIM_LOOP_BAD)_exception.log; echo "check-claim-loop failed for another reason"; exit 1; \
+	 else grep "^FAIL" $(CLAIM_LOOP_BAD)_exception.log | cut -c1-160; fi
+	@echo "check-claim-loop: a truncated SPEF must fail"
+	@if CLAIM_LOOP_SPEF=tests/cases/bad_claim_loop_truncated.spef \
+	    CLAIM_LOOP_REPORT=$(CLAIM_LOOP_BAD)_spef.txt $(CLAIM_LOOP) \
+	        > $(CLAIM_LOOP_BAD)_spef.log 2>&1; then \
+	    cat $(CLAIM_LOOP_BAD)_spef.log; echo "check-claim-loop passed a truncated SPEF"; exit 1; \
+	 elif ! grep -q "bad_claim_loop_truncated.spef could not be read" $(CLAIM_LOOP_BAD)_spef.log; then \
+	    cat $(CLAIM_LOOP_BAD)_spef.log; echo "check-claim-loop failed for another reason"; exit 1; \
+	 else grep "could not be read" $(CLAIM_LOOP_BAD)_spef.log | cut -c1-160; fi
+	@if [ "$$(cat $(LOGS)/claim_loop.status)" != 0 ]; then \
+	    grep -h "^Error" $(foreach corner,$(CORNERS),$(LOGS)/claim_loop_$(corner).log); exit 1; fi
 
 # ==============================================================================
 # DC current density
