@@ -186,19 +186,70 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-VIEWS = $(BUILD)/views
+# The views read sign-off's extraction of each corner, so a sign-off run of
+# the same database must come first. VIEW_INPUTS= builds them from the files
+# already in build/pts without asking the flow for them.
+VIEWS              = $(BUILD)/views
+VIEW_INPUTS       ?= $(BUILD)/6_final.gds
+SIGNOFF_PARASITICS = build/signoff/$(DESIGN_NAME)/parasitics
+VIEW_SPEF         ?= $(SIGNOFF_PARASITICS)/CORNER.spef
+VIEW_MODES         = func shift
+VIEW_CHECK         = $(OPENROAD) flow/scripts/check_views.tcl
+GDS_CHECK          = $(or $(PYTHON_EXE),python3) flow/scripts/check_gds.py
 
-views: $(BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/6_final.gds  $(VIEWS)/$(DESIGN_NAME).gds
-	cp $(BUILD)/6_final.v    $(VIEWS)/$(DESIGN_NAME).v
-	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
-	cp flow/pins.order       $(VIEWS)/$(DESIGN_NAME).pins.order
-	for corner in $(CORNERS); do \
-	    VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl \
+.PHONY: check-views
+
+views: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS) $(LOGS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp flow/pins.order      $(VIEWS)/$(DESIGN_NAME).pins.order
+	@for corner in $(CORNERS); do \
+	    echo "views: $$corner corner"; \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD) flow/scripts/views.tcl \
 	        > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode mode constraints"; \
+	    VIEW_MODE=$$mode VIEW_SPEF=$(VIEW_SPEF) $(OPENROAD) flow/scripts/views_sdc.tcl \
+	        > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory check-views
 	@ls -l $(VIEWS)
+
+# Each view is read back by the tool that uses it, and a truncated abstract
+# must fail.
+check-views:
+	@for check in lef supply; do \
+	    VIEW_CHECK=$$check $(VIEW_CHECK) > $(LOGS)/check_views_$$check.log 2>&1 || \
+	        { grep -v '^\[INFO' $(LOGS)/check_views_$$check.log | tail -20; exit 1; }; \
+	    grep "^abstract\|^supply\|passed$$" $(LOGS)/check_views_$$check.log; \
+	done
+	@for corner in $(CORNERS); do for check in liberty netlist; do \
+	    VIEW_CHECK=$$check VIEW_CORNER=$$corner $(VIEW_CHECK) > $(LOGS)/check_views_$${check}_$$corner.log 2>&1 || \
+	        { grep -v '^\[INFO' $(LOGS)/check_views_$${check}_$$corner.log | tail -30; exit 1; }; \
+	    grep -v '^\[INFO\|^\[WARNING\|^OpenROAD\|^Features\|^This program\|^Components' $(LOGS)/check_views_$${check}_$$corner.log; \
+	done; done
+	$(GDS_CHECK) $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(DESIGN_NAME)
+	@echo "check-views: a truncated abstract must fail"
+	@if VIEW_CHECK=lef VIEW_FILE=tests/cases/bad_views_truncated.lef $(VIEW_CHECK) \
+	        > $(LOGS)/check_views_bad_lef.log 2>&1; then \
+	    cat $(LOGS)/check_views_bad_lef.log; echo "check-views passed a truncated abstract"; exit 1; \
+	 elif ! grep -q "bad_views_truncated.lef" $(LOGS)/check_views_bad_lef.log; then \
+	    cat $(LOGS)/check_views_bad_lef.log; echo "check-views failed for another reason"; exit 1; \
+	 else grep "FAIL\|Error\|ERROR" $(LOGS)/check_views_bad_lef.log | head -5 | cut -c1-160; fi
+
+# ------------------------------------------------------------------------------
+# Integration notes
+# ------------------------------------------------------------------------------
+# The pin tables of doc/integration.rst come from the final database. RUN
+# names the run that made it, for the tables' titles.
+.PHONY: integration-pins
+
+integration-pins:
+	@test -n "$(RUN)" || { echo "integration-pins: give RUN, the name of the run that made $(BUILD)/6_final.odb"; exit 1; }
+	PIN_TABLE_RUN=$(RUN) PIN_TABLE_FILE=doc/integration_pins.rst $(OPENROAD) flow/scripts/write_pin_table.tcl \
+	    > $(LOGS)/integration_pins.log 2>&1 || { cat $(LOGS)/integration_pins.log; exit 1; }
+	@tail -1 $(LOGS)/integration_pins.log
 
 # ==============================================================================
 # Checks
@@ -268,9 +319,11 @@ include tests/checks.mk
 OWN_CHECKS   ?= check-floorplan project-checks
 SIGNOFF_ARGS ?=
 
-# the own checks read the routed netlist and its extraction
-SIGNOFF_NETLISTS = SCAN_NETLIST=$(BUILD)/6_final.v RESET_X_NETLIST=$(BUILD)/6_final.v \
-                   CLAIM_LOOP_SPEF=$(BUILD)/6_final.spef
+# The own checks read the routed netlist, and the claim-loop report reads
+# sign-off's extraction of each corner, which the run above leaves in its
+# parasitics folder.
+SIGNOFF_NETLISTS   = SCAN_NETLIST=$(BUILD)/6_final.v RESET_X_NETLIST=$(BUILD)/6_final.v \
+                     CLAIM_LOOP_SPEF=$(SIGNOFF_PARASITICS)/CORNER.spef
 
 .PHONY: signoff
 
