@@ -36,7 +36,7 @@ whose RTL and flow are those of this commit).
 | Cycles per pixel | 768 at most | 768 | bench, test=workload |
 | Latency, last beat to last word | 720 cycles at most | 522 | bench, test=workload |
 | Placed WNS within 5% of the period | -0.375 ns or better | +0.011 ns | run P8 |
-| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.334 / +4.440 ns routed (nominal extraction) | run R2 |
+| Claim loop in one cycle, slow / fast | slack of 0 or more | -0.087 / +4.607 ns routed with sign-off's extraction (not met; +0.334 / +4.440 ns with the flow's nominal one) | run R2, make check-claim-loop |
 | Setup at 7.5 ns, slow corner | slack of 0 or more | -0.974 ns on 93 endpoints (not met) | run R2, signoff |
 | Hold, all corners | slack of 0 or more | -0.049 ns slow, -0.017 ns typical, -0.030 ns fast (not met) | run R2, signoff |
 | Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,251 at D = 24 | run P8 |
