@@ -24,7 +24,7 @@ COMMON_INPUTS      = flow/scripts/common.tcl \
 COMMON_SETTINGS    = CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
 
 SYNTH_SETTINGS     = PEAK_DEPTH VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
-                     SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS
+                     SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_CANONICALIZE_TCL
 FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT CORE_MARGIN \
                      PLACE_SITE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 MACRO_SETTINGS     = MACRO_MASTER MACRO_HALO MACRO_CHANNEL NORTH_BAND
@@ -51,7 +51,7 @@ synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.v: FORCE
 	@$(STAGE) $@ $(LOGS)/1_synth.log \
-	    "$(VERILOG_FILES) flow/scripts/synth.sh flow/scripts/count_cells.tcl" \
+	    "$(VERILOG_FILES) flow/scripts/synth.sh flow/scripts/synth_names.tcl flow/scripts/count_cells.tcl" \
 	    "$(call settings,$(SYNTH_SETTINGS))" \
 	    flow/scripts/synth.sh
 

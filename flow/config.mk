@@ -63,6 +63,10 @@ export REMOVE_ABC_BUFFERS      = 1
 # registers and would leave the read multiplexers and comparators outside.
 export SYNTH_HIERARCHICAL      = 1
 
+# Register files, state machines and equal registers keep the RTL's register
+# names and bits, so the netlist compares with the RTL register by register.
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_names.tcl
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
