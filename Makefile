@@ -270,7 +270,7 @@ SIGNOFF_ARGS ?=
 
 # the own checks read the routed netlist and its extraction
 SIGNOFF_NETLISTS = SCAN_NETLIST=$(BUILD)/6_final.v RESET_X_NETLIST=$(BUILD)/6_final.v \
-                   CLAIM_LOOP_SPEF=$(BUILD)/6_final.spef
+                   CLAIM_LOOP_SPEF=$(BUILD)/6_final_CORNER.spef
 
 .PHONY: signoff
 

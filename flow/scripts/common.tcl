@@ -58,6 +58,72 @@ proc read_constraints {} {
 }
 
 # ------------------------------------------------------------------------------
+# Parasitics by corner
+# ------------------------------------------------------------------------------
+# Sign-off times the slow corner with the maximum RC and the fast corner with
+# the minimum RC of the kit. On the routed run R2 its corner extractions
+# differed from the nominal one by exactly these factors on every net, coupling
+# included, and no resistance changed.
+set rc_corner_factors {
+    slow {resistance 1.00  capacitance 1.12}
+    fast {resistance 1.00  capacitance 0.88}
+}
+
+# The platform's per-layer and wire values are scaled for each corner, so
+# that the estimates after the tree and after global route see the RC that
+# sign-off extracts.
+proc set_corner_rc {} {
+    set platform_rc [split [exec cat $::env(PLATFORM_DIR)/setRC.tcl] "\n"]
+    foreach {corner factors} $::rc_corner_factors {
+        foreach line $platform_rc {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+                continue
+            }
+            set scaled {}
+            foreach word $arguments {
+                if {[info exists quantity]} {
+                    set word [expr {$word * [dict get $factors $quantity]}]
+                    unset quantity
+                } elseif {$word in {-resistance -capacitance}} {
+                    set quantity [string range $word 1 end]
+                }
+                lappend scaled $word
+            }
+            $command {*}$scaled -corner $corner
+        }
+    }
+}
+
+# One nominal extraction, then a SPEF for each corner scaled as sign-off
+# scales its own. adjust_rc factors count from the extraction, not from the
+# previous call.
+proc write_corner_spefs {prefix} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $prefix.spef
+    foreach {corner factors} $::rc_corner_factors {
+        set capacitance [dict get $factors capacitance]
+        adjust_rc -res_factor [dict get $factors resistance] -cc_factor $capacitance -gndc_factor $capacitance
+        write_spef ${prefix}_$corner.spef
+    }
+}
+
+# A port delay counts from the register nearest the mean clock arrival, and
+# that register is picked when the constraints are read. Sign-off reads the
+# SPEF, then the constraints, then the SPEF again, and so does the flow, so
+# that both pick the same register (16 ps apart at the fast corner of R2
+# otherwise). The constraints bring back the platform's RC for estimates.
+proc read_corner_spefs {prefix} {
+    foreach scene $::env(CORNERS) {
+        read_spef -corner $scene ${prefix}_$scene.spef
+    }
+    read_constraints
+    foreach scene $::env(CORNERS) {
+        read_spef -corner $scene ${prefix}_$scene.spef
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Database queries
 # ------------------------------------------------------------------------------
 proc block {} {

@@ -37,6 +37,7 @@ detailed_placement
 # it propagates the clock and takes a reference register for every port delay.
 set ::clock_tree_built 1
 read_constraints
+set_corner_rc
 estimate_parasitics -placement
 
 set stream [open $reports_dir/cts_clock.txt w]

@@ -23,14 +23,11 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# One nominal extraction serves both corners here. Sign-off extracts again
-# with the kit's maximum and minimum RC.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
-foreach scene $::env(CORNERS) {
-    read_spef -corner $scene $build_dir/6_final.spef
-}
+# The nominal extraction stays in 6_final.spef. The corner files carry the
+# maximum RC at the slow corner and the minimum RC at the fast corner, as
+# sign-off extracts them, and the reports below read those.
+write_corner_spefs $build_dir/6_final
+read_corner_spefs  $build_dir/6_final
 
 # ------------------------------------------------------------------------------
 # Timing

@@ -6,6 +6,7 @@ source flow/scripts/common.tcl
 
 set ::clock_tree_built 1
 open_stage 4_1_cts
+set_corner_rc
 
 # ------------------------------------------------------------------------------
 # Diodes at the macros
