@@ -104,6 +104,14 @@ export SETUP_SLACK_MARGIN      = 0.0
 # and 2.35 ns on this block, so the longest spacing is used.
 export CTS_CLUSTER_SIZE        = 8
 export CTS_BUF_DISTANCE        = 300
+export CTS_BRANCH_DISTANCE     = 100
+export CTS_MAX_WIRE_LENGTH     = 600
+
+# delay buffers that balance the gated subtrees, with the delay of one at the
+# slow corner in ns
+export CTS_DELAY_CELL          = sg13g2_buf_8
+export CTS_DELAY_STEP          = 0.09
+export CTS_BALANCE_PASSES      = 6
 export HOLD_SLACK_MARGIN       = 0.03
 
 # ------------------------------------------------------------------------------

@@ -10,20 +10,191 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Clock network queries
+# ------------------------------------------------------------------------------
+# The RTL's clock gates are the pts_clock_gate wrappers around sg13g2_slgcp_1.
+proc clock_gates {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match */u_clock_gate/u_gate [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_clock_repeater {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Clock pins of the registers and macros below a net, through the tree's
+# buffers and inverters but not through another clock gate.
+proc clock_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_repeater $inst]} {
+            set below [output_net $inst]
+            if {$below ne "NULL"} {
+                lappend found {*}[clock_sinks $below]
+            }
+        } elseif {![string match */u_clock_gate/u_gate [$inst getName]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Highest pins of the tree from the clock port whose subtrees hold registers
+# and no clock gate. Delay added there moves only the ungated registers.
+proc ungated_roots {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_clock_repeater $inst]} {
+            continue
+        }
+        set below [output_net $inst]
+        if {$below eq "NULL"} {
+            continue
+        }
+        if {[gates_below $below]} {
+            lappend found {*}[ungated_roots $below]
+        } elseif {[llength [clock_sinks $below]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc gates_below {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match */u_clock_gate/u_gate [$inst getName]]} {
+            return 1
+        }
+        if {[is_clock_repeater $inst] && [output_net $inst] ne "NULL" && [gates_below [output_net $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc sta_pin {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# Arrival of the rising clock edge at a pin in one scene, midway between its
+# early and late values, in ns.
+proc clock_arrival {iterm scene} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [split [$path tag]] 1] eq $scene} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "no clock arrival at [$iterm getName] in scene $scene"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# {name pins} for the ungated registers and for each gate's subtree
+proc clock_groups {} {
+    # arrivals are searched only on demand
+    sta::worst_slack -max
+    set groups [list ungated [clock_sinks [[block] findNet core_clk]]]
+    foreach gate [clock_gates] {
+        lappend groups [string map {/u_clock_gate/u_gate ""} [$gate getName]] \
+            [clock_sinks [[$gate findITerm GCLK] getNet]]
+    }
+    return $groups
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates beside their loads
+# ------------------------------------------------------------------------------
+# Each gate goes to the centroid of its sink pins and is legalised there, so
+# that its subtree starts in the middle of its registers rather than beside
+# the enable logic. The lane gates sat up to 470 um and the CFAR gate 670 um
+# from their sinks.
+foreach gate [clock_gates] {
+    set sinks [[[$gate findITerm GCLK] getNet] getITerms]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm $sinks {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] valid x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setPlacementStatus PLACED
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # The kit's Liberty limits every net to a fanout of 8, clock nets included, so
 # leaf clusters hold at most 8 sinks and the root gets a buffer every
-# CTS_BUF_DISTANCE. The RTL's own sg13g2_slgcp_1 gates (the eight macros with
-# their capture registers, the CFAR and each lane) stay where they are and get
-# a subtree each.
+# CTS_BUF_DISTANCE. A gated subtree narrower than that spacing got no buffer
+# at its branch points, and its first buffer drove 32 loads. A buffer at every
+# branch longer than CTS_BRANCH_DISTANCE keeps each branch point to two.
 repair_clock_inverters
 
 clock_tree_synthesis \
     -sink_clustering_enable \
-    -sink_clustering_size     $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -sink_clustering_size               $::env(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers           $::env(CTS_BUF_DISTANCE) \
+    -branching_point_buffers_distance   $::env(CTS_BRANCH_DISTANCE) \
     -repair_clock_nets
+
+# The Liberty slew limit of 2.5 ns lets the tool's own repair leave clock
+# wires of up to 1,470 um, which gave 540 ps at the three CFAR registers by
+# the south pins. Only wires longer than CTS_MAX_WIRE_LENGTH are buffered
+# again, because a bound of 200 um buffered 144 nets and added 2 ns of
+# insertion delay unevenly.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 
 report_cts -out_file $reports_dir/cts.txt
 
@@ -39,16 +210,108 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-set stream [open $reports_dir/cts_clock.txt w]
-foreach scene $::env(CORNERS) {
-    puts $stream [format "%-6s mean clock arrival %6.3f ns" $scene [mean_clock_arrival core_clk $scene]]
+# ------------------------------------------------------------------------------
+# Gated subtrees balanced
+# ------------------------------------------------------------------------------
+# The tree builder balances the gates as a group, so each gated subtree and
+# the ungated registers end with their own mean arrival. Every group is
+# brought to the latest mean of the first pass at the slow corner by delay
+# buffers ahead of its gate, or ahead of the ungated registers' own subtrees.
+# One buffer is added to each group per pass while it is more than half a
+# buffer early. A target taken afresh in each pass rose with every overshoot.
+set delay_cell  $::env(CTS_DELAY_CELL)
+set delay_step  $::env(CTS_DELAY_STEP)
+set balance_log $reports_dir/cts_balance.txt
+set stream [open $balance_log w]
+set inserted    0
+
+for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+    set means {}
+    foreach {name pins} [clock_groups] {
+        dict set means $name [mean [lmap pin $pins {clock_arrival $pin slow}]]
+    }
+    if {$pass == 1} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set added 0
+    dict for {name value} $means {
+        if {$target - $value < $delay_step / 2} {
+            continue
+        }
+        if {$name eq "ungated"} {
+            set roots [ungated_roots [[block] findNet core_clk]]
+        } else {
+            set roots [[[block] findInst $name/u_clock_gate/u_gate] findITerm CLK]
+        }
+        foreach root $roots {
+            incr inserted
+            insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $root] \
+                -buffer_name clkdelay_$inserted -net_name clkdelay_$inserted
+        }
+        puts $stream [format "pass %d  %-28s mean %6.3f ns  target %6.3f ns  one buffer at %d pins" \
+            $pass $name $value $target [llength $roots]]
+        incr added
+    }
+    if {!$added} {
+        puts $stream [format "pass %d  every group within %.3f ns of %6.3f ns" $pass [expr {$delay_step / 2}] $target]
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 close $stream
-foreach scene $::env(CORNERS) {
-    report_clock_latency -clocks core_clk -scenes $scene -digits 3 >> $reports_dir/cts_clock.txt
-    report_clock_skew -setup -scenes $scene -digits 3 >> $reports_dir/cts_clock.txt
-    report_clock_skew -hold  -scenes $scene -digits 3 >> $reports_dir/cts_clock.txt
+puts [exec cat $balance_log]
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+# The spread of the register arrivals is measured directly, because
+# report_clock_skew counts the uncertainty and derates of the worst pair.
+# Port registers are those on a path from or to a stream, reset or scan port.
+set port_cells {}
+set inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready core_rst_n scan_in[*]}]
+set outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid scan_out[*]}]
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    dict set port_cells [sta::sta_to_db_inst $cell] 1
 }
+
+proc report_arrivals {stream scene label pins} {
+    set times [lmap pin $pins {clock_arrival $pin $scene}]
+    set low   [tcl::mathfunc::min {*}$times]
+    set high  [tcl::mathfunc::max {*}$times]
+    puts $stream [format "  %-6s %-28s %6d  %6.3f  %6.3f  %6.3f  %6.3f" \
+        $scene $label [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+}
+
+set stream [open $reports_dir/cts_clock.txt w]
+puts $stream [format "  %-6s %-28s %6s  %6s  %6s  %6s  %6s" scene group sinks min mean max spread]
+foreach scene $::env(CORNERS) {
+    set registers {}
+    set ports     {}
+    set macro_pins {}
+    foreach {name pins} [clock_groups] {
+        set group_registers {}
+        foreach pin $pins {
+            if {[[[$pin getInst] getMaster] isBlock]} {
+                lappend macro_pins $pin
+            } else {
+                lappend group_registers $pin
+                if {[dict exists $port_cells [$pin getInst]]} {
+                    lappend ports $pin
+                }
+            }
+        }
+        lappend registers {*}$group_registers
+        report_arrivals $stream $scene $name $group_registers
+    }
+    report_arrivals $stream $scene "all registers"  $registers
+    report_arrivals $stream $scene "port registers" $ports
+    report_arrivals $stream $scene "macros"         $macro_pins
+    puts $stream [format "  %-6s mean clock arrival %6.3f ns" $scene [mean_clock_arrival core_clk $scene]]
+}
+close $stream
+puts [exec cat $reports_dir/cts_clock.txt]
 
 proc report_slack {file title} {
     set stream [open $file a]
