@@ -387,6 +387,37 @@ with its test enable driven by scan_en.
      - 4
      - Lane active or reset
 
+The clock tree is built after placement with each gate moved to the centroid
+of its loads. The ungated registers and each gate's subtree are then delayed
+to the latest of their mean arrivals in steps of one sg13g2_buf_8. Clock
+nets keep the kit's fanout limit of 8, and the clock pins keep a slew of at
+most 150 ps at the typical corner.
+
+Both uncertainties stay in full once the clock is propagated, so the skew of
+the tree is paid from path slack and not from the uncertainty. Setup is bound
+by the claim loop, which may not be retimed and had 0.305 ns of slack with
+ideal clocks at placement (section 7.3), so register clock arrivals must lie
+within 0.30 ns of each other at the slow corner. The tree's delays at the fast
+corner are about half of those at the slow corner, which gives 0.15 ns there.
+Every picosecond of that beyond the 50 ps of hold uncertainty on a short path
+between neighbouring flip-flops costs hold repair. The port registers are held
+to half of the sign-off bound for a block with macros (500 ps from the mean
+arrival). Table 7 gives the budget, measured as the spread of the arrivals at
+the register clock pins, midway between early and late.
+
+.. list-table:: Table 7. Clock skew budget
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - Slow corner
+     - Fast corner
+     - Measured as
+   * - All registers, and the port registers
+     - 0.30 ns
+     - 0.15 ns
+     - max - min, and max - min within 0.25 ns of the mean
+
 Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
 and the reset is synchronous, so RESET_B is tied high on all of them. The flops
 form eight chains of equal length, about 1,340 flip-flops each at D = 24
@@ -402,10 +433,10 @@ ones. A_DLY is tied high, as the kit's datasheet recommends.
 6.1 Throughput
 --------------
 
-Table 7 compares the work of each unit for one pixel with the 768 cycles that a
+Table 8 compares the work of each unit for one pixel with the 768 cycles that a
 pixel takes to arrive.
 
-.. list-table:: Table 7. Work per pixel in cycles
+.. list-table:: Table 8. Work per pixel in cycles
    :header-rows: 1
    :widths: 22 34 11 11 22
 
@@ -449,7 +480,7 @@ D = 24.
 6.2 Latency
 -----------
 
-Table 8 gives the latency budget of pixel p, counted from the edge that accepts
+Table 9 gives the latency budget of pixel p, counted from the edge that accepts
 its last beat (cycle 0). The worst case for the writer is a constant segment that
 ends with D peaks in its last D/2 beats, detected two a cycle and written one a
 cycle. These peaks lie on alternate bins, where the mean of the reference cells is
@@ -458,7 +489,7 @@ about half the peak height, and they pass the CFAR only with CFAR_SCALE below 2.
 reading a beat to handing its peaks to the writer, the scoring pipeline 12 cycles
 and the acceptance 4 cycles beyond its D table reads.
 
-.. list-table:: Table 8. Latency from the last input beat
+.. list-table:: Table 9. Latency from the last input beat
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -519,10 +550,10 @@ of the next pixel. No word is lost.
 ---------------
 
 A macro's DOUT is valid 5.15 to 5.46 ns after its clock at the slow corner
-(1.85 to 1.98 ns at the fast corner). Table 9 shows what is left for the wire to
+(1.85 to 1.98 ns at the fast corner). Table 10 shows what is left for the wire to
 the capture flip-flop.
 
-.. list-table:: Table 9. DOUT budget at the slow corner
+.. list-table:: Table 10. DOUT budget at the slow corner
    :header-rows: 1
    :widths: 70 30
 
@@ -562,11 +593,11 @@ repair here.
 --------------
 
 The claim loop runs from the select and score registers and each table entry
-through that entry's own compare and write enable back into the entry. Table 10
+through that entry's own compare and write enable back into the entry. Table 11
 gives the worst claim-loop path of run P8 at the slow corner, with placement
 parasitics and ideal clocks.
 
-.. list-table:: Table 10. Claim loop in run P8
+.. list-table:: Table 11. Claim loop in run P8
    :header-rows: 1
    :widths: 70 30
 
@@ -623,9 +654,9 @@ of 33,000 cells is meant. Before synthesis, each unit of D was expected to add
 about 190 flip-flops (87 claim bits, 60 register-file bits and one 46-bit FIFO
 entry) and about 600 cells with their multiplexers and comparators, which put
 33,000 cells near D = 27. D was then set from the first synthesis, whose counts
-Table 11 gives.
+Table 12 gives.
 
-.. list-table:: Table 11. First synthesis by depth
+.. list-table:: Table 12. First synthesis by depth
    :header-rows: 1
    :widths: 10 18 18 18 36
 
@@ -662,12 +693,12 @@ placement. Tie cells are counted apart from the 33,000 but take area.
 
 The floorplan stage derives the outline at D = 24 from the cell area before
 placement, with the scan flip-flops and tie cells that the flow adds, at 52%
-starting utilisation and an aspect ratio of 1.4 to 1. Table 12 gives the result
+starting utilisation and an aspect ratio of 1.4 to 1. Table 13 gives the result
 for the frozen RTL (commit 65aff37, 68,251 logic cells), taken from the
 floorplan report of run P8 (commit 3ce72dd). The macro size comes from the
 kit's datasheet, 784.48 by 118.78 um each.
 
-.. list-table:: Table 12. Area and outline of the frozen RTL at D = 24
+.. list-table:: Table 13. Area and outline of the frozen RTL at D = 24
    :header-rows: 1
    :widths: 60 40
 

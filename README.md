@@ -21,7 +21,7 @@ association band). Vertical lines are the TopMetal1 supply stripes.
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 65aff37, and the
-outline of the frozen RTL is in doc/plan.rst (Table 12). The frozen RTL has
+outline of the frozen RTL is in doc/plan.rst (Table 13). The frozen RTL has
 been taken to a routed GDS and through a whole sign-off run (run R2), which
 gave SIGNOFF FAIL on eight checks (rtl, routing, antenna, drc, lvs, slack,
 clocks and electrical). Every miss of that run stands in `signoff/pending`
