@@ -118,6 +118,12 @@ export CTS_DELAY_STEP          = 0.09
 export CTS_BALANCE_PASSES      = 6
 export HOLD_SLACK_MARGIN       = 0.03
 
+# Setup is repaired after the tree with a margin, because global route read
+# 0.3 ns worse than the tree's estimate on the claim loop (runs T2 and T3),
+# and repair there is slow. The fan-out trees of the loop were left with
+# single-strength buffers at a margin of zero.
+export CTS_SETUP_SLACK_MARGIN  = 0.4
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

@@ -335,7 +335,7 @@ report_slack $summary "after the tree, before repair"
 # Setup first, then hold at both corners. Hold already carries 0.05 ns of
 # uncertainty from the SDC, and HOLD_SLACK_MARGIN adds a little on top for the
 # step from estimated to extracted parasitics.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
