@@ -321,7 +321,8 @@ include tests/checks.mk
 # ==============================================================================
 # The whole run, every group, mode and corner, on the routed block. The
 # project's own checks are the make targets that tests/checks.mk lists in
-# OWN_CHECKS. Every one runs even when an earlier one fails.
+# OWN_CHECKS. Every one runs even when an earlier one fails, and the hand-off
+# views follow from sign-off's extraction.
 OWN_CHECKS   ?= check-floorplan project-checks
 SIGNOFF_ARGS ?=
 
@@ -339,4 +340,5 @@ signoff: $(BUILD)/6_final.gds
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check $(SIGNOFF_NETLISTS) || status=1; \
 	done; \
+	$(MAKE) views VIEW_INPUTS= || status=1; \
 	exit $$status

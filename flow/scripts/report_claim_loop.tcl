@@ -281,6 +281,11 @@ proc path_stages {text inputs} {
             lappend $side [list $time $name $cell]
             continue
         }
+        # with ideal clocks the capture clock pin has a time and no delay
+        if {[regexp {^\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\((\S+)\)$} $line -> time edge name cell]} {
+            lappend $side [list $time $name $cell]
+            continue
+        }
         if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)$} $line -> delay time]} {
             dict set values ${side}_edge $time
             continue

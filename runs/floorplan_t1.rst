@@ -1,0 +1,64 @@
+=====================================================
+Runs T1 to T4: stream pins above the spine
+=====================================================
+
+1 Cause
+=======
+
+Runs R1 and R2 left about 2,000 router markers, 99% of them inside the
+macros' outlines. Both stream spans stood above the macro columns (2% to 48%
+and 52% to 98% of the north edge), so the nets from the pin registers ran
+over the macros. Over a macro, Metal4 holds the macro's 2.81 um supply
+stripes with obstructions between them, and global route counted the tracks
+in the 0.26 um slivers that are left. Commit c33a5fd moves both spans above
+the spine (37% to 49% and 51% to 63%), blocks Metal4 over each macro and its
+halo, fences the output unit's merge, settle and skid logic in the spine, and
+moves each macro pin's single partner cell beside its pin.
+
+2 Trials
+========
+
+The trials were made in working trees with 4 threads (6 for detailed route),
+and T4 on the flow of commit f5e48e0. Table 1 gives what each decided.
+
+.. list-table:: Table 1. Floorplan trials
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Run
+     - Floorplan
+     - Outcome
+   * - T1
+     - output logic fenced alone
+     - Timing-driven global placement stopped with
+       ``[CRITICAL RSZ-2008] buffering pin u_status/status_valid$_SDFF_PP0_/Q:
+       wire step options empty``, with and without the Metal4 blockage, and
+       with status_valid set dont_touch.
+   * - T2
+     - no output fence
+     - Placed +0.142 ns slow. After the tree, a clock gate's enable
+       (u_peak_list_b/u_clock_gate) missed by 1.907 ns, and setup repair left
+       a chain of about 60 single-strength buffers on a side branch, so the
+       tree stage ended at -1.251 ns. Global route: no overflow after two
+       extra iterations, 6,877,108 um.
+   * - T3
+     - output logic fenced with u_status and u_accept (commit c33a5fd)
+     - Placement passed. Tree stage -0.061 ns slow after repair, the worst
+       path a peak-list clock gate's enable. Global route: no overflow,
+       then -0.355 ns slow on the claim loop of the down table, whose score
+       fan-out was built of single-strength buffers (2.7 ns).
+   * - T4
+     - T3 with the RTL's register names kept, the clock tree of commit
+       a3c1d29 and setup repair after the tree with a 0.4 ns margin
+       (commit f5e48e0), per-corner RC of sign-off's extraction
+     - Placed +0.486 ns slow (11,333 flip-flops). Tree stage +0.319 ns slow
+       setup, hold -0.002 ns slow and -0.007 ns fast.
+
+The global route of T3 used 50.0% of Metal2, 38.7% of Metal3 and 14.5% of
+Metal4 after the layer adjustments, with no overflow on any layer.
+
+3 Not checked
+=============
+
+The trials were not taken through sign-off. T1 and T2 were stopped at the
+stage given in Table 1.
