@@ -243,9 +243,11 @@ ci-model:
 	python3 model/gen_cases.py --depth $(PEAK_DEPTH) --out $(CASES_TMP) > /dev/null
 	diff -r -q $(CASES_TMP) tests/cases --exclude='*.order' --exclude='*.mk' --exclude='bad_*'
 
-# lock, design, bench, coverage and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL, and the bench's
+# peak-list writes against the model
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) check-peak-lists
 
 # constraints and taps on the placed database
 ci-early: $(BUILD)/3_place.odb

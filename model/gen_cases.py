@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import functools
 import math
 import os
 import random
@@ -155,27 +156,32 @@ def upper_half(previous, centre, following):
     return (16 * abs(following - previous)) // (2 * centre - previous - following) % 2 == 1
 
 
+@functools.lru_cache(maxsize=None)
 def neighbours(amplitude, offset, left=None):
     centre = amplitude
     if left is None:
         base = centre // 4
         if offset >= 0:
-            pairs = [(base, following) for following in range(base, centre + 1)]
+            pairs = ((base, following) for following in range(base, centre + 1))
         else:
-            pairs = [(previous, base) for previous in range(base + 1, centre)]
+            pairs = ((previous, base) for previous in range(base + 1, centre))
     elif offset >= 0:
-        pairs = [(left, following) for following in range(left, centre + 1)]
+        pairs = ((left, following) for following in range(left, centre + 1))
     else:
-        pairs = [(left, following) for following in range(left - 1, -1, -1)]
-    matches = [pair for pair in pairs if interpolation_step(pair[0], centre, pair[1]) == abs(offset)]
-    if not matches:
-        raise ValueError("no neighbours for amplitude %d offset %d left %s" % (amplitude, offset, left))
+        pairs = ((left, following) for following in range(left - 1, -1, -1))
 
     # prefer a fraction of at least one half, where rounding instead of truncating would move the peak
-    for pair in matches:
+    first = None
+    for pair in pairs:
+        if interpolation_step(pair[0], centre, pair[1]) != abs(offset):
+            continue
         if upper_half(pair[0], centre, pair[1]):
             return pair
-    return matches[0]
+        if first is None:
+            first = pair
+    if first is None:
+        raise ValueError("no neighbours for amplitude %d offset %d left %s" % (amplitude, offset, left))
+    return first
 
 
 def split_position(position):
@@ -914,6 +920,117 @@ def down_const_burst_pixel(rng, depth, group):
     return config, spectra
 
 
+# ------------------------------------------------------------------------------
+# Claim contests
+# ------------------------------------------------------------------------------
+
+# Two triplets share exactly one peak, and each holds its other two claims
+# alone, so the compare of the shared entry alone decides which of the two is
+# accepted. With W_R = 0 and W_A = 16 a score is the amplitude spread, carried
+# above the common amplitude by one peak of each triplet. Those peaks stand at
+# least 20 bins apart, outside each other's reference cells.
+CONTEST_AMPLITUDE = 4000
+CONTEST_SCORE_MAX = 0xFFFF - CONTEST_AMPLITUDE
+CONTEST_PAIRS = 8
+CONTEST_VECTORS = 33
+CONTEST_SCALE = 0x18
+
+
+def contest_scores(rng, vector):
+    # vectors 0 to 31 differ in bit vector // 2 alone, the later score lower
+    # for even vectors, and vector 32 is a tie
+    while True:
+        background = rng.randint(0, CONTEST_SCORE_MAX)
+        if vector == CONTEST_VECTORS - 1:
+            return background, background
+        bit = 1 << (vector // 2)
+        if background | bit > CONTEST_SCORE_MAX:
+            continue
+        high, low = background | bit, background & ~bit
+        return (high, low) if vector % 2 == 0 else (low, high)
+
+
+def jitter(rng, bins):
+    return 16 * bins + rng.randint(-4, 4)
+
+
+def contest_geometry(rng, table, fillers, scores):
+    # Positions are in bins for pair 0 and step by 40 up bins a pair. The
+    # fillers below the contested peaks set the index of the shared entry.
+    up, down, const, expected = [], [], [], []
+    amplitude = CONTEST_AMPLITUDE
+    if table == "down":
+        # (u1, d, c_high) against (u2, d, c_low), u2 = u1 + 180 bins
+        config = Config(CONTEST_SCALE, 16 * 44, 16 * 316, 0x0000, 0x00, 0x10)
+        down += [(16 * (6 + 6 * k), amplitude) for k in range(fillers)]
+        for j, (first, later) in enumerate(scores):
+            u1 = jitter(rng, 100 + 40 * j)
+            c_low = jitter(rng, 24 + 6 * j)
+            c_high = jitter(rng, 114 + 6 * j)
+            d = u1 + 2 * c_high
+            u2 = d - 2 * c_low
+            up += [(u1, amplitude + first), (u2, amplitude + later)]
+            down.append((d, amplitude))
+            const += [(c_low, amplitude), (c_high, amplitude)]
+            expected.append(((u1, d, c_high), (u2, d, c_low), first, later))
+    elif table == "const":
+        # (u1, d1, c) against (u2, d2, c), u2 = u1 + 20 bins
+        config = Config(CONTEST_SCALE, 16 * 176, 16 * 268, 0x0000, 0x00, 0x10)
+        const += [(16 * (6 + 5 * k), amplitude) for k in range(fillers)]
+        for j, (first, later) in enumerate(scores):
+            u1 = jitter(rng, 100 + 40 * j)
+            c = jitter(rng, 90 + 6 * j)
+            u2 = u1 + 16 * 20 + rng.randint(-2, 2)
+            d1 = u1 + 2 * c
+            d2 = u2 + 2 * c
+            up += [(u1, amplitude + first), (u2, amplitude + later)]
+            down += [(d1, amplitude), (d2, amplitude)]
+            const.append((c, amplitude))
+            expected.append(((u1, d1, c), (u2, d2, c), first, later))
+    else:
+        # (u, d1, c1) against (u, d2, c2), d2 = d1 + 130 bins
+        config = Config(CONTEST_SCALE, 16 * 56, 16 * 278, 0x0000, 0x00, 0x10)
+        up += [(16 * (8 + 6 * k), amplitude) for k in range(fillers)]
+        for j, (first, later) in enumerate(scores):
+            u = jitter(rng, 110 + 40 * j)
+            c1 = jitter(rng, 30 + 6 * j)
+            c2 = jitter(rng, 95 + 6 * j)
+            d1 = u + 2 * c1
+            d2 = u + 2 * c2
+            up.append((u, amplitude))
+            down += [(d1, amplitude + first), (d2, amplitude + later)]
+            const += [(c1, amplitude), (c2, amplitude)]
+            expected.append(((u, d1, c1), (u, d2, c2), first, later))
+    return config, up, down, const, expected
+
+
+def claim_contest_pixel(rng, depth, table, group, round_number):
+    # Pair j contests entry CONTEST_PAIRS * group + j of its table, which the
+    # fillers below it in the list put in place.
+    scores = [contest_scores(rng, (round_number + j) % CONTEST_VECTORS) for j in range(CONTEST_PAIRS)]
+    config, up, down, const, expected = contest_geometry(rng, table, CONTEST_PAIRS * group, scores)
+    spectra = exact_pixel(rng, up, down, const, config)
+
+    index = [dict((position, k) for k, (position, _) in enumerate(sorted(peaks))) for peaks in (up, down, const)]
+    triplets = []
+    winners = []
+    for first, later, first_score, later_score in expected:
+        first_index = tuple(index[s][first[s]] for s in range(3))
+        later_index = tuple(index[s][later[s]] for s in range(3))
+        triplets += [first_index + (first_score,), later_index + (later_score,)]
+        winners.append(later_index + (later_score,) if later_score < first_score else first_index + (first_score,))
+        entry = CONTEST_PAIRS * group + len(winners) - 1
+        shared = ("up", "down", "const").index(table)
+        if not first_index[shared] == later_index[shared] == entry:
+            raise AssertionError("contest pixel: pair %d does not share entry %d" % (len(winners) - 1, entry))
+
+    result = model.process_pixel(spectra, config, depth)
+    if sorted((t.up, t.down, t.const, t.score) for t in result.triplets) != sorted(triplets):
+        raise AssertionError("contest pixel: scored triplets are not the contest pairs alone")
+    require_accepted(spectra, config, depth, sorted(winners))
+    return config, spectra
+
+
 def case_gate_ties(depth):
     """Directed pixels with peaks placed at exact sixteenth-of-a-bin positions, each after its own
     configuration packet. Gate (R4): with CG = 16 a pair has constant candidates at residual +32 and -32
@@ -942,7 +1059,11 @@ def case_gate_ties(depth):
     and fractions exactly on a quotient step, each peak accepted. Twelve pixels end with D peaks in the
     last D/2 beats of one segment and start the next segment with D more (R3), six across the up-down
     boundary and six across the down-constant boundary, so the peak FIFO fills at full input rate. Each
-    of the six shows a different four of the D list indices in its points."""
+    of the six shows a different four of the D list indices in its points. Last come 297 pixels of
+    claim contests, eight in each: two triplets share one peak and nothing else, so the compare of that
+    one claim-table entry alone decides which of them is accepted. Every entry below 24 of each table is
+    contested with scores that differ in exactly one bit, for each of the 16 bits in both orders, and
+    with equal scores."""
     rng = random.Random(5005)
     entries = []
     live = model.RESET_CONFIG
@@ -1082,6 +1203,13 @@ def case_gate_ties(depth):
     for group in range(BURST_GROUPS):
         add(*retry(lambda: down_const_burst_pixel(rng, depth, group)))
 
+    # one shared entry claimed twice, at every entry of every table, with
+    # scores that differ in one bit only, in each bit and order, and equal
+    for table in ("up", "down", "const"):
+        for group in range(min(depth, INDEX_TRIPLETS) // CONTEST_PAIRS):
+            for round_number in range(CONTEST_VECTORS):
+                add(*retry(lambda: claim_contest_pixel(rng, depth, table, group, round_number)))
+
     for packet in pixels:
         entries += packet
     entries += status_packet()
@@ -1130,6 +1258,23 @@ CASES = [
 ]
 
 
+# The list check must fail on this copy of one case's lists, in which the
+# first entry with a non-zero SNR is one count higher.
+BAD_LISTS_CASE = "random"
+
+
+def write_bad_lists(path, writes):
+    values = [model.encode_write(entry) for entry in writes]
+    for index, entry in enumerate(writes):
+        if isinstance(entry, model.ListWrite) and (entry.data >> 30) & 0xFFFF:
+            snr = (((entry.data >> 30) & 0xFFFF) + 1) & 0xFFFF
+            values[index] = model.encode_write(entry._replace(data=(entry.data & ~(0xFFFF << 30)) | (snr << 30)))
+            break
+    else:
+        raise AssertionError("case %s has no list entry with an SNR" % BAD_LISTS_CASE)
+    model.write_list_hex(path, values)
+
+
 def summary(entries, output):
     beats = sum(1 for entry in entries if isinstance(entry, Beat))
     resets = sum(1 for entry in entries if isinstance(entry, Reset))
@@ -1157,11 +1302,16 @@ def main():
                                                 "status", "words"))
     for name, builder in CASES:
         entries = builder(arguments.depth)
-        output = model.run_model(entries, arguments.depth)
+        machine = model.PtsModel(arguments.depth)
+        output = machine.run(entries)
         input_path = os.path.join(arguments.out, name + ".in.hex")
         output_path = os.path.join(arguments.out, name + ".out.hex")
+        lists_path = os.path.join(arguments.out, name + ".lists.hex")
         model.write_hex(input_path, [model.encode_input(entry) for entry in entries])
         model.write_hex(output_path, [model.encode_output(entry) for entry in output])
+        model.write_list_hex(lists_path, [model.encode_write(entry) for entry in machine.writes])
+        if name == BAD_LISTS_CASE:
+            write_bad_lists(os.path.join(arguments.out, "bad_lists_snr.lists.hex"), machine.writes)
 
         reread = [model.decode_input(value) for value in model.read_hex(input_path)]
         again = [model.encode_output(word) for word in model.run_model(reread, arguments.depth)]

@@ -42,6 +42,8 @@ Gap = namedtuple("Gap", "cycles")
 Hold = namedtuple("Hold", "cycles")
 
 Peak = namedtuple("Peak", "position amplitude snr")
+# One word written into a peak-list macro: half, word address and the 64-bit word.
+ListWrite = namedtuple("ListWrite", "half address data")
 Triplet = namedtuple("Triplet", "up down const score")
 Point = namedtuple("Point", "range doppler amplitude score")
 
@@ -137,6 +139,17 @@ def cfar_segment(bins, scale):
 
 def peak_list(peaks, depth):
     return peaks[:depth], len(peaks) > depth
+
+
+LIST_BASE = (0, 64, 128)
+
+
+def entry_data(peak):
+    return (peak.position & 0x3FFF) | ((peak.amplitude & 0xFFFF) << 14) | ((peak.snr & 0xFFFF) << 30)
+
+
+def list_writes(peaks, segment, half):
+    return [ListWrite(half, LIST_BASE[segment] + index, entry_data(peak)) for index, peak in enumerate(peaks)]
 
 
 # ------------------------------------------------------------------------------
@@ -305,6 +318,7 @@ class PtsModel:
     def __init__(self, depth=DEFAULT_DEPTH):
         self.depth = depth
         self.output = []
+        self.writes = []
         self.time = 0
         self.section = []
         self.reset()
@@ -340,6 +354,9 @@ class PtsModel:
             while required < len(self.section) and self.section[required] + SETTLE_CYCLES <= self.time:
                 required += 1
             self.output.append(Reset(required))
+            if self.state == "pixel":
+                self.write_completed()
+            self.writes.append(Reset())
             self.section = []
             self.reset()
         elif isinstance(entry, Gap):
@@ -412,13 +429,23 @@ class PtsModel:
             if self.segment == 3:
                 self.finish_pixel()
 
+    # The CFAR still runs every segment that an aborted pixel completed, and
+    # a reset may come while it does, so those lists are written in part.
+    def write_completed(self):
+        for segment in range(self.segment):
+            kept, _ = peak_list(cfar_segment(self.spectra[segment], self.pixel_config.scale), self.depth)
+            self.writes += list_writes(kept, segment, self.current_pixel & 1)
+
     def abort(self, last):
+        self.write_completed()
         self.emit(trailer_word(self.current_pixel, error=True))
         self.state = "idle" if last else "drop"
         self.idle_packet = None
 
     def finish_pixel(self):
         result = process_pixel(self.spectra, self.pixel_config, self.depth, self.current_pixel)
+        for segment, kept in enumerate(result.lists):
+            self.writes += list_writes(kept, segment, self.current_pixel & 1)
         for word in result.words:
             self.emit(word)
         self.state = "idle"
@@ -460,6 +487,20 @@ def encode_output(entry):
     if isinstance(entry, Reset):
         return (1 << 69) | (entry.required & 0xFFFF)
     return entry.data | ((entry.user & 0xF) << 64) | ((entry.last & 1) << 68)
+
+
+def encode_write(entry):
+    if isinstance(entry, Reset):
+        return 1 << 76
+    return entry.data | ((entry.address & 0xFF) << 64) | ((entry.half & 1) << 72)
+
+
+def write_list_hex(path, values):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("%020x\n" % len(values))
+        for value in values:
+            handle.write("%020x\n" % value)
 
 
 def decode_output(value):

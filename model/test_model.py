@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pts_model as model
-from pts_model import Beat, Config, Peak, Reset, Triplet, Word
+from pts_model import Beat, Config, ListWrite, Peak, Reset, Triplet, Word
 
 BACKGROUND = 100
 
@@ -200,11 +200,36 @@ def test_reset():
 
 
 # ------------------------------------------------------------------------------
+# Peak-list writes
+# ------------------------------------------------------------------------------
+
+def test_list_writes():
+    # one peak at cell 500 in each segment: S = 32 * 100, so SNR = 400 - 100, packed at bits 45:30
+    def peaked(segment_code, beats=256, last_at=256):
+        beat = [Beat(0x0064_0064_0064_0064, model.user_bits(model.PACKET_SPECTRUM, segment_code),
+                     int(index + 1 == last_at)) for index in range(beats)]
+        beat[125] = beat[125]._replace(data=0x0064_0064_0064_0190)
+        return beat
+
+    word = (300 << 30) | (400 << 14) | 8000
+    pts = model.PtsModel(24)
+    pts.run(peaked(0) + peaked(1) + peaked(2) + peaked(0) + peaked(2))
+    assert pts.writes == [ListWrite(0, 0, word), ListWrite(0, 64, word), ListWrite(0, 128, word),
+                          ListWrite(1, 0, word)]
+
+    # the completed up and down segments of a pixel cut by reset, then a fresh pixel 0 in half 0
+    pts = model.PtsModel(24)
+    pts.run(peaked(0) + peaked(1) + peaked(2)[:100] + [Reset()] + peaked(0) + peaked(1) + peaked(2))
+    assert pts.writes == [ListWrite(0, 0, word), ListWrite(0, 64, word), Reset(),
+                          ListWrite(0, 0, word), ListWrite(0, 64, word), ListWrite(0, 128, word)]
+
+
+# ------------------------------------------------------------------------------
 # Runner
 # ------------------------------------------------------------------------------
 
 TESTS = [test_edge_rule, test_interpolation, test_window_and_gate, test_ties, test_words, test_framing,
-         test_reset]
+         test_reset, test_list_writes]
 
 
 def main():

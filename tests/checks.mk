@@ -3,9 +3,10 @@
 # ==============================================================================
 
 .PHONY: project-checks check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
-        check-current-density
+        check-current-density check-peak-lists
 
-project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-current-density
+project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-current-density \
+                check-peak-lists
 
 # ==============================================================================
 # Four-state reset simulation
@@ -37,6 +38,25 @@ check-reset-x-netlist:
 	 elif ! grep -q "a control output is unknown" $(RESET_X_NETLIST_OUT)/bad_input.log; then \
 	    cat $(RESET_X_NETLIST_OUT)/bad_input.log; echo "check-reset-x-netlist failed for another reason"; exit 1; \
 	 else grep "RESET_X \(ERROR\|FAIL\)" $(RESET_X_NETLIST_OUT)/bad_input.log; fi
+
+# ==============================================================================
+# Peak-list writes
+# ==============================================================================
+# Every bench run of design.json, with each write into a peak-list macro
+# compared with the model's lists. The SNR reaches no port, so only this
+# check sees it. It runs on the RTL alone, because it names the buffers'
+# write ports, which a netlist does not keep.
+PEAK_LISTS_OUT = build/peak_lists
+
+check-peak-lists:
+	OUT=$(PEAK_LISTS_OUT) tests/peak_lists/run.sh
+	@echo "check-peak-lists: lists with one SNR one count high must fail"
+	@if OUT=$(PEAK_LISTS_OUT) tests/peak_lists/run.sh "+test=random%+seed=1%+lists=bad_lists_snr" \
+	        > $(PEAK_LISTS_OUT)/bad_input.log 2>&1; then \
+	    cat $(PEAK_LISTS_OUT)/bad_input.log; echo "check-peak-lists passed a wrong SNR"; exit 1; \
+	 elif ! grep -q "^LISTS ERROR .*bad_lists_snr.lists.hex entry [0-9]* (section 0): expected" $(PEAK_LISTS_OUT)/bad_input.log; then \
+	    cat $(PEAK_LISTS_OUT)/bad_input.log; echo "check-peak-lists failed for another reason"; exit 1; \
+	 else grep "^LISTS \(ERROR\|FAIL\)" $(PEAK_LISTS_OUT)/bad_input.log | cut -c1-200; fi
 
 # ==============================================================================
 # Scan shift simulation
