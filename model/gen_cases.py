@@ -937,17 +937,23 @@ CONTEST_SCALE = 0x18
 
 
 def contest_scores(rng, vector):
-    # vectors 0 to 31 differ in bit vector // 2 alone, the later score lower
-    # for even vectors, and vector 32 is a tie
+    # Vector 2b gives the later score 0 in bit b and the first 1, all else
+    # equal, so the later one takes the entry. Vector 2b + 1 gives the later
+    # score 1 in bit b, and for b above 0 also 0 in bit 0, so it must not take
+    # the entry even though its lowest bit is lower. An equal term stuck at 1
+    # anywhere above bit 0 then shows. Vector 32 is a tie.
     while True:
         background = rng.randint(0, CONTEST_SCORE_MAX)
         if vector == CONTEST_VECTORS - 1:
             return background, background
         bit = 1 << (vector // 2)
-        if background | bit > CONTEST_SCORE_MAX:
+        if background | bit | 1 > CONTEST_SCORE_MAX:
             continue
-        high, low = background | bit, background & ~bit
-        return (high, low) if vector % 2 == 0 else (low, high)
+        if vector % 2 == 0:
+            return background | bit, background & ~bit
+        if bit == 1:
+            return background & ~bit, background | bit
+        return (background & ~bit) | 1, (background | bit) & ~1
 
 
 def jitter(rng, bins):
@@ -1062,8 +1068,9 @@ def case_gate_ties(depth):
     of the six shows a different four of the D list indices in its points. Last come 297 pixels of
     claim contests, eight in each: two triplets share one peak and nothing else, so the compare of that
     one claim-table entry alone decides which of them is accepted. Every entry below 24 of each table is
-    contested with scores that differ in exactly one bit, for each of the 16 bits in both orders, and
-    with equal scores."""
+    contested with a later score lower in exactly one bit, for each of the 16 bits, with a later score
+    higher in one bit and lower in bit 0, for each bit above 0, with a later score higher in bit 0
+    alone, and with equal scores."""
     rng = random.Random(5005)
     entries = []
     live = model.RESET_CONFIG
@@ -1204,7 +1211,7 @@ def case_gate_ties(depth):
         add(*retry(lambda: down_const_burst_pixel(rng, depth, group)))
 
     # one shared entry claimed twice, at every entry of every table, with
-    # scores that differ in one bit only, in each bit and order, and equal
+    # scores that differ in one bit, or in one bit against bit 0, or not
     for table in ("up", "down", "const"):
         for group in range(min(depth, INDEX_TRIPLETS) // CONTEST_PAIRS):
             for round_number in range(CONTEST_VECTORS):

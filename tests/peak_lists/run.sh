@@ -9,7 +9,8 @@ fail() {
     exit 1
 }
 
-# run.sh [PLUSARGS ...] runs those plusargs alone, else every run in design.json
+# run.sh [RUN ...] takes each RUN as one run's plusargs joined by %, and
+# without one it takes every run of design.json.
 OUT=${OUT:-build/peak_lists}
 JOBS=${NUM_CORES:-3}
 
