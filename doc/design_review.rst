@@ -225,7 +225,126 @@ the cycle of a write. An exhaustive simulation of the compare over all pairs of
      - The plan gives both figures. D stays 24.
      - The cell count of each synthesis (runs/).
 
-4 Found sound
+4 Mutant survivors
+==================
+
+The mutation check of sign-off draws 30 mutants over all modules and 20 more in
+control logic. At commit 9371b73 the bench caught 26 of 30 and 17 of 20, and
+seven mutants survived. Each claim-table survivor sits in the compare of one
+entry, because every entry has its own compare tree. The gate_ties case now
+claims every entry of every table twice. The later score is lower in exactly
+one bit, for each of the 16 bits, or higher in one bit and lower in bit 0, for
+each bit above 0, or higher in bit 0 alone, or equal. The second kind shows an
+equal term stuck at 1, which a difference in one bit alone cannot. The same
+draw then gives 28 of 30 and 19 of 20. Table 4 gives each survivor, what it
+changes, and the run that now catches it or the reason why no input can. The
+figures and the catching runs are those of ``signoff run signoff/pts.toml
+--only lock,design,bench,coverage,mutants`` on commit a12bfb5.
+
+.. list-table:: Table 4. Mutant survivors
+   :header-rows: 1
+   :widths: 8 34 10 48
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Test, or reason for none
+   * - 1
+     - pts_claim_table.sv line 50, entry 10 of claim_down: bit 8 of the
+       equal vector is inverted. A claim whose score equals the stored one in
+       bits 15 to 8 and is lower in bits 7 to 0 does not take the entry.
+     - Caught
+     - Bench run test=gate_ties. Entry 10 of claim_down is claimed a second
+       time with a score lower in one of bits 0 to 7 alone.
+   * - 29
+     - pts_claim_table.sv line 49, entry 3 of claim_up: one partial less term
+       is stuck at 1, so an equal score takes the entry.
+     - Caught
+     - Bench run test=gate_ties. Entry 3 of claim_up is claimed a second time
+       with an equal score, which must not take it.
+   * - 104
+     - pts_claim_table.sv line 49, entry 10 of claim_const: the equal term of
+       one block of bits is inverted where it passes on the less term of the
+       block below. A score equal in that block and lower below it does not
+       take the entry.
+     - Caught
+     - Bench run test=gate_ties. Entry 10 of claim_const is claimed a second
+       time with a score lower in one low bit alone.
+   * - 109
+     - pts_claim_table.sv line 49, entry 11 of claim_down: bit 7 of the
+       initial less vector is stuck at 1. Any score equal to the stored one in
+       bits 15 to 8 takes the entry.
+     - Caught
+     - Bench run test=gate_ties, by the equal scores and by the scores higher
+       in one of bits 0 to 7 at entry 11 of claim_down.
+   * - 2
+     - pts_assoc.sv line 719, the lane select's count of gate candidates:
+       a[0] & b[0] is stuck at 0 where entries 6 and 7 are joined with 8 and
+       9. The count is one low when exactly one entry of each pair passes the
+       gate.
+     - Survives
+     - No input can show it. The constant list rises strictly and the gate is
+       one interval, so the candidates are always consecutive entries. The
+       only such run with one entry in each pair is 7 and 8, and then no entry
+       above 9 is a candidate, so no lane select changes. The mutant is in the
+       lane select, not in the window's lower-bound scan.
+   * - 11
+     - pts_spectrum_buffer.sv line 87, u_spectrum_b_up: capture_valid is set
+       instead of cleared during reset.
+     - Survives
+     - No output can show it. capture_valid only opens the buffer's clock
+       gate, which reset opens anyway. It holds the gate open for one cycle
+       after reset, in which the access and capture flags and read_data load
+       the zeros that they already hold, and only the macro's address and data
+       pins move while A_MEN is low. The mutant passes every bench run,
+       including the resets in mid-traffic of test=reset.
+   * - 100
+     - pts_peak_list_buffer.sv line 74, u_peak_list_b: read_valid is stuck at
+       1.
+     - Survives
+     - No output can show it. The association uses read_valid only together
+       with its own read tags (tag_valid[2] and offer_valid), which are set
+       exactly three cycles after a granted read, when read_valid is high
+       anyway, as pts_assoc asserts. In the buffer it holds the clock gate
+       open, and the registers behind it load the values that they hold, apart
+       from the macro's pins while A_MEN is low. A pixel with an empty up list
+       issues no read at all.
+
+Sign-off replaces a mutant that changes only a macro's pins while it is idle,
+but its analysis does not finish on this design, so mutants 11 and 100 stay
+survivors. The bar allows both.
+
+A second draw (``--only mutants --seed 2`` on commit a12bfb5) gives 27 of 30
+and 17 of 20. Its claim-table mutant (106, an equal term stuck at 1 in the
+compare of one claim_down entry) survived the contests that differ in one bit
+alone and is caught by test=gate_ties since the later score may also be lower
+in bit 0. Table 5 lists the six survivors of that draw, which have not been
+analysed and have no directed test yet.
+
+.. list-table:: Table 5. Survivors of the draw with seed 2
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Change
+   * - 4
+     - pts_lane.sv line 144, lane 0: bit 3 of a partial sum's first XOR is
+       stuck at 1.
+   * - 15
+     - pts_clock_gate.sv line 12, u_peak_list_b: the gate enable is stuck at
+       1.
+   * - 24
+     - pts_assoc.sv line 127: list_done is inverted where it loads
+       segment_count.
+   * - 90
+     - pts_spectrum_buffer.sv line 87, u_spectrum_a_up: capture_pending is set
+       instead of cleared during reset.
+   * - 98
+     - pts_cfar.sv line 533: measure_valid[1] is stuck at 1.
+   * - 105
+     - pts_ingest.sv line 138: pop is stuck at 0 in the skid entry update.
+
+5 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the

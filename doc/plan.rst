@@ -171,7 +171,8 @@ The amplitude is A = c. The SNR is max(0, c - floor(S / 32)), the excess of the
 peak over the noise mean, as u16. It is computed and stored in every peak entry,
 because the entry format of Table 3 includes it, but the association does not use
 it and no output word carries it. The SNR therefore cannot be observed at the
-ports.
+ports, and the project's peak-list check compares it at the write ports of the
+peak-list buffers instead.
 
 A peak is higher than its left neighbour and not lower than its right one, so two
 peaks are at least two bins apart. A four-bin beat therefore holds at most two

@@ -44,8 +44,10 @@ check-reset-x-netlist:
 # ==============================================================================
 # Every bench run of design.json, with each write into a peak-list macro
 # compared with the model's lists. The SNR reaches no port, so only this
-# check sees it. It runs on the RTL alone, because it names the buffers'
-# write ports, which a netlist does not keep.
+# check sees it. It runs on the RTL alone. The synthesised netlist keeps the
+# buffers' ports, but with the kit's Verilog cells it never leaves reset in
+# Verilator, and the routed netlist is flat. Sign-off's gatesim runs the
+# bench itself on both netlists.
 PEAK_LISTS_OUT = build/peak_lists
 
 check-peak-lists:

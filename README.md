@@ -44,7 +44,7 @@ whose RTL and flow are those of this commit).
 | Aspect, long side north | 1.4 | 1.399 (core 2348.64 x 1678.32 um) | run P8 |
 | Scan chains | 8, equal length | 8 of 1,400 flip-flops | run P8 |
 | Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | run R2, signoff (also passed in `make ci` on af17e20) |
-| Mutants caught (default draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run R2, signoff (also passed in `make ci` on af17e20) |
+| Mutants caught (default draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on a12bfb5 (26 of 30, 17 of 20 in run R2) |
 | Routing DRC, LVS, antennas | clean | 1,977 router and 400 deck markers, 2 LVS shorts, 78 antenna nets (not met) | run R2, signoff |
 | Static IR drop | 3% per rail | 0.24% (2.9 mV) | run R2, signoff |
 
@@ -56,8 +56,10 @@ modes func and shift, the flow from synthesis to GDS with its own stages
 clock tree, global and detailed route, fill, final views), and the project's
 own checks: the four-state reset simulation on RTL and netlist, the scan shift
 through all eight chains, the claim-loop report with its proof of no exception
-and no added state, and the DC current-density check. Each of these checks is
-also shown failing on a bad input.
+and no added state, the DC current-density check, and the peak-list check,
+which compares every entry written into the peak-list macros (SNR included)
+with the model in every bench run. Each of these checks is also shown failing
+on a bad input.
 
 Open:
 
@@ -79,11 +81,15 @@ Open:
   routing.
 - The synthesised logic is about twice the 33,000-cell estimate at every legal
   depth (runs/synth_first.rst). D is 24, the nearest legal value.
-- The mutation check passes at its bar (26 of 30), but its survivors in the
-  per-entry claim compare (scores that differ in a single bit position) have
-  no directed test yet.
-- SNR is stored in every peak entry but reaches no output word, so neither the
-  bench nor the mutation check can observe it.
+- Three mutants of the default draw survive (doc/design_review.rst,
+  section 4). One is in the lane select and no input can reach it, and two
+  change only the pins of an idle macro, which sign-off's own analysis does
+  not finish on this design. Six survivors of a second draw (seed 2) have not
+  been analysed and have no directed test yet.
+- SNR reaches no output word, so the bench and the mutation check cannot see
+  it. The peak-list check sees it at the buffers' write ports on the RTL only.
+  The synthesised netlist keeps those ports, but with the kit's Verilog cells
+  it never leaves reset in Verilator, and the routed netlist is flat.
 - The four-state reset simulation on RTL passes a lane gate enable without its
   reset term, because Icarus resolves unknowns in RTL conditions. The netlist
   run catches that fault and is the one that covers R5.
@@ -101,7 +107,7 @@ Open:
 | rtl/ | SystemVerilog, one module per file, top module `pts` |
 | tb/ | self-checking testbench `pts_tb` |
 | model/ | bit-exact reference model and the case generator |
-| tests/cases/ | generated bench cases (by `model/gen_cases.py`) and bad inputs of the floorplan check |
+| tests/cases/ | generated bench cases and expected peak lists (by `model/gen_cases.py`), and the bad inputs of the project's checks |
 | flow/ | ORFS synthesis settings, constraints by mode, the Tcl stages and the pin order |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan (specification, floorplan, clocking), interface specification, design review |
@@ -121,7 +127,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on two bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database |
+| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on two bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement, the GDS and the hand-off views |
 | `make signoff` | everything to GDS, then `signoff run signoff/pts.toml` (every group, mode and corner) and the project's own checks; it takes about two hours |
