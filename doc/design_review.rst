@@ -252,10 +252,12 @@ the run that covers each.
        column fall in slivers that the router cannot use.
      - Major
      - Metal4 is blocked over each macro and its halo after the power grid is
-       built (PTS plan, section 9). The few nets that must pass a macro use
-       Metal5 between the macro straps or TopMetal1.
-     - Run R3: global route without overflow and no signal wire on Metal4
-       over a macro; the floorplan check's blockage items.
+       built (PTS plan, section 9). Run T4 then showed the buses shared by one
+       column's buffers crossing the lower macros on Metal5 and TopMetal1,
+       with 2,645 router markers there, so those layers are blocked too.
+     - Runs T3 and T4: global route without overflow and no guide on Metal4
+       over a macro. Run T5: the same with Metal5 and TopMetal1. The
+       floorplan check's blockage items.
    * - F2
      - Placing the whole output unit at the pins would stretch R2's worst
        path, status_valid to the association's fetch pointer, which runs
@@ -264,7 +266,8 @@ the run that covers each.
      - Only the output port registers stand at the pins. The merge, settle and
        skid logic is held in a placement region in the spine above the claim
        loop, together with the status and acceptance units.
-     - Run R3: the worst setup paths after the tree and at sign-off.
+     - Runs T3 and T4: timing-driven placement completes, and the worst
+       paths after the tree are not on status_valid.
 5 Mutant survivors
 ==================
 

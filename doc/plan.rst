@@ -767,9 +767,11 @@ edge (about 600 um, a pitch of about 4 um). The pin registers and the ingest
 sit at the head of the spine, so every write bus runs down the spine and along
 a channel to its macro's pin edge, and no signal has to cross a macro. Over a
 macro, Metal4 holds the macro's 2.81 um supply stripes with obstructions
-between them, and the slivers between are narrower than a wire, so Metal4 is
-blocked over each macro and its halo. The few nets that must pass a macro use
-Metal5 between the macro straps or TopMetal1 between the core stripes.
+between them, and the slivers between are narrower than a wire. Metal4 to
+TopMetal1 are blocked over each macro and its halo, so that a bus shared by
+the buffers of one column runs through the spine from channel to channel and
+never crosses a macro. The macro straps on Metal5 and the core stripes on
+TopMetal1 pass over the macros as before.
 
 Only the output port registers stand at the pins. The merge, settle and skid
 logic of the output unit answers the status unit and the association in the

@@ -288,20 +288,23 @@ foreach span $spans {
 # ------------------------------------------------------------------------------
 # Macro surroundings
 # ------------------------------------------------------------------------------
-# Metal4 is blocked over each macro and its halo.
-set metal4 [$tech findLayer Metal4]
-dict for {slot inst} $macros {
-    set box [$inst getBBox]
-    set covered 0
-    foreach obstruction [$block getObstructions] {
-        set blockage [$obstruction getBBox]
-        if {[$blockage getTechLayer] eq $metal4 &&
-            [$blockage xMin] <= [$box xMin] - $halo_dbu && [$blockage yMin] <= [$box yMin] - $halo_dbu &&
-            [$blockage xMax] >= [$box xMax] + $halo_dbu && [$blockage yMax] >= [$box yMax] + $halo_dbu} {
-            set covered 1
+# Metal4 to TopMetal1 are blocked over each macro and its halo.
+foreach layer_name {Metal4 Metal5 TopMetal1} {
+    set layer [$tech findLayer $layer_name]
+    dict for {slot inst} $macros {
+        set box [$inst getBBox]
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set blockage [$obstruction getBBox]
+            if {[$blockage getTechLayer] eq $layer &&
+                [$blockage xMin] <= [$box xMin] - $halo_dbu && [$blockage yMin] <= [$box yMin] - $halo_dbu &&
+                [$blockage xMax] >= [$box xMax] + $halo_dbu && [$blockage yMax] >= [$box yMax] + $halo_dbu} {
+                set covered 1
+            }
         }
+        verdict "$layer_name blockage $slot" $covered \
+            [expr {$covered ? "macro and halo covered" : "no $layer_name blockage over the macro and its halo"}]
     }
-    verdict "Metal4 blockage $slot" $covered [expr {$covered ? "macro and halo covered" : "no Metal4 blockage over the macro and its halo"}]
 }
 
 # A macro pin with a single partner cell has it close by, to keep the macro's

@@ -64,20 +64,26 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------------------------
-# Metal4 over the macros
+# Signal layers over the macros
 # ------------------------------------------------------------------------------
 # Over a macro, Metal4 holds its 2.81 um supply stripes with obstructions
 # between them, and the slivers left are narrower than a wire. Global route
-# still counts their tracks, so the router was sent over the macros and left
-# shorts there. The blockage covers each macro and its halo, and is added
-# after pdngen so that the macro grid keeps its Metal4 to Metal5 vias.
-set metal4 [[[ord::get_db] getTech] findLayer Metal4]
-set halo   [dbu $::env(MACRO_HALO)]
-foreach inst [macros] {
-    set box [$inst getBBox]
-    odb::dbObstruction_create [block] $metal4 \
-        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+# still counted their tracks, so the router was sent over the macros and left
+# shorts there. With Metal4 alone blocked, the buses shared by the buffers of
+# one column crossed the lower macros on Metal5 and TopMetal1 instead, and the
+# router left 2,645 markers there after six passes (run T4). Metal4 to
+# TopMetal1 are therefore blocked over each macro and its halo, so that every
+# signal reaches a channel through the spine. The blockages are added after
+# pdngen, so that the macro grid keeps its vias.
+set halo [dbu $::env(MACRO_HALO)]
+foreach layer_name {Metal4 Metal5 TopMetal1} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach inst [macros] {
+        set box [$inst getBBox]
+        odb::dbObstruction_create [block] $layer \
+            [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
 }
 
 save_stage 2_4_pdn
