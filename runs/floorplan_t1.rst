@@ -52,13 +52,43 @@ and T4 on the flow of commit f5e48e0. Table 1 gives what each decided.
        a3c1d29 and setup repair after the tree with a 0.4 ns margin
        (commit f5e48e0), per-corner RC of sign-off's extraction
      - Placed +0.486 ns slow (11,333 flip-flops). Tree stage +0.319 ns slow
-       setup, hold -0.002 ns slow and -0.007 ns fast.
+       setup, hold -0.002 ns slow and -0.007 ns fast. Global route: no
+       overflow, -0.454 ns slow with the per-corner RC (CFAR trail sums).
+       Detailed route was stopped after pass 6 (below).
+   * - T5
+     - T4 with Metal5 and TopMetal1 blocked over the macros as well
+       (commit 6323551)
+     - See the run table.
 
 The global route of T3 used 50.0% of Metal2, 38.7% of Metal3 and 14.5% of
 Metal4 after the layer adjustments, with no overflow on any layer.
 
-3 Not checked
+3 Detailed route of T4
+=====================
+
+The router's marker counts after passes 0 to 6 were 30,860, 9,828, 9,600,
+2,961, 2,711, 2,645 and 2,586, the same slow decline as in R2, so the run was
+stopped. Of the 2,645 markers reported after pass 5, 2,505 lay inside the
+outlines of the spectrum macros and 2,157 of those over the two
+constant-segment macros, mostly shorts and spacing on TopMetal1 (1,136),
+Metal5 (677) and Metal4 (613).
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: obstruction:  net:spectrum_write_data\[5\]
+       bbox = (65.6600, 1079.2550) - (65.8600, 1102.6000) on Layer Metal4
+
+The global route of T4 had no guide on Metal4 over a macro, but 599 on
+TopMetal1 and 11 on Metal5. They belong to buses shared by the buffers of one
+column (the spectrum write data, for example) whose Steiner trees joined the
+channels across the macros. Their via stacks from the channels up to
+TopMetal1 and the wires between the macro straps are where the markers lie.
+Commit 6323551 therefore blocks Metal5 and TopMetal1 over the macros as well,
+so that such a net joins its channels through the spine (run T5).
+
+4 Not checked
 =============
 
-The trials were not taken through sign-off. T1 and T2 were stopped at the
-stage given in Table 1.
+T1 to T4 were not taken through sign-off. T1 and T2 were stopped at the
+stage given in Table 1, and T4 during detailed route.

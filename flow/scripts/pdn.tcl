@@ -70,11 +70,11 @@ foreach net {VDD VSS} {
 # between them, and the slivers left are narrower than a wire. Global route
 # still counted their tracks, so the router was sent over the macros and left
 # shorts there. With Metal4 alone blocked, the buses shared by the buffers of
-# one column crossed the lower macros on Metal5 and TopMetal1 instead, and the
-# router left 2,645 markers there after six passes (run T4). Metal4 to
-# TopMetal1 are therefore blocked over each macro and its halo, so that every
-# signal reaches a channel through the spine. The blockages are added after
-# pdngen, so that the macro grid keeps its vias.
+# one column crossed the lower macros on Metal5 and TopMetal1 instead, and
+# the router left 2,505 markers inside the macros after six passes (run T4).
+# Metal4 to TopMetal1 are therefore blocked over each macro and its halo, so
+# that every signal reaches a channel through the spine. The blockages are
+# added after pdngen, so that the macro grid keeps its vias.
 set halo [dbu $::env(MACRO_HALO)]
 foreach layer_name {Metal4 Metal5 TopMetal1} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
