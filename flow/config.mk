@@ -123,6 +123,7 @@ export HOLD_SLACK_MARGIN       = 0.03
 # and repair there is slow. The fan-out trees of the loop were left with
 # single-strength buffers at a margin of zero.
 export CTS_SETUP_SLACK_MARGIN  = 0.4
+export BUFFER_CHAIN_LENGTH     = 4
 
 # ------------------------------------------------------------------------------
 # Global route

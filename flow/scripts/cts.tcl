@@ -336,6 +336,13 @@ report_slack $summary "after the tree, before repair"
 # uncertainty from the SDC, and HOLD_SLACK_MARGIN adds a little on top for the
 # step from estimated to extracted parasitics.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -verbose
+
+# A second pass without buffering follows the removal of any buffer chain.
+source flow/scripts/buffer_chains.tcl
+if {[remove_buffer_chains $::env(BUFFER_CHAIN_LENGTH)]} {
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_SLACK_MARGIN) -skip_buffering -verbose
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
