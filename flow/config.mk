@@ -79,6 +79,8 @@ export PLACE_SITE              = CoreSite
 export MACRO_HALO              = 10
 export MACRO_CHANNEL           = 100
 export NORTH_BAND              = 120
+# rows kept open below a spectrum macro's pin edge, in a channel to another macro
+export CHANNEL_PIN_BAND        = 30
 export MIN_ROUTING_LAYER       = Metal2
 export MAX_ROUTING_LAYER       = TopMetal1
 export PIN_LAYER_HORIZONTAL    = Metal3

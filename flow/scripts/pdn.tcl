@@ -86,4 +86,37 @@ foreach layer_name {Metal4 Metal5 TopMetal1} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Channels between the spectrum macros
+# ------------------------------------------------------------------------------
+# Placement filled the channels between the stacked macros with CFAR logic,
+# and with no layer over the macros global route then overflowed at the
+# channels' mouths on the spine (run T5). Only a band of CHANNEL_PIN_BAND
+# below each macro's pin edge stays open to cells, for the buffer's own
+# registers, drivers and diodes. The rest of each channel is kept for wires.
+set macro_boxes {}
+foreach inst [macros] {
+    if {[regexp {^u_spectrum_} [$inst getName]]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+foreach upper $macro_boxes {
+    foreach lower $macro_boxes {
+        if {[$lower xMin] != [$upper xMin] || [$lower yMax] >= [$upper yMin]} {
+            continue
+        }
+        set gap_top    [expr {[$upper yMin] - $halo - [dbu $::env(CHANNEL_PIN_BAND)]}]
+        set gap_bottom [expr {[$lower yMax] + $halo}]
+        set closer 1
+        foreach other $macro_boxes {
+            if {[$other xMin] == [$upper xMin] && [$other yMin] > [$lower yMax] && [$other yMax] < [$upper yMin]} {
+                set closer 0
+            }
+        }
+        if {$closer && $gap_top > $gap_bottom} {
+            odb::dbBlockage_create [block] [$upper xMin] $gap_bottom [$upper xMax] $gap_top
+        }
+    }
+}
+
 save_stage 2_4_pdn
