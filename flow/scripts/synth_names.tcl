@@ -16,10 +16,8 @@ memory -nowiden -nordff
 # ------------------------------------------------------------------------------
 # Registers
 # ------------------------------------------------------------------------------
-# State machines keep the RTL encoding, and no register is merged or dropped.
-# opt_merge would leave one name for two equal registers, and opt_clean drops
-# registers that nothing reads (the four low partial_sum bits of each lane),
-# which the RTL comparison then lists without a partner. This costs 138
-# flip-flops on this block.
+# State machines keep the RTL encoding. Equal registers may still be merged
+# and unread ones dropped (the four low partial_sum bits of each lane), which
+# the RTL comparison accepts. Keeping every register cost 138 flip-flops and
+# took the outline past the frozen RTL's (run T6).
 setattr -set fsm_encoding {"none"} {t:$dff} {%x:+[Q]} {t:$dff} %d
-setattr -set keep 1 {t:$dff} {t:$_DFF_*}
