@@ -92,31 +92,85 @@ foreach layer_name {Metal4 Metal5 TopMetal1} {
 # Placement filled the channels between the stacked macros with CFAR logic,
 # and with no layer over the macros global route then overflowed at the
 # channels' mouths on the spine (run T5). Only a band of CHANNEL_PIN_BAND
-# below each macro's pin edge stays open to cells, for the buffer's own
-# registers, drivers and diodes. The rest of each channel is kept for wires.
+# below each macro's pin edge keeps its rows, for the buffer's own registers,
+# drivers and diodes. The rest of each channel loses its rows beside the
+# macros and is kept for wires. Rows are cut rather than blocked, because
+# global placement counts every placement blockage into each region's fixed
+# area (run T6).
 set macro_boxes {}
 foreach inst [macros] {
     if {[regexp {^u_spectrum_} [$inst getName]]} {
         lappend macro_boxes [$inst getBBox]
     }
 }
+set wire_bands {}
 foreach upper $macro_boxes {
     foreach lower $macro_boxes {
         if {[$lower xMin] != [$upper xMin] || [$lower yMax] >= [$upper yMin]} {
             continue
         }
-        set gap_top    [expr {[$upper yMin] - $halo - [dbu $::env(CHANNEL_PIN_BAND)]}]
-        set gap_bottom [expr {[$lower yMax] + $halo}]
-        set closer 1
+        set between 0
         foreach other $macro_boxes {
             if {[$other xMin] == [$upper xMin] && [$other yMin] > [$lower yMax] && [$other yMax] < [$upper yMin]} {
-                set closer 0
+                set between 1
             }
         }
-        if {$closer && $gap_top > $gap_bottom} {
-            odb::dbBlockage_create [block] [$upper xMin] $gap_bottom [$upper xMax] $gap_top
+        if {!$between} {
+            lappend wire_bands [list [$upper xMin] [expr {[$lower yMax] + $halo}] [$upper xMax] \
+                [expr {[$upper yMin] - $halo - [dbu $::env(CHANNEL_PIN_BAND)]}]]
         }
     }
 }
+
+set rows_cut 0
+foreach row [[block] getRows] {
+    set box   [$row getBBox]
+    set kept  [list [list [$box xMin] [$box xMax]]]
+    foreach band $wire_bands {
+        lassign $band x0 y0 x1 y1
+        if {[$box yMin] < $y0 || [$box yMax] > $y1} {
+            continue
+        }
+        set pieces {}
+        foreach piece $kept {
+            lassign $piece start end
+            if {$end <= $x0 || $start >= $x1} {
+                lappend pieces $piece
+                continue
+            }
+            if {$start < $x0} {
+                lappend pieces [list $start $x0]
+            }
+            if {$end > $x1} {
+                lappend pieces [list $x1 $end]
+            }
+        }
+        set kept $pieces
+    }
+    if {[llength $kept] == 1 && [lindex $kept 0] eq [list [$box xMin] [$box xMax]]} {
+        continue
+    }
+    set site       [$row getSite]
+    set site_width [$site getWidth]
+    set name       [$row getName]
+    set origin_y   [$box yMin]
+    set orient     [$row getOrient]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $kept {
+        lassign $piece start end
+        set offset [expr {($start - [$box xMin]) % $site_width}]
+        if {$offset} {
+            set start [expr {$start + $site_width - $offset}]
+        }
+        set sites [expr {($end - $start) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create [block] ${name}_$index $site $start $origin_y $orient HORIZONTAL $sites $site_width
+        }
+        incr index
+    }
+    incr rows_cut
+}
+puts "channel rows cut: $rows_cut"
 
 save_stage 2_4_pdn
