@@ -40,9 +40,12 @@ GRT_SETTINGS       = GRT_ADJUSTMENT_METAL2 GRT_ADJUSTMENT_METAL3 GRT_ADJUSTMENT_
                      ANTENNA_CELL ANTENNA_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
 FILL_SETTINGS      = FILL_MASTERS
 DRT_SETTINGS       = DRT_END_ITERATION DRT_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_ITERATIONS FILL_MASTERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_SETTINGS       = ECO_ROUNDS ECO_PORT_BUFFER ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+                     ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS ANTENNA_CELL FILL_MASTERS RCX_RULES \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
 FINAL_SETTINGS     = FILL_MASTERS RCX_RULES
 
-.PHONY: synth floorplan place cts route final gds views check-floorplan ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final gds views check-floorplan ci-flow clean-flow FORCE
 
 # ==============================================================================
 # Synthesis
@@ -159,9 +162,17 @@ $(BUILD)/5_3_drt.odb: $(BUILD)/5_2_fill.odb FORCE
 	    "$(call settings,$(COMMON_SETTINGS) $(DRT_SETTINGS))" \
 	    $(TIMED) $(OPENROAD) flow/scripts/detail_route.tcl
 
+eco: $(BUILD)/5_4_eco.odb
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_drt.odb FORCE
+	@$(STAGE) $@ $(LOGS)/5_4_eco.log \
+	    "$< flow/scripts/eco.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(ECO_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/eco.tcl
+
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_drt.odb FORCE
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb FORCE
 	@$(STAGE) $@ $(LOGS)/6_final.log \
 	    "$< flow/scripts/final.tcl $(BUILD)/1_synth.v $(COMMON_INPUTS)" \
 	    "$(call settings,$(COMMON_SETTINGS) $(FINAL_SETTINGS))" \

@@ -133,3 +133,18 @@ export FILL_MASTERS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g
 # judged by sign-off. For the same reason no antenna round follows it.
 export DRT_END_ITERATION       = 8
 export DRT_ANTENNA_ROUNDS      = 0
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+# The flow loads no typical view, and the macros' typical input slew limit
+# (0.476 ns) lies below the slow one (0.595 ns), so slew is repaired with a
+# 20% margin. On R2 the router had cleared every marker outside the macro
+# outlines by its fifth pass, and the pass cap leaves room above that.
+export ECO_ROUNDS              = 3
+export ECO_PORT_BUFFER         = sg13g2_buf_2
+export ECO_SLEW_MARGIN         = 20
+export ECO_SETUP_MARGIN        = 0.02
+export ECO_HOLD_MARGIN         = 0.02
+export ECO_DRT_END_ITERATION   = 10
+export ECO_ANTENNA_ROUNDS      = 3

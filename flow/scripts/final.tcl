@@ -5,7 +5,7 @@
 source flow/scripts/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_3_drt
+open_stage 5_4_eco
 
 global_connect
 save_stage 6_final
