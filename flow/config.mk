@@ -160,7 +160,7 @@ export DRT_ANTENNA_ROUNDS      = 0
 # (0.476 ns) lies below the slow one (0.595 ns), so slew is repaired with a
 # 20% margin. On R2 the router had cleared every marker outside the macro
 # outlines by its fifth pass, and the pass cap leaves room above that.
-export ECO_ROUNDS              = 2
+export ECO_ROUNDS              = 3
 export ECO_PORT_BUFFER         = sg13g2_buf_2
 export ECO_SLEW_MARGIN         = 20
 export ECO_SETUP_MARGIN        = 0.02

@@ -44,9 +44,11 @@ proc extract_round {odb prefix} {
         > $prefix.log 2>@1
     read_corner_spefs $prefix
 
-    # A net that an edit changes is estimated from its Steiner tree with the
-    # corner RC. Estimates from the incremental global route stopped the
-    # repair on R2 (RSZ-0074, a route that reached one of a net's two pins).
+    # The resizer puts its own estimate in place of the extraction on every
+    # net that it evaluates, so the extraction serves the figures between
+    # rounds and the repairs see Steiner trees with the corner RC. Estimates
+    # from the incremental global route stopped the repair on R2 (RSZ-0074, a
+    # route that reached one of a net's two pins).
     set_corner_rc
     est::set_parasitics_src placement
 }
