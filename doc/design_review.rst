@@ -255,8 +255,13 @@ the run that covers each.
        built (PTS plan, section 9). Run T4 then showed the buses shared by one
        column's buffers crossing the lower macros on Metal5 and TopMetal1,
        with 2,645 router markers there, so those layers are blocked too.
+       Global route then overflowed on Metal2 over the macros (run T5 and
+       T6), because placement had put CFAR logic in the channels and the
+       read-data merge of one column beside its macros. The channels keep
+       rows only below each pin edge, and the merge cells stand at the
+       spine's edge.
      - Runs T3 and T4: global route without overflow and no guide on Metal4
-       over a macro. Run T5: the same with Metal5 and TopMetal1. The
+       over a macro. Runs T5 to T7: the same with Metal5 and TopMetal1. The
        floorplan check's blockage items.
    * - F2
      - Placing the whole output unit at the pins would stretch R2's worst

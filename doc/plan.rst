@@ -771,7 +771,11 @@ between them, and the slivers between are narrower than a wire. Metal4 to
 TopMetal1 are blocked over each macro and its halo, so that a bus shared by
 the buffers of one column runs through the spine from channel to channel and
 never crosses a macro. The macro straps on Metal5 and the core stripes on
-TopMetal1 pass over the macros as before.
+TopMetal1 pass over the macros as before. For the same reason a channel
+between two stacked macros keeps rows only in a 30 um band below the upper
+macro's pin edge, which holds that buffer's own cells, and a cell that joins
+two buffers of one column (the CFAR's OR merge of their read data) is placed
+at the spine's edge beside the column.
 
 Only the output port registers stand at the pins. The merge, settle and skid
 logic of the output unit answers the status unit and the association in the

@@ -12,7 +12,9 @@ P4 used 8 threads, P5 to P8 2 to 8, and P5 and P8 gave the same figures at
 every thread count tried. The routed runs (R) give the slack of the whole
 sign-off run, extracted, at the worst corner of func mode, with 6 threads.
 Hold is given at the slow and the fast corner. DRC is the router's marker
-count and the kit's deck count. Table 1 lists the runs.
+count and the kit's deck count. The floorplan trials (T) give the slack after
+global route with the flow's estimate (nominal RC for T2 and T3, sign-off's
+per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -147,3 +149,43 @@ count and the kit's deck count. Table 1 lists the runs.
      - 2,035 router, 400 deck
      - 1,530,379, 57.7%
      - route_r2.rst
+   * - T1
+     - c33a5fd floorplan, output logic fenced alone
+     - stopped in global placement (RSZ-2008)
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T2
+     - c33a5fd floorplan, no output fence
+     - global route
+     - -1.933
+     - -10.8
+     - +0.055 / +0.037
+     - 0
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T3
+     - c33a5fd
+     - global route
+     - -0.355
+     - -5.9
+     - +0.040 / +0.022
+     - 0
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T4
+     - f5e48e0
+     - detailed route, stopped after pass 6
+     - -0.454
+     - -8.6
+     - +0.112 / +0.019
+     - 0
+     - 2,586 router
+     - 
+     - floorplan_t1.rst

@@ -104,4 +104,62 @@ foreach macro [macros] {
 }
 puts "cells moved to macro pins: $moved"
 
+# ------------------------------------------------------------------------------
+# Merge logic at the spine
+# ------------------------------------------------------------------------------
+# Nothing can be routed over a macro, so a cell that joins two buffers of one
+# column must not stand in a channel. Placement put the CFAR's OR merge of a
+# column's read data beside the macros (u_cfar/_16880_ at x 93.6 um, run T6),
+# and global route then overflowed on Metal2 over the macros. Such a cell is
+# moved to the spine's edge beside its column, at the mean height of the
+# buffers that it joins, and detailed placement legalises it there.
+proc spectrum_unit {inst} {
+    if {[regexp {^u_spectrum_([ab])_(up|down|const)/} [$inst getName] -> half segment]} {
+        return ${half}_$segment
+    }
+    return ""
+}
+
+set column_edge {}
+foreach macro [macros] {
+    if {[regexp {^u_spectrum_([ab])_} [$macro getName] -> half]} {
+        set box [$macro getBBox]
+        dict set column_edge $half [expr {$half eq "a" ? [$box xMax] + [dbu $::env(MACRO_HALO)] : [$box xMin] - [dbu $::env(MACRO_HALO)]}]
+    }
+}
+
+set merged 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [spectrum_unit $inst] ne "" || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set units {}
+    set heights {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set unit [spectrum_unit [$other getInst]]
+            if {$unit ne "" && ![dict exists $units $unit]} {
+                dict set units $unit 1
+                lappend heights [lindex [[$other getInst] getLocation] 1]
+            }
+        }
+    }
+    foreach half {a b} {
+        set joined [llength [lsearch -all -glob [dict keys $units] ${half}_*]]
+        if {$joined < 2 || [llength [dict keys $units]] != $joined} {
+            continue
+        }
+        set y [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights]))}]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$half eq "a" ? [dict get $column_edge a] : [dict get $column_edge b] - $width}]
+        $inst setLocation $x $y
+        incr merged
+    }
+}
+puts "column merge cells moved to the spine: $merged"
+
 save_stage 3_1_global_place
