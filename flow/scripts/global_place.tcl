@@ -162,4 +162,53 @@ foreach inst [[block] getInsts] {
 }
 puts "column merge cells moved to the spine: $merged"
 
+# ------------------------------------------------------------------------------
+# Buffers at the channel mouths
+# ------------------------------------------------------------------------------
+# A net with loads in two buffers of one column (a bit of the spectrum write
+# data, for example) would still join their channels straight across the
+# macros, since its Steiner tree ignores the blockages (run T7). Each such
+# buffer gets its own repeater at the spine's edge beside its channel, so
+# that the net itself stays in the spine.
+set mouth_cell [[ord::get_db] findMaster $::env(CHANNEL_MOUTH_BUFFER)]
+set mouths 0
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads {}
+    set driver_unit ""
+    foreach iterm [$net getITerms] {
+        set unit [spectrum_unit [$iterm getInst]]
+        if {[$iterm isOutputSignal]} {
+            set driver_unit $unit
+        } elseif {$unit ne ""} {
+            dict lappend loads $unit $iterm
+        }
+    }
+    if {$driver_unit ne ""} {
+        continue
+    }
+    foreach half {a b} {
+        set units [lsearch -all -inline -glob [dict keys $loads] ${half}_*]
+        if {[llength $units] < 2} {
+            continue
+        }
+        foreach unit $units {
+            set pins {}
+            set heights {}
+            foreach iterm [dict get $loads $unit] {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                lappend heights [microns [lindex [[$iterm getInst] getLocation] 1]]
+            }
+            set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+            set x [microns [expr {$half eq "a" ? [dict get $column_edge a] : [dict get $column_edge b] - [$mouth_cell getWidth]}]]
+            insert_buffer -buffer_cell $::env(CHANNEL_MOUTH_BUFFER) -net [get_nets [$net getName]] \
+                -load_pins $pins -location [list $x $y] -buffer_name mouth_$mouths -net_name mouth_net_$mouths
+            incr mouths
+        }
+    }
+}
+puts "channel mouth buffers: $mouths"
+
 save_stage 3_1_global_place

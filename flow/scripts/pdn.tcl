@@ -76,7 +76,7 @@ foreach net {VDD VSS} {
 # that every signal reaches a channel through the spine. The blockages are
 # added after pdngen, so that the macro grid keeps its vias.
 set halo [dbu $::env(MACRO_HALO)]
-foreach layer_name {Metal4 Metal5 TopMetal1} {
+foreach layer_name $::env(MACRO_BLOCKED_LAYERS) {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
     foreach inst [macros] {
         set box [$inst getBBox]
