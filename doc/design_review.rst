@@ -261,7 +261,9 @@ the run that covers each.
        rows only below each pin edge, and the merge cells stand at the
        spine's edge.
      - Runs T3 and T4: global route without overflow and no guide on Metal4
-       over a macro. Runs T5 to T7: the same with Metal5 and TopMetal1. The
+       over a macro. With Metal5 and TopMetal1 blocked too, global route
+       overflowed in runs T5 to T7, and the placement of the last changes
+       (run T8) has not been routed, so the finding is not yet closed. The
        floorplan check's blockage items.
    * - F2
      - Placing the whole output unit at the pins would stretch R2's worst

@@ -189,3 +189,43 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - 2,586 router
      - 
      - floorplan_t1.rst
+   * - T5
+     - 6323551
+     - global route, stopped (overflow)
+     - 
+     - 
+     - 
+     - 6,041 gcells
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T6
+     - d5b505a
+     - global route, stopped (overflow)
+     - 
+     - 
+     - 
+     - 4,987 gcells
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T7
+     - 4c66e80
+     - global route, stopped (overflow)
+     - 
+     - 
+     - 
+     - 3,087 gcells
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T8
+     - 3c903d2
+     - placement
+     - +0.102
+     - 0
+     - -0.706 / -0.293
+     - not run
+     - not run
+     - 
+     - floorplan_t1.rst

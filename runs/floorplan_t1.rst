@@ -58,7 +58,39 @@ and T4 on the flow of commit f5e48e0. Table 1 gives what each decided.
    * - T5
      - T4 with Metal5 and TopMetal1 blocked over the macros as well
        (commit 6323551)
-     - See the run table.
+     - Placed +0.395 ns slow. The tree stage ended at -0.392 ns, on a chain
+       of 21 single-strength rebuffer cells that setup repair had left on a
+       side branch of u_assoc's issue logic. Removing chains of four or more
+       and repairing again without buffering gave +0.390 ns on the same
+       placement (commit 4e21de4). Global route did not converge: overflow
+       after 50 extra iterations, 6,041 gcell overflows at a quick look, on
+       Metal2 over the macros and at the channels' mouths.
+   * - T6
+     - T5 with the channel rows cut (commit d5b505a) and synthesis without
+       keep on every register (047eb1e)
+     - A placement blockage over the channels made global placement diverge
+       (GPL-0305), because it counted every blockage into each region's
+       fixed area; the rows are cut instead. Tree stage +0.148 ns slow.
+       Global route did not converge (4,987 overflows at a quick look, 42
+       extra iterations when stopped): the CFAR's OR merge of one column's
+       read data stood beside the macros (u_cfar/_16880_ at x 93.6 um).
+   * - T7
+     - T6 with such merge cells at the spine's edge (commit 4c66e80)
+     - 271 cells moved. Tree stage +0.059 ns slow. Global route still did not
+       converge (3,087 overflows at a quick look), on the spectrum write
+       data and other nets that reach two buffers of one column.
+   * - T8
+     - T7 with a repeater at each channel mouth for such nets (commit
+       3c903d2)
+     - 477 repeaters. Placed +0.102 ns slow. The floorplan check failed on
+       two macro pin partners 67 um from their pins, at the macros' last
+       pins beside the spine, where the merge cells and repeaters stood.
+       They now stand 20 um further into the spine, and the check passes on
+       that placement (worst partner 43.6 um, placed +0.102 ns slow), which
+       was not taken to global route in this session.
+   * - F1
+     - T8 with Metal4 alone blocked, for comparison
+     - Stopped during the tree stage at the end of the session.
 
 The global route of T3 used 50.0% of Metal2, 38.7% of Metal3 and 14.5% of
 Metal4 after the layer adjustments, with no overflow on any layer.
@@ -90,5 +122,8 @@ so that such a net joins its channels through the spine (run T5).
 4 Not checked
 =============
 
-T1 to T4 were not taken through sign-off. T1 and T2 were stopped at the
-stage given in Table 1, and T4 during detailed route.
+No trial was taken through sign-off. T1 and T2 were stopped at the stage
+given in Table 1, T4 during detailed route, T5 to T7 during global route,
+and T8 and F1 before global route. The quick looks at congestion are global
+routes with congestion allowed and three iterations, on the tree stage's
+database of each run.

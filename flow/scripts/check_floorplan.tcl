@@ -325,7 +325,9 @@ dict for {slot inst} $macros {
                 lappend partners $other
             }
         }
-        if {[llength $partners] != 1} {
+        # a tie cell holds a constant, which has no slew or load to keep low
+        if {[llength $partners] != 1 ||
+            [string match {sg13g2_tie*} [[[[lindex $partners 0] getInst] getMaster] getName]]} {
             continue
         }
         lassign [$iterm getAvgXY] found pin_x pin_y

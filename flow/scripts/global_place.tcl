@@ -124,7 +124,9 @@ set column_edge {}
 foreach macro [macros] {
     if {[regexp {^u_spectrum_([ab])_} [$macro getName] -> half]} {
         set box [$macro getBBox]
-        dict set column_edge $half [expr {$half eq "a" ? [$box xMax] + [dbu $::env(MACRO_HALO)] : [$box xMin] - [dbu $::env(MACRO_HALO)]}]
+        # 20 um into the spine, clear of the cells at the macros' last pins
+        set inset [dbu [expr {$::env(MACRO_HALO) + 20}]]
+        dict set column_edge $half [expr {$half eq "a" ? [$box xMax] + $inset : [$box xMin] - $inset}]
     }
 }
 

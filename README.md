@@ -12,91 +12,106 @@ macros (six spectrum buffers and two peak lists).
 
 ![Placed PTS block](runs/placed.png)
 
-The picture shows the placed block of run P8: spectrum buffers in two columns
-against the west and east edges (pins south), peak-list macros at the south
-edge (pins north), the CFAR spine between the columns, and the placement region
-of the claim tables, min tree and lanes (the frame in the middle of the
-association band). Vertical lines are the TopMetal1 supply stripes.
+The picture shows the placed block of run P8 with the floorplan of the RTL
+freeze: spectrum buffers in two columns against the west and east edges (pins
+south), peak-list macros at the south edge (pins north), the CFAR spine
+between the columns, and the placement region of the claim tables, min tree
+and lanes. Vertical lines are the TopMetal1 supply stripes. No routed picture
+of the current floorplan exists yet (see below).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 65aff37, and the
-outline of the frozen RTL is in doc/plan.rst (Table 13). The frozen RTL has
-been taken to a routed GDS and through a whole sign-off run (run R2), which
-gave SIGNOFF FAIL on eight checks (rtl, routing, antenna, drc, lvs, slack,
-clocks and electrical). Every miss of that run stands in `signoff/pending`
-with its figure. The table compares the specification's targets with the measured
-figures. The bench figures come from `make ci` on commit 3ce72dd, the
-placement figures from run P8 (runs/place_p6.rst, commit 3ce72dd), and the
-routed and sign-off figures from run R2 (runs/route_r2.rst, commit 37cacba,
-whose RTL and flow are those of this commit).
+The block is **not signed off**, and release 1.0 has not been made. The RTL
+is frozen at commit 65aff37 (outline in doc/plan.rst, Table 13; die area
+locked at 4,029,329 um2 at most). The last whole sign-off run is run R2 (flow
+of commit 37cacba), which gave SIGNOFF FAIL on rtl, routing, antenna, drc,
+lvs, slack, clocks and electrical; `signoff/pending` still holds that run's
+figures. Since then the floorplan, synthesis, clock tree, parasitics and an
+ECO stage have changed (runs T1 to T8, runs/floorplan_t1.rst), and no new
+whole run has been made, so the pending rows are not confirmed against the
+current flow.
+
+The table compares the specification's targets with the measured figures,
+each with the run and commit that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cycles per pixel | 768 at most | 768 | bench, test=workload |
-| Latency, last beat to last word | 720 cycles at most | 522 | bench, test=workload |
-| Placed WNS within 5% of the period | -0.375 ns or better | +0.011 ns | run P8 |
-| Claim loop in one cycle, slow / fast | slack of 0 or more | -0.087 / +4.607 ns routed with sign-off's extraction (not met; +0.334 / +4.440 ns with the flow's nominal one) | run R2, make check-claim-loop |
-| Setup at 7.5 ns, slow corner | slack of 0 or more | -0.974 ns on 93 endpoints (not met) | run R2, signoff |
-| Hold, all corners | slack of 0 or more | -0.049 ns slow, -0.017 ns typical, -0.030 ns fast (not met) | run R2, signoff |
-| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,251 at D = 24 | run P8 |
-| Starting utilisation | 52% | 52.00% | run P8 |
-| Aspect, long side north | 1.4 | 1.399 (core 2348.64 x 1678.32 um) | run P8 |
-| Scan chains | 8, equal length | 8 of 1,400 flip-flops | run P8 |
-| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | run R2, signoff (also passed in `make ci` on af17e20) |
-| Mutants caught (default draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only mutants on a12bfb5 (26 of 30, 17 of 20 in run R2) |
-| Routing DRC, LVS, antennas | clean | 1,977 router and 400 deck markers, 2 LVS shorts, 78 antenna nets (not met) | run R2, signoff |
-| Static IR drop | 3% per rail | 0.24% (2.9 mV) | run R2, signoff |
+| Cycles per pixel | 768 at most | 768 | bench, test=workload, `make ci` on the commit of this README |
+| Latency, last beat to last word | 720 cycles at most | 522 | same |
+| Placed WNS within 5% of the period | -0.375 ns or better | +0.102 ns (T8, 3c903d2); +0.011 ns with the freeze floorplan (P8, 3ce72dd) | runs/floorplan_t1.rst |
+| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.584 / +4.517 ns placed (T4, f5e48e0); -0.087 / +4.607 ns routed with sign-off's extraction (R2, not met) | make check-claim-loop |
+| Setup at 7.5 ns, slow corner | slack of 0 or more | -0.974 ns routed (R2, not met); +0.045 ns after the ECO stage on a copy of R2's database (sign-off's timing groups only) | runs/route_r2.rst, doc below |
+| Hold, all corners | slack of 0 or more | -0.049 / -0.017 / -0.030 ns (R2, not met); -0.035 / -0.014 / -0.004 ns after the ECO stage on R2's copy | same |
+| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 (commit 047eb1e on) | synthesis report |
+| Starting utilisation, aspect | 52%, 1.4 | 52.00%, 1.399 | check-floorplan |
+| Die area | 4,029,329 um2 at most | 4,019,575 um2 (2368.32 x 1697.22 um, commit 047eb1e on) | floorplan report |
+| Scan chains | 8, equal length | 8, lengths within one flip-flop | check-floorplan |
+| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | `make ci` |
+| Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `make ci` on a12bfb5 |
+| RTL equal to netlist (rtl check) | proved | 7 of 7 items on the synthesised netlist of 047eb1e, 103 of 36,025 points on random runs only; R2 failed | signoff --only rtl |
+| Routing DRC, LVS, antennas | clean | 1,977 router and 400 deck markers, 2 LVS shorts, 78 antenna nets (R2, not met) | runs/route_r2.rst |
+| Static IR drop | 3% per rail | 0.24% (2.9 mV, R2) | runs/route_r2.rst |
 
-Closed: the specification and interface documents with both design reviews,
-the reference model and its cases, the RTL of every unit at full size (frozen),
-the testbench with twelve passing runs at full coverage, the constraints of
-modes func and shift, the flow from synthesis to GDS with its own stages
-(floorplan, macros, pins, power grid, region, timing-driven placement, scan,
-clock tree, global and detailed route, fill, final views), and the project's
-own checks: the four-state reset simulation on RTL and netlist, the scan shift
-through all eight chains, the claim-loop report with its proof of no exception
-and no added state, the DC current-density check, and the peak-list check,
-which compares every entry written into the peak-list macros (SNR included)
-with the model in every bench run. Each of these checks is also shown failing
-on a bad input.
+Closed: the specification and interface documents with their reviews, the
+reference model and its cases, the RTL of every unit (frozen), the testbench
+with twelve runs at full coverage and directed claim contests for every
+entry and bit, the peak-list check of every entry written into the
+peak-list macros (SNR included), the constraints of modes func and shift,
+synthesis that keeps the RTL's register names and bits (the rtl check passes
+on the synthesised netlist), the flow from synthesis to GDS with per-corner
+RC that equals sign-off's extraction, a clock tree within the fanout limit
+with balanced gated subtrees, an ECO stage on the routed database (port
+buffers, slew, capacitance, setup, hold and antenna repair, incremental
+route), the claim-loop report from sign-off's extraction, hand-off views
+with read-back checks (`make views`), the integration datasheet
+(doc/integration.rst), and the project's own checks, each shown failing on a
+bad input.
 
 Open:
 
-- Detailed routing does not converge. About 99% of its markers lie over the
-  macros, where global route counts tracks between the macros' Metal4 supply
-  stripes that the router cannot use (runs/route_r1.rst, runs/route_r2.rst).
-  The shorts it leaves fail routing, LVS (2 shorts) and DRC.
-- Setup misses at the slow corner after routing, and a few hold endpoints miss
-  at every corner. Slew, capacitance and clock-buffer fanout limits are broken
-  at a few dozen pins, and 72 ports have no buffer. The ECO stage that would
-  repair them on the routed database is not written.
-- The clock tree has 0.52 ns of skew at sign-off, and seven clock buffers at
-  the top of gated subtrees drive 32 loads against the fanout limit of 8.
-- The rtl check could not match 1,565 RTL registers to the synthesised names
-  and leaves m_axis_tuser[0] and 2,010 register next states unproved, while
-  the final netlist equals the synthesised one and passes the bench. The cause
-  has not been found.
-- 78 nets break the antenna rule, since no antenna round follows detailed
-  routing.
-- The synthesised logic is about twice the 33,000-cell estimate at every legal
-  depth (runs/synth_first.rst). D is 24, the nearest legal value.
-- Three mutants of the default draw survive (doc/design_review.rst,
-  section 4). One is in the lane select and no input can reach it, and two
-  change only the pins of an idle macro, which sign-off's own analysis does
-  not finish on this design. Six survivors of a second draw (seed 2) have not
-  been analysed and have no directed test yet.
-- SNR reaches no output word, so the bench and the mutation check cannot see
-  it. The peak-list check sees it at the buffers' write ports on the RTL only.
-  The synthesised netlist keeps those ports, but with the kit's Verilog cells
-  it never leaves reset in Verilator, and the routed netlist is flat.
+- Detailed routing over the macros. The stream pins now stand above the
+  spine, and Metal4 to TopMetal1 are blocked over the macros. With Metal4
+  alone blocked, global route converged but the router still left about
+  2,600 markers over the lowest macros (run T4), where buses shared by one
+  column's buffers crossed on TopMetal1 and Metal5. With all three layers
+  blocked, global route overflowed on Metal2 over the macros (runs T5 to T7)
+  because some nets join a column's channels straight across the macros.
+  Row cuts in the channels, merge cells at the spine's edge and repeaters at
+  the channel mouths answer those nets. They are in the flow, but their
+  placement (run T8 and after) has not been taken to global route, and no
+  detailed route of this floorplan has finished.
+- The whole flow of the current commit has not been run through detailed
+  route, the ECO stage and sign-off, so setup, hold, slew, capacitance,
+  antenna, DRC and LVS stand at R2's figures in `signoff/pending`. On a copy
+  of R2's database the ECO stage left hold, slew and capacitance misses at
+  macro pins, because the resizer times those nets with its own estimates.
+- The clock skew budget of doc/plan.rst (0.30 ns at slow) is not met: the
+  arrival spread was 0.76 ns after the tree on R2's placement, and two clock
+  pins were over 150 ps of slew at the typical corner.
+- The claim loop missed by 0.087 ns at the slow corner with sign-off's
+  extraction on R2's routed database.
+- The Liberty models of `make views` differ from the block's own port timing
+  by up to 2.2 ns (slow) in the comparison that `make check-views` prints;
+  the cause has not been found, so the models must not be used for chip
+  timing yet.
+- The pin order has to be accepted by the owner of the range-FFT block to the
+  north. That acceptance cannot be given in this repository and has not been
+  given.
+- The power sources assume chip TopMetal2 straps 200 um apart, which the chip
+  has to confirm.
+- The synthesised logic is about twice the 33,000-cell estimate
+  (runs/synth_first.rst). D is 24, the nearest legal value.
+- Three mutants of the default draw survive, which no legal input can reach
+  (doc/design_review.rst, section 5), and six survivors of the draw with seed
+  2 have no directed test yet.
+- The peak-list check runs on the RTL only. SNR reaches no output word, so
+  the bench and the mutation check cannot see it.
 - The four-state reset simulation on RTL passes a lane gate enable without its
   reset term, because Icarus resolves unknowns in RTL conditions. The netlist
   run catches that fault and is the one that covers R5.
 - The implementation constraints give scan_en a five-cycle setup path. Its
-  condition is asserted in the scan shift bench (scan_en changes at least five
-  cycles before the next edge); the sign-off modes hold scan_en by case
-  analysis.
+  condition is asserted in the scan shift bench; the sign-off modes hold
+  scan_en by case analysis.
 - m_axis_tready drives the output port registers' load enable without a pin
   register, as a stream handshake needs; its budget is in doc/interface.rst.
 
@@ -127,10 +142,10 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on two bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
+| `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on three bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement, the GDS and the hand-off views |
-| `make signoff` | everything to GDS, then `signoff run signoff/pts.toml` (every group, mode and corner) and the project's own checks; it takes about two hours |
+| `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes two to three hours |
 | `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks, each with its bad input |
 
 `NUM_CORES` (default 8) pins the thread count of every tool run.
