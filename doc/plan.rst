@@ -767,11 +767,16 @@ edge (about 600 um, a pitch of about 4 um). The pin registers and the ingest
 sit at the head of the spine, so every write bus runs down the spine and along
 a channel to its macro's pin edge, and no signal has to cross a macro. Over a
 macro, Metal4 holds the macro's 2.81 um supply stripes with obstructions
-between them, and the slivers between are narrower than a wire. Metal4 to
-TopMetal1 are blocked over each macro and its halo, so that a bus shared by
-the buffers of one column runs through the spine from channel to channel and
-never crosses a macro. The macro straps on Metal5 and the core stripes on
-TopMetal1 pass over the macros as before. For the same reason a channel
+between them, and the slivers between are narrower than a wire. Metal4 and
+Metal5 are blocked over each macro and its halo, so that a bus shared by the
+buffers of one column runs through the spine from channel to channel and
+never runs along a macro. TopMetal1 stays open over the macros for the few
+nets that must cross one upright, above all the clock tree's branches to
+registers on a macro's far side: with it blocked as well, global route took
+them round the 784 um macros and the fast-corner hold fell to -0.97 ns (runs
+T10 and T11). The clock gates and tree buffers are put on their registers'
+side of a macro after the tree is built. The macro straps on Metal5 and the
+core stripes on TopMetal1 pass over the macros as before. For the same reason a channel
 between two stacked macros keeps rows only in a 30 um band below the upper
 macro's pin edge, which holds that buffer's own cells, and a cell that joins
 two buffers of one column (the CFAR's OR merge of their read data) is placed

@@ -83,7 +83,7 @@ export NORTH_BAND              = 120
 export CHANNEL_PIN_BAND        = 30
 # signal layers blocked over each macro and its halo, and the repeater that
 # a column's buffer gets at its channel mouth
-export MACRO_BLOCKED_LAYERS    = Metal4 Metal5 TopMetal1
+export MACRO_BLOCKED_LAYERS    = Metal4 Metal5
 export CHANNEL_MOUTH_BUFFER    = sg13g2_buf_4
 export MIN_ROUTING_LAYER       = Metal2
 export MAX_ROUTING_LAYER       = TopMetal1

@@ -229,3 +229,43 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - not run
      - 
      - floorplan_t1.rst
+   * - T8 (route)
+     - eb8a73d
+     - global route, stopped in hold repair
+     - 
+     - 
+     - fast -1.215 before repair
+     - 0
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T9
+     - eb8a73d, tree buffers to the spine
+     - tree stage
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T10
+     - eb8a73d, tree buffers to their loads' side
+     - global route
+     - -1.873
+     - -14.6
+     - -0.142 / +0.009
+     - 0
+     - not run
+     - 
+     - floorplan_t1.rst
+   * - T11
+     - T10 with TopMetal1 open over the macros
+     - global route
+     - -0.521
+     - -5.6
+     - +0.157 / +0.030
+     - 0
+     - 
+     - 
+     - floorplan_t1.rst

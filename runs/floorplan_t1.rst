@@ -1,5 +1,5 @@
 =====================================================
-Runs T1 to T4: stream pins above the spine
+Runs T1 to T11: stream pins above the spine
 =====================================================
 
 1 Cause
@@ -89,14 +89,44 @@ and T4 on the flow of commit f5e48e0. Table 1 gives what each decided.
        that placement (worst partner 43.6 um, placed +0.102 ns slow), which
        was not taken to global route in this session.
    * - F1
-     - T8 with Metal4 alone blocked, for comparison
-     - Stopped during the tree stage at the end of the session.
+     - T8 with Metal4 alone blocked, for comparison, without the 20 um
+       inset
+     - Global route: no overflow, -0.454 ns slow setup, hold +0.093 ns slow
+       and +0.031 ns fast after repair, TopMetal1 at 4.77% of its resource.
+       Not taken further.
+   * - T8 (route)
+     - T8 (commit eb8a73d) taken to global route
+     - No overflow after 30 extra iterations. Hold at the fast corner was
+       -1.215 ns on 535 endpoints before repair, and hold repair was
+       stopped after about 50 minutes still at -0.675 ns. Cause in section
+       5.
+   * - T9
+     - T8 with the tree's cells moved to their loads' side of a macro, and
+       a cell with loads on both sides moved to the spine
+     - Tree stage only: 2 clock gates and 415 tree buffers moved; the
+       registers' clock arrivals spread by 1.084 ns at the slow corner
+       (u_spectrum_b_down 1.084 ns, u_spectrum_a_down 0.923 ns), against
+       0.512 ns before, because the branches sent to the spine reached back
+       across the whole column. Not taken further.
+   * - T10
+     - T9 without the moves to the spine
+     - Tree stage +0.057 ns slow, hold +0.074 ns, spread 0.512 ns. Global
+       route: no overflow, hold -0.965 ns fast on 171 endpoints before
+       repair (TNS -17.3 ns), and -1.873 ns slow setup and -0.142 ns slow
+       hold after the stage's hold repair (861 s).
+   * - T11
+     - T10 with Metal4 and Metal5 blocked over the macros and TopMetal1
+       open
+     - Global route: no overflow, hold -0.107 ns fast on 102 endpoints
+       before repair, and -0.521 ns slow setup (TNS -5.6 ns), hold +0.157
+       ns slow and +0.030 ns fast after repair (383 s). Taken to detailed
+       route (record of run T11).
 
 The global route of T3 used 50.0% of Metal2, 38.7% of Metal3 and 14.5% of
 Metal4 after the layer adjustments, with no overflow on any layer.
 
 3 Detailed route of T4
-=====================
+======================
 
 The router's marker counts after passes 0 to 6 were 30,860, 9,828, 9,600,
 2,961, 2,711, 2,645 and 2,586, the same slow decline as in R2, so the run was
@@ -119,11 +149,37 @@ TopMetal1 and the wires between the macro straps are where the markers lie.
 Commit 6323551 therefore blocks Metal5 and TopMetal1 over the macros as well,
 so that such a net joins its channels through the spine (run T5).
 
-4 Not checked
+4 Clock branches round the macros (T8 to T11)
+=============================================
+
+With Metal4, Metal5 and TopMetal1 all blocked over the macros, the global
+route of T8 converged, but fast-corner hold fell to -1.215 ns. The worst
+paths were scan hops into the spectrum buffers' capture registers, whose
+clock came late: in the gated subtree of u_spectrum_b_const the net from
+clkbuf_1_1_0 to clkbuf_1_1_1 had 0.271 pF and 0.278 ns of wire, and the net
+from clkbuf_3_7_1 to clkbuf_5_29_0 0.361 pF and 0.445 ns, at the fast corner.
+The tree builder had put the second buffer of each branch pair in the channel
+above the macro (y 1183 um), while all its registers stand along the macro's
+pin edge below it (y 970 to 996 um); with no layer left to cross the macro,
+global route took each such net round the 784 um macro. In the subtrees of
+the two down-segment buffers a few capture registers stand above the macro
+(u_spectrum_b_down/read_data[56] at y 1404 um, for example), so those trees
+have loads on both sides.
+
+The tree stage now moves a clock gate, and then each tree buffer in passes
+up the tree, to the row just outside a macro on the side of most of its loads
+(commit of this record, cts.tcl). That left branches whose loads lie on both
+sides (T10: -0.965 ns hold before repair, -1.873 ns setup after), and sending
+those to the spine spread the arrivals (T9). TopMetal1 is therefore left open
+over the macros (T11), so that such a branch crosses upright, while Metal4
+and Metal5 stay blocked so that the column buses keep to the spine.
+
+5 Not checked
 =============
 
-No trial was taken through sign-off. T1 and T2 were stopped at the stage
-given in Table 1, T4 during detailed route, T5 to T7 during global route,
-and T8 and F1 before global route. The quick looks at congestion are global
+No trial other than T11 was taken through sign-off. T1 and T2 were stopped
+at the stage given in Table 1, T4 during detailed route, T5 to T7 and T8
+during global route, T9 after the tree stage, and T10 and F1 after global
+route. The quick looks at congestion are global
 routes with congestion allowed and three iterations, on the tree stage's
 database of each run.

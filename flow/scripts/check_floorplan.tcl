@@ -288,8 +288,9 @@ foreach span $spans {
 # ------------------------------------------------------------------------------
 # Macro surroundings
 # ------------------------------------------------------------------------------
-# Metal4 to TopMetal1 are blocked over each macro and its halo.
-foreach layer_name {Metal4 Metal5 TopMetal1} {
+# The layers of MACRO_BLOCKED_LAYERS (Metal4 and Metal5) are blocked over
+# each macro and its halo.
+foreach layer_name $::env(MACRO_BLOCKED_LAYERS) {
     set layer [$tech findLayer $layer_name]
     dict for {slot inst} $macros {
         set box [$inst getBBox]

@@ -145,6 +145,99 @@ proc clock_groups {} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock cells on their loads' side of a macro
+# ------------------------------------------------------------------------------
+# The tree builder places a buffer where its topology puts it and legalising
+# then takes it to the nearest free row, which can be on the far side of a
+# macro: in run T8 the upper levels of the gated subtrees of the spectrum
+# buffers sat in the channel above their macro while all their registers sit
+# along the macro's pin edge below it. With Metal4, Metal5 and TopMetal1
+# blocked over the macros, global route took each such net round the 784 um
+# macro (up to 0.36 pF), and fast-corner hold fell to -1.2 ns.
+# A cell that a macro separates from most of its loads, or that stands in a
+# macro's halo, goes to the row just outside the macro on its loads' side. One
+# with loads on both sides stays: sent to the spine, the branches of run T9
+# spread their registers' arrivals by 1.08 ns. The passes repeat, so that a
+# move walks up the tree to the clock gate, which is put on its registers'
+# side before the tree is built.
+proc clock_buffers {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set net [output_net $inst]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [is_clock_repeater $inst]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc loads_side_of_macros {insts} {
+    set halo       [dbu $::env(MACRO_HALO)]
+    set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+    set moved      0
+    set blocks     [macros]
+    foreach inst $insts {
+        set net [output_net $inst]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set load_y {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] valid x y
+                lappend load_y $y
+            }
+        }
+        if {![llength $load_y]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        foreach macro $blocks {
+            set box [$macro getBBox]
+            if {$x + $width < [$box xMin] - $halo || $x > [$box xMax] + $halo} {
+                continue
+            }
+            set low    [expr {[$box yMin] - $halo}]
+            set high   [expr {[$box yMax] + $halo}]
+            set below  0
+            set above  0
+            foreach value $load_y {
+                if {$value < $low} {
+                    incr below
+                } elseif {$value > $high} {
+                    incr above
+                }
+            }
+            set inside [expr {$y + $row_height > $low && $y < $high}]
+            if {($inside || $y >= $high) && $below > $above} {
+                $inst setLocation $x [expr {$low - $row_height}]
+            } elseif {($inside || $y < $low) && $above > $below} {
+                $inst setLocation $x $high
+            } else {
+                continue
+            }
+            $inst setPlacementStatus PLACED
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+
+proc trees_beside_macros {insts} {
+    set total 0
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set moved [loads_side_of_macros $insts]
+        incr total $moved
+        if {!$moved} {
+            break
+        }
+    }
+    return $total
+}
+
+# ------------------------------------------------------------------------------
 # Clock gates beside their loads
 # ------------------------------------------------------------------------------
 # Each gate goes to the centroid of its sink pins and is legalised there, so
@@ -168,6 +261,7 @@ foreach gate [clock_gates] {
     $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $gate setPlacementStatus PLACED
 }
+puts "clock gates moved to their registers' side of a macro: [loads_side_of_macros [clock_gates]]"
 
 detailed_placement
 estimate_parasitics -placement
@@ -197,6 +291,8 @@ clock_tree_synthesis \
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
 
 report_cts -out_file $reports_dir/cts.txt
+
+puts "tree buffers moved beside their loads: [trees_beside_macros [clock_buffers]]"
 
 detailed_placement
 

@@ -72,9 +72,15 @@ foreach net {VDD VSS} {
 # shorts there. With Metal4 alone blocked, the buses shared by the buffers of
 # one column crossed the lower macros on Metal5 and TopMetal1 instead, and
 # the router left 2,505 markers inside the macros after six passes (run T4).
-# Metal4 to TopMetal1 are therefore blocked over each macro and its halo, so
-# that every signal reaches a channel through the spine. The blockages are
-# added after pdngen, so that the macro grid keeps its vias.
+# Metal4 and Metal5 are therefore blocked over each macro and its halo, so
+# that every bus reaches a channel through the spine. TopMetal1 stays open
+# for the few nets that must cross a macro upright, the clock tree's
+# branches to registers on the macro's far side above all: with TopMetal1
+# blocked too, global route took them round the 784 um macros, and the tree
+# stage's +0.057 ns became -1.873 ns setup and -0.965 ns hold at global
+# route (run T10), against -0.521 ns and -0.107 ns with TopMetal1 open (run
+# T11). The blockages are added after pdngen, so that the macro grid keeps
+# its vias.
 set halo [dbu $::env(MACRO_HALO)]
 foreach layer_name $::env(MACRO_BLOCKED_LAYERS) {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
