@@ -195,6 +195,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
 	    "$(call settings,GDS_INPUTS KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY)" \
 	    flow/scripts/stream.sh $(BUILD) $(GDS_INPUTS)
 
+# Picture of the routed block (build/pts/reports/6_final.png), from the final
+# DEF that the GDS stage also reads.
+.PHONY: routed-picture
+routed-picture: $(BUILD)/6_final.gds
+	$(or $(PYTHON_EXE),python3) flow/scripts/routed_image.py $(BUILD)/6_final.def \
+	    $(BUILD)/reports/6_final.png $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

@@ -147,7 +147,10 @@ proc microns_of {dbu} {
 # The model is instantiated in a wrapper and timed with the mode's SDC view.
 # Budgets that count from a register inside the block are moved to the clock
 # port by the mean clock arrival at that corner, which is where the model's
-# arcs count from.
+# arcs count from. The clock stays propagated, so that the model's clock-tree
+# arcs (min_clock_tree_path and max_clock_tree_path on core_clk) give the
+# block's insertion delay; with the clock ideal, as this check first had it,
+# every port differed from the block by about the insertion delay (2.2 ns).
 proc model_constraints {file mean} {
     set stream [open [require $file]]
     set text [string map [list "\\\n" " "] [read $stream]]
@@ -155,7 +158,7 @@ proc model_constraints {file mean} {
     foreach line [split $text "\n"] {
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#" ||
-            [regexp {^(set_driving_cell|set_propagated_clock|current_design)\M} $line]} {
+            [regexp {^(set_driving_cell|current_design)\M} $line]} {
             continue
         }
         if {[regexp {^(set_input_delay|set_output_delay)\s+(-?[\d.]+)\s+(.*)$} $line -> command value rest]} {
@@ -269,8 +272,9 @@ proc check_model {corner} {
     }
     lappend lines [format "largest nominal difference %.3f ns" $worst]
     # The model's arcs leave out the derates, so only the nominal figures
-    # should agree. A larger difference is reported, not stopped on, because
-    # this comparison is not yet understood (see the integration notes).
+    # should agree. A larger difference is reported, not stopped on: the
+    # model has one insertion delay for all registers, while each port path
+    # of the block has its own register's clock arrival.
     if {$worst > 0.010} {
         lappend lines "MODEL DIFFERS: nominal port slack differs from the block's by more than 0.010 ns"
     }
