@@ -199,8 +199,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
 # DEF that the GDS stage also reads.
 .PHONY: routed-picture
 routed-picture: $(BUILD)/6_final.gds
-	$(or $(PYTHON_EXE),python3) flow/scripts/routed_image.py $(BUILD)/6_final.def \
-	    $(BUILD)/reports/6_final.png $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	@$(or $(PYTHON_EXE),python3) flow/scripts/routed_image.py $(BUILD)/6_final.def \
+	    $(BUILD)/reports/6_final.png $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    > $(LOGS)/routed_picture.log 2>&1 || { tail -5 $(LOGS)/routed_picture.log; exit 1; }
+	@echo "routed picture: $(BUILD)/reports/6_final.png"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

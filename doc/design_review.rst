@@ -259,12 +259,12 @@ the run that covers each.
        T6), because placement had put CFAR logic in the channels and the
        read-data merge of one column beside its macros. The channels keep
        rows only below each pin edge, and the merge cells stand at the
-       spine's edge.
-     - Runs T3 and T4: global route without overflow and no guide on Metal4
-       over a macro. With Metal5 and TopMetal1 blocked too, global route
-       overflowed in runs T5 to T7, and the placement of the last changes
-       (run T8) has not been routed, so the finding is not yet closed. The
-       floorplan check's blockage items.
+       spine's edge. With TopMetal1 blocked as well, clock branches to
+       registers on a macro's far side went round the macros (run T8 to
+       T10), so TopMetal1 is left open for nets that cross a macro upright.
+     - Run T11: global route without overflow, detailed route to zero
+       markers in eight passes, and sign-off's routing, DRC and LVS checks
+       clean. The floorplan check's blockage items (Metal4 and Metal5).
    * - F2
      - Placing the whole output unit at the pins would stretch R2's worst
        path, status_valid to the association's fetch pointer, which runs
@@ -274,7 +274,9 @@ the run that covers each.
        skid logic is held in a placement region in the spine above the claim
        loop, together with the status and acceptance units.
      - Runs T3 and T4: timing-driven placement completes, and the worst
-       paths after the tree are not on status_valid.
+       paths after the tree are not on status_valid. Run T11: setup met at
+       every corner at sign-off; the worst slow-corner path is a macro
+       read, not status_valid.
 5 Mutant survivors
 ==================
 
