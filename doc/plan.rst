@@ -419,6 +419,15 @@ the register clock pins, midway between early and late.
      - 0.15 ns
      - max - min, and max - min within 0.25 ns of the mean
 
+The budget is not met. Run T11 measured a spread of 0.505 ns at the slow
+corner and 0.212 ns at the fast corner (make views, sign-off's extraction).
+The tree balances the means of the ungated registers and of each gate's
+subtree, but not the registers within a group: the ungated registers alone
+spread by 0.415 ns after the tree. Setup and hold are met at every corner
+with this spread, because the repair after the tree, after global route and
+in the ECO stage times the propagated clock, so the skew was paid from path
+slack and by hold buffers. The budget stays open.
+
 Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
 and the reset is synchronous, so RESET_B is tied high on all of them. The flops
 form eight chains of equal length, about 1,340 flip-flops each at D = 24

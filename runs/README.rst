@@ -269,3 +269,13 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - 
      - 
      - floorplan_t1.rst
+   * - T11 (route)
+     - 2d91ab4 in a working tree (section 1 of route_t11.rst)
+     - GDS and whole sign-off run
+     - +0.052
+     - 0
+     - +0.068 / +0.001
+     - 0
+     - 0 markers, 0 deck markers
+     - 1,556,997, 58.6%
+     - route_t11.rst
