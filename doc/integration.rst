@@ -40,19 +40,15 @@ freeze on.
 2 Pins
 ======
 
-The signal pins are 0.2 um wide and 1 um deep, on Metal2 at the north and
-south edges. The stream pins are on the north edge, the clock, reset and scan
-pins in the middle of the south edge. The tables below are written by
+The signal pins are 0.2 um wide and 1 um deep, on Metal2 at the north and south
+edges. The stream pins are on the north edge, the clock, reset and scan pins in
+the middle of the south edge. The tables below are written by
 flow/scripts/write_pin_table.tcl (make integration-pins RUN=name) from the
-final routed database. They hold the figures of run R2 and are regenerated
-with every final run, so no position should be copied from an older copy of
-this sheet.
-
-The floorplan is being changed. Both stream spans move above the spine
-between the macro columns, with s_axis west of m_axis and each bus
-bit-ascending from west to east, over about 600 um of the north edge. The
-order of the pins does not change, their positions do. The tables of run R2
-still show the spans over the west and east halves of the edge.
+final routed database. They hold the figures of the release run (release-1.0,
+equal to run T11) and are regenerated with every final run, so no position
+should be copied from an older copy of this sheet. Both stream spans stand
+above the spine between the macro columns, with s_axis west of m_axis and each
+bus bit-ascending from west to east, over about 600 um of the north edge.
 
 .. include:: integration_pins.rst
 
@@ -133,12 +129,12 @@ longest of the inputs.
 =======
 
 core_clk is the only clock. Table 6 gives the insertion delay from the core_clk
-pin to the block's 11,200 flip-flops and their spread, midway between early and
-late arrival. The figures come from make views on the database of run R2 with
+pin to the block's 11,189 flip-flops and their spread, midway between early and
+late arrival. The figures come from make views on the database of the release run with
 sign-off's extraction (maximum RC at the slow corner, minimum RC at the fast
 corner), one corner a session.
 
-.. list-table:: Table 6. Clock insertion delay at the registers (run R2)
+.. list-table:: Table 6. Clock insertion delay at the registers (release run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -148,15 +144,15 @@ corner), one corner a session.
      - Maximum
      - Spread
    * - slow_1p08V_125C
-     - 1.674 ns
-     - 1.989 ns
-     - 2.195 ns
-     - 0.521 ns
+     - 2.309 ns
+     - 2.595 ns
+     - 2.813 ns
+     - 0.505 ns
    * - fast_1p32V_m40C
-     - 0.766 ns
-     - 0.913 ns
-     - 1.030 ns
-     - 0.265 ns
+     - 1.045 ns
+     - 1.165 ns
+     - 1.257 ns
+     - 0.212 ns
 
 The chip's tree must deliver core_clk to the block pin early by the mean
 insertion delay relative to the chip's registers that talk to the block, or
@@ -176,9 +172,9 @@ interface specification.
 ======
 
 Every flip-flop of the block is a scan flip-flop, in eight chains from
-scan_in[i] to scan_out[i]. Table 7 gives the chains of run R2.
+scan_in[i] to scan_out[i]. Table 7 gives the chains of the release run.
 
-.. list-table:: Table 7. Scan chains (run R2)
+.. list-table:: Table 7. Scan chains (release run)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -186,7 +182,7 @@ scan_in[i] to scan_out[i]. Table 7 gives the chains of run R2.
      - Length
      - Ports
    * - 0 to 7
-     - 1,400 flip-flops each
+     - 1,398 or 1,399 flip-flops (11,189 in all)
      - scan_in[i], scan_out[i], scan_en
 
 Shift runs at 25 MHz (40 ns) on core_clk. scan_en must change at least five
@@ -205,8 +201,8 @@ nothing on TopMetal2.
 The block assumes that the chip feeds these stripes from horizontal TopMetal2
 straps 200 um apart, with a via stack at every crossing of a strap with a
 stripe of its net. That pattern is an assumption of the block and must be
-confirmed by the chip. Sign-off's static IR analysis of run R2 took exactly
-those crossings as ideal sources and measured 0.24% (2.9 mV) of drop inside
+confirmed by the chip. Sign-off's static IR analysis of the release run took exactly
+those crossings as ideal sources and measured 0.26% (3.1 mV) of drop inside
 the block.
 
 The specification allows 3% of static drop on each rail. The block's share of
@@ -278,25 +274,26 @@ only.
 10 Open items
 =============
 
-The items below are open at this release.
+The block passed the whole sign-off run of the release run (SIGNOFF PASS at
+level pts). The items below are open at this release; none of them is a check
+of that run.
 
-* The block is not signed off. Run R2 missed setup and hold, routing, DRC,
-  LVS and antenna checks, as the README lists. With sign-off's extraction the
-  claim loop misses one cycle at the slow corner by 0.087 ns (claim_down), and
-  holds 4.607 ns at the fast corner.
 * The owner of the range-FFT block has not accepted the pin order.
-* The stream spans move above the spine (section 2), so every pin position of
-  run R2 changes.
-* The timing models do not yet agree with the block's own port timing in the
-  comparison that make check-views prints. The Liberty arcs of
-  s_axis_tdata[0] at the slow corner (setup -0.581 ns, hold 0.659 ns) give
-  slacks within 0.07 ns of the block's, but the model timed in OpenROAD with
-  the SDC view reads about 1.7 ns less setup and 2.2 ns more hold slack on
-  inputs, and the opposite on outputs. The cause has not been found, so the
-  models must not be used for chip timing until the comparison agrees.
+* The clock skew budget of the plan (clocking) is not met: register arrivals
+  spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner,
+  against 0.30 and 0.15 ns. Setup and hold are met at every corner with this
+  spread; the chip sees only the insertion delay of section 4.
+* The timing models agree with the block's own port timing within 0.023 ns
+  at the slow corner and 0.022 ns at the fast corner (nominal, make
+  check-views), not within the 0.010 ns that the check asks and reports as
+  MODEL DIFFERS: the model carries one insertion delay for all registers,
+  while each port path starts or ends at its own register's clock arrival.
+  Use the models with that margin.
 * The models carry no derates. At the chip level the 5% derates act on the
   models' delay arcs but not on their setup and hold arcs, which the block's
   own timing derates.
+* The supply figures assume chip TopMetal2 straps 200 um apart over the
+  block's TopMetal1 stripes (section 7); the chip has to confirm them.
 * The abstract's obstructions cover the signal and supply pins. OpenROAD's
   router reaches pins inside their own block's obstruction; another router may
   need the obstructions cut back around the pins.

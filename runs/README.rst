@@ -279,3 +279,13 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - 0 markers, 0 deck markers
      - 1,556,997, 58.6%
      - route_t11.rst
+   * - Release 1.0
+     - 1509962, clean clone
+     - GDS, whole sign-off run, project checks, views
+     - +0.052
+     - 0
+     - +0.068 / +0.001
+     - 0
+     - 0 markers, 0 deck markers
+     - 1,556,997, 58.6%
+     - release_1.0.rst

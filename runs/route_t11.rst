@@ -127,7 +127,10 @@ in 35 nets), setup (8 endpoints) and hold (41 buffers on 50 endpoints),
 routed incrementally, and ran two antenna rounds (33 and 3 diodes). Round 2
 found nothing to repair: no slew or capacitance miss, no unbuffered port, no
 antenna net and no router marker. The flow's own count still has 2 fanout
-misses, which sign-off's electrical check does not find.
+misses (9 loads against 8), which sign-off's electrical check passes: in the
+release run's database (the same figures) their loads include antenna
+diodes added by the antenna rounds after the design repair, which the flow's
+count takes as loads.
 
 The flow's slack after the ECO stage agrees with sign-off's within 1 ps
 (Table 3): the per-corner RC and the extraction rules are sign-off's.
