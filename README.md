@@ -10,95 +10,98 @@ holds all three claims. It is one flat block in IHP SG13G2, clocked by
 core_clk at 133 MHz (7.5 ns), with eight RM_IHPSG13_1P_256x64_c2_bm_bist
 macros (six spectrum buffers and two peak lists).
 
-![Placed PTS block](runs/placed.png)
+<img src="runs/routed.png" alt="Routed PTS block, release run" width="640">
 
-The picture shows the placed block of run P8 with the floorplan of the RTL
-freeze: spectrum buffers in two columns against the west and east edges (pins
-south), peak-list macros at the south edge (pins north), the CFAR spine
-between the columns, and the placement region of the claim tables, min tree
-and lanes. Vertical lines are the TopMetal1 supply stripes. No routed picture
-of the current floorplan exists yet (see below).
+The picture shows the routed block of the release run (`make routed-picture`;
+run T11 gave the same picture, byte for byte):
+spectrum buffers in two columns against the west and east edges (pins south),
+peak-list macros at the south edge (pins north), the logic in the spine
+between the columns and below them, and the stream pins above the spine.
+Metal2 is orange, Metal3 green, Metal4 violet, Metal5 blue and TopMetal1 red.
+Over the macros only the macro straps (Metal5), the supply stripes and the
+few nets that cross a column upright (TopMetal1) run.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit 65aff37 (outline in doc/plan.rst, Table 13; die area
-locked at 4,029,329 um2 at most). The last whole sign-off run is run R2 (flow
-of commit 37cacba), which gave SIGNOFF FAIL on rtl, routing, antenna, drc,
-lvs, slack, clocks and electrical; `signoff/pending` still holds that run's
-figures. Since then the floorplan, synthesis, clock tree, parasitics and an
-ECO stage have changed (runs T1 to T8, runs/floorplan_t1.rst), and no new
-whole run has been made, so the pending rows are not confirmed against the
-current flow.
+**Signed off, release 1.0 (tag v1.0).** `make signoff` from a clean clone of
+commit 1509962 rebuilt the block from an empty build folder and gave
+`SIGNOFF PASS pts: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record` (that run wrote runs/signoff.csv, so its record check had nothing to
+compare), and every project check in the same run passed and failed on its
+bad input. With that record committed (e230b4f), `signoff run
+signoff/pts.toml --release` on the same build gave `SIGNOFF PASS pts: 30
+passed; not applicable: frozen, rebuilt, levels, faults`. The drc check of
+the release run left out the kit's extra rules for a design of over 10,000
+cells (the first run ran them with no marker), and neither run checked metal
+density. The targets under Open lie outside the sign-off command's checks.
 
-The table compares the specification's targets with the measured figures,
-each with the run and commit that gave it.
+The RTL is frozen at commit 65aff37. The figures below come from the
+release run: a clean clone of commit 1509962, built from an empty build
+folder by `make signoff` (runs/release_1.0.rst). They equal those of run
+T11, the closure run of the same flow in a working tree
+(runs/route_t11.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cycles per pixel | 768 at most | 768 | bench, test=workload, `make ci` on the commit of this README |
+| Cycles per pixel | 768 at most | 768 | bench, release run |
 | Latency, last beat to last word | 720 cycles at most | 522 | same |
-| Placed WNS within 5% of the period | -0.375 ns or better | +0.102 ns (T8, 3c903d2); +0.011 ns with the freeze floorplan (P8, 3ce72dd) | runs/floorplan_t1.rst |
-| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.584 / +4.517 ns placed (T4, f5e48e0); -0.087 / +4.607 ns routed with sign-off's extraction (R2, not met) | make check-claim-loop |
-| Setup at 7.5 ns, slow corner | slack of 0 or more | -0.974 ns routed (R2, not met); +0.045 ns after the ECO stage on a copy of R2's database (sign-off's timing groups only) | runs/route_r2.rst, doc below |
-| Hold, all corners | slack of 0 or more | -0.049 / -0.017 / -0.030 ns (R2, not met); -0.035 / -0.014 / -0.004 ns after the ECO stage on R2's copy | same |
-| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 (commit 047eb1e on) | synthesis report |
-| Starting utilisation, aspect | 52%, 1.4 | 52.00%, 1.399 | check-floorplan |
-| Die area | 4,029,329 um2 at most | 4,019,575 um2 (2368.32 x 1697.22 um, commit 047eb1e on) | floorplan report |
-| Scan chains | 8, equal length | 8, lengths within one flip-flop | check-floorplan |
-| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | `make ci` |
-| Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `make ci` on a12bfb5 |
-| RTL equal to netlist (rtl check) | proved | 7 of 7 items on the synthesised netlist of 047eb1e, 103 of 36,025 points on random runs only; R2 failed | signoff --only rtl |
-| Routing DRC, LVS, antennas | clean | 1,977 router and 400 deck markers, 2 LVS shorts, 78 antenna nets (R2, not met) | runs/route_r2.rst |
-| Static IR drop | 3% per rail | 0.24% (2.9 mV, R2) | runs/route_r2.rst |
+| Setup at 7.5 ns, modes func and shift | slack of 0 or more at every corner | +0.052 ns slow, +2.238 ns typical, +2.743 ns fast (func) | sign-off, release run |
+| Hold, modes func and shift | slack of 0 or more at every corner | +0.068 / +0.053 / +0.001 ns (func), +0.068 / +0.053 / +0.018 ns (shift), slow / typical / fast | sign-off, release run |
+| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.415 ns slow, +4.737 ns fast (down table; up +0.585 / +4.770, const +0.628 / +4.792), with sign-off's extraction; no exception on the loop | make check-claim-loop, release run |
+| Flow against sign-off | within a few ps | setup +0.052 against +0.0522 ns, hold +0.001 against +0.0015 ns | release run (runs/release_1.0/eco_figures.txt), run T11 (runs/route_t11.rst, Table 3) |
+| Clock pin slew, typical corner | 150 ps at most | 84.8 ps (sign-off's clock slew figure) | sign-off, release run |
+| Fanout, slew, capacitance, port buffers | no miss | none | sign-off, release run |
+| Clock skew budget (doc/plan.rst, clocking) | 0.30 ns slow, 0.15 ns fast | 0.505 ns slow, 0.212 ns fast (not met) | make views, release run |
+| Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | sign-off, release run |
+| Static IR drop | 3% per rail | 0.26% (3.1 mV), estimate with ideal sources at assumed TopMetal2 straps | sign-off, release run |
+| RTL equal to netlist (rtl check) | proved | 7 of 7 items, 103 of 36,025 compare points on random cycles only | sign-off, release run |
+| Die area | 4,029,329 um2 at most | 4,019,560 um2 (2368.32 x 1697.22 um) | sign-off, release run |
+| Starting utilisation, aspect | 52%, 1.4 | 52.00%, 1.402; 58.6% after routing | check-floorplan, sign-off |
+| Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, release run |
+| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, release run |
+| Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off, release run |
+| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 | sign-off, release run |
+| Power, typical corner, workload | reported | 134.8 mW (estimate from a typical-only model, clock 71.0 mW) | sign-off, release run |
 
 Closed: the specification and interface documents with their reviews, the
 reference model and its cases, the RTL of every unit (frozen), the testbench
 with twelve runs at full coverage and directed claim contests for every
 entry and bit, the peak-list check of every entry written into the
 peak-list macros (SNR included), the constraints of modes func and shift,
-synthesis that keeps the RTL's register names and bits (the rtl check passes
-on the synthesised netlist), the flow from synthesis to GDS with per-corner
-RC that equals sign-off's extraction, a clock tree within the fanout limit
-with balanced gated subtrees, an ECO stage on the routed database (port
-buffers, slew, capacitance, setup, hold and antenna repair, incremental
-route), the claim-loop report from sign-off's extraction, hand-off views
+synthesis that keeps the RTL's register names and bits, the floorplan with
+the stream pins above the spine and Metal4 and Metal5 blocked over the
+macros, a clock tree within the fanout and slew limits with balanced gated
+subtrees and its cells on their registers' side of each macro, a detailed
+route to zero markers, the ECO stage on the routed database with sign-off's
+parasitics, the claim-loop report from sign-off's extraction, hand-off views
 with read-back checks (`make views`), the integration datasheet
 (doc/integration.rst), and the project's own checks, each shown failing on a
 bad input.
 
 Open:
 
-- Detailed routing over the macros. The stream pins now stand above the
-  spine, and Metal4 to TopMetal1 are blocked over the macros. With Metal4
-  alone blocked, global route converged but the router still left about
-  2,600 markers over the lowest macros (run T4), where buses shared by one
-  column's buffers crossed on TopMetal1 and Metal5. With all three layers
-  blocked, global route overflowed on Metal2 over the macros (runs T5 to T7)
-  because some nets join a column's channels straight across the macros.
-  Row cuts in the channels, merge cells at the spine's edge and repeaters at
-  the channel mouths answer those nets. They are in the flow, but their
-  placement (run T8 and after) has not been taken to global route, and no
-  detailed route of this floorplan has finished.
-- The whole flow of the current commit has not been run through detailed
-  route, the ECO stage and sign-off, so setup, hold, slew, capacitance,
-  antenna, DRC and LVS stand at R2's figures in `signoff/pending`. On a copy
-  of R2's database the ECO stage left hold, slew and capacitance misses at
-  macro pins, because the resizer times those nets with its own estimates.
-- The clock skew budget of doc/plan.rst (0.30 ns at slow) is not met: the
-  arrival spread was 0.76 ns after the tree on R2's placement, and two clock
-  pins were over 150 ps of slew at the typical corner.
-- The claim loop missed by 0.087 ns at the slow corner with sign-off's
-  extraction on R2's routed database.
-- The Liberty models of `make views` differ from the block's own port timing
-  by up to 2.2 ns (slow) in the comparison that `make check-views` prints;
-  the cause has not been found, so the models must not be used for chip
-  timing yet.
+- The clock skew budget of doc/plan.rst is not met: the register arrivals
+  spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner
+  (budget 0.30 and 0.15 ns). The ungated registers' own subtree spreads by
+  0.415 ns and the CFAR's by 0.468 ns after the tree; the tree balances the
+  groups' means, not the registers within a group. Setup and hold are met
+  at every corner with this spread.
+- The Liberty models of `make views` agree with the block's own port timing
+  within 0.023 ns nominal (slow) and 0.022 ns (fast), not within the 0.010 ns
+  that make check-views asks: the model has one insertion delay for all
+  registers, while each port path has its own register's clock arrival. The
+  models carry no derates.
 - The pin order has to be accepted by the owner of the range-FFT block to the
   north. That acceptance cannot be given in this repository and has not been
   given.
 - The power sources assume chip TopMetal2 straps 200 um apart, which the chip
   has to confirm.
+- The flow's own count after the ECO stage keeps 2 fanout misses (9 loads
+  against 8) that sign-off's electrical check passes. Both nets were read in
+  the release run's database: their loads include antenna diodes that the
+  ECO stage's antenna rounds added after the design repair (7 logic pins and
+  2 diodes on the scan-enable branch to the clock gates, 5 buffers and 4
+  diodes on its parent), and the flow's count takes the diodes as loads.
 - The synthesised logic is about twice the 33,000-cell estimate
   (runs/synth_first.rst). D is 24, the nearest legal value.
 - Three mutants of the default draw survive, which no legal input can reach
