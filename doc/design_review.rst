@@ -277,6 +277,7 @@ the run that covers each.
        paths after the tree are not on status_valid. Run T11: setup met at
        every corner at sign-off; the worst slow-corner path is a macro
        read, not status_valid.
+
 5 Mutant survivors
 ==================
 
@@ -366,35 +367,102 @@ Sign-off replaces a mutant that changes only a macro's pins while it is idle,
 but its analysis does not finish on this design, so mutants 11 and 100 stay
 survivors. The bar allows both.
 
-A second draw (``--only mutants --seed 2`` on commit a12bfb5) gives 27 of 30
-and 17 of 20. Its claim-table mutant (106, an equal term stuck at 1 in the
-compare of one claim_down entry) survived the contests that differ in one bit
-alone and is caught by test=gate_ties since the later score may also be lower
-in bit 0. Table 6 lists the six survivors of that draw, which have not been
-analysed and have no directed test yet.
+A second draw (``--only mutants --seed 2``) gives 27 of 30 and 17 of 20, both on
+commit a12bfb5 and on commit e230b4f, which has the same RTL. Its claim-table
+mutant (106, an equal term stuck at 1 in the compare of one claim_down entry)
+survived the contests that differ in one bit alone and is caught by
+test=gate_ties since the later score may also be lower in bit 0. Table 6 gives
+the six survivors of that draw with the same columns as Table 5. Mutant 105 is
+caught by the status bursts at the start of the backpressure case, and the draw
+then gives 27 of 30 and 18 of 20. No legal input can show the other five.
+Sign-off's proof decided none of them within its limits, so they stay
+survivors.
 
 .. list-table:: Table 6. Survivors of the draw with seed 2
    :header-rows: 1
-   :widths: 10 90
+   :widths: 8 34 10 48
 
    * - Mutant
      - Change
+     - Outcome
+     - Test, or reason for none
    * - 4
-     - pts_lane.sv line 144, lane 0: bit 3 of a partial sum's first XOR is
-       stuck at 1.
+     - pts_lane.sv line 144, lane 0: bit 3 of a ^ b is stuck at 1 in the last
+       carry-save stage, the one that gives partial_sum.
+     - Survives
+     - No input can show it. Only the rows of weight bits 0 to 3 reach bits 0
+       to 3 of the sum. In the last stage they arrive on the first input
+       alone, apart from bit 3 of the second, and the third input is zero
+       below bit 4. partial_carry is therefore zero in bits 0 to 3, and the
+       stuck bit can only set bit 3 of the sum where it is clear, with no
+       carry into bit 4. The shift by four drops that bit, so no score
+       changes.
    * - 15
      - pts_clock_gate.sv line 12, u_peak_list_b: the gate enable is stuck at
        1.
+     - Survives
+     - No output can show it. The enable is low only in a cycle with no
+       access requested or in flight and read_valid low. request_enable,
+       request_write and read_data then hold zero and load zero again, and
+       only the macro's address and data pins move while A_MEN is low. The
+       macro holds A_DOUT while A_MEN is low.
    * - 24
-     - pts_assoc.sv line 127: list_done is inverted where it loads
-       segment_count.
+     - pts_assoc.sv line 127: list_done is inverted in the load of half 0's
+       up-list entry (segment_count, segment_overflow and segment_done of
+       half 0, segment 0).
+     - Survives
+     - No input can show it. The entry loads in every cycle in which list_done
+       is low and the writer's event fields name that list, and not in the
+       cycle in which list_done is high. The fields hold until the next event,
+       so the entry takes the same count and overflow one cycle late. The
+       association reads them only after the pixel's down list is done, at
+       least 256 cycles later. Only an abort of the same pixel can follow the
+       up list in the next cycle, and its fields carry the same count and
+       overflow, which the flagged trailer does not show. Values loaded again
+       after the half is released are replaced by the next pixel's up list
+       before they are read. The up list's done flag is read only by an
+       assertion in pts_assoc, which the mutation check leaves out.
    * - 90
      - pts_spectrum_buffer.sv line 87, u_spectrum_a_up: capture_pending is set
        instead of cleared during reset.
+     - Survives
+     - No output can show it. During reset and in the two cycles after it,
+       read_data carries the macro's last output word instead of zero. The
+       buffer's clock gate stays open in those two cycles, in which the access
+       flags load the zeros that they hold and only the macro's pins move
+       while A_MEN is low. The CFAR takes that word into its beat line while
+       reset runs its datapath clock, which then stops until the next segment
+       is read. There the words stand ahead of the segment's first beat, where
+       the CFAR ignores what the line holds, as it does with the previous
+       segment's beats when segments follow each other. Leaving beats count as
+       zero until the fourth beat, a window that runs off the segment takes
+       twice the other side, and the local-maximum test masks the cell before
+       the first.
    * - 98
-     - pts_cfar.sv line 533: measure_valid[1] is stuck at 1.
+     - pts_cfar.sv line 533: the enable of measure_valid[1] <=
+       candidate_valid[1] is stuck at 1, so during reset measure_valid[1]
+       loads candidate_valid[1] instead of 0.
+     - Survives
+     - No legal input can show it. candidate_valid[1] is cleared at the first
+       reset edge, so measure_valid[1] is clear from the second. refined_pass
+       and peak_valid, which could pass it on, are held clear by the same
+       reset, and the CFAR's clock gate is open throughout. Reset lasts at
+       least 16 edges (PTS interface specification, section 8).
    * - 105
-     - pts_ingest.sv line 138: pop is stuck at 0 in the skid entry update.
+     - pts_ingest.sv line 138: pop is stuck at 0 where skid entry 1 takes the
+       beat from the pin registers. When the head leaves with two beats held
+       and a third arriving, entry 1 keeps its beat, so the beat behind the
+       head is repeated and the new one is lost.
+     - Caught
+     - Bench runs test=backpressure seeds 1 and 2. The case used to fill the
+       status queue only behind a pixel in flight, where a waiting request
+       stays at the head until the buffer is full and s_axis_tready low.
+       Before its first pixel it now sends eight bursts of three to six
+       status requests to the idle block, each ending in a configuration
+       write. Every status word is then due at once, so a request waits at the
+       head for about one cycle while beats keep arriving. Both runs fail on
+       the mutant, seed 1 with an extra status word and seed 2 with one
+       missing, ahead of the first point.
 
 6 Found sound
 =============

@@ -377,6 +377,9 @@ def sensitive_scene(rng):
     return target_scene(rng, targets, rng.randint(200, 400))
 
 
+STATUS_BURSTS = 8
+
+
 def case_backpressure(depth):
     """Configuration and status traffic between pixels, for the bench to run under random tvalid and
     tready patterns and long output stalls (R7). Every one of the 12 pixels is preceded by a
@@ -385,7 +388,9 @@ def case_backpressure(depth):
     the unused data bits and in the upper bits of 8-bit registers. Each pixel's scene is chosen so that
     its output differs under the configuration of every pixel within three places of it, so a pixel
     processed with a neighbour's snapshot fails. Status requests sit between pixels: single ones, a
-    three-beat request, and six in a row to fill the four-entry status queue."""
+    three-beat request, and six in a row to fill the four-entry status queue. Before the first pixel,
+    on the idle block, eight bursts of three to six status requests each end in a one-beat write of
+    W_R, which the first pixel's packet writes again."""
     rng = random.Random(2002)
     entries = []
     pixels = 12
@@ -405,6 +410,14 @@ def case_backpressure(depth):
                 break
         else:
             raise AssertionError("no configuration-sensitive scene for pixel %d" % p)
+
+    # status bursts on the idle block
+    # Every status word is due at once here, so the queue frees one place at
+    # a time while requests keep arriving. A request then waits only a cycle
+    # at the head of the input buffer, and a new beat arrives as it leaves.
+    for burst in range(STATUS_BURSTS):
+        entries += status_packet() * (3 + burst % 4)
+        entries += config_packet([(REGISTER_ADDRESS["weight_range"], 0x20 + burst)])
 
     live = model.RESET_CONFIG
     for p in range(pixels):

@@ -104,9 +104,10 @@ Open:
   diodes on its parent), and the flow's count takes the diodes as loads.
 - The synthesised logic is about twice the 33,000-cell estimate
   (runs/synth_first.rst). D is 24, the nearest legal value.
-- Three mutants of the default draw survive, which no legal input can reach
-  (doc/design_review.rst, section 5), and six survivors of the draw with seed
-  2 have no directed test yet.
+- Three mutants of the default draw and five of the draw with seed 2
+  survive, and no legal input can show any of them (PTS design review,
+  section 5). The sixth survivor of the seed-2 draw is caught by the status
+  bursts of the backpressure case.
 - The peak-list check runs on the RTL only. SNR reaches no output word, so
   the bench and the mutation check cannot see it.
 - The four-state reset simulation on RTL passes a lane gate enable without its
