@@ -426,7 +426,8 @@ subtree, but not the registers within a group: the ungated registers alone
 spread by 0.415 ns after the tree. Setup and hold are met at every corner
 with this spread, because the repair after the tree, after global route and
 in the ECO stage times the propagated clock, so the skew was paid from path
-slack and by hold buffers. The budget stays open.
+slack and by hold buffers. Run T12 delayed the early leaves of the tree
+and was not taken (0.368 ns at the tree stage). The budget stays open.
 
 Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
 and the reset is synchronous, so RESET_B is tied high on all of them. The flops

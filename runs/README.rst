@@ -289,3 +289,13 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - 0 markers, 0 deck markers
      - 1,556,997, 58.6%
      - release_1.0.rst
+   * - T12
+     - 0d30cf3 with runs/t12/leaf_balance.patch
+     - tree stage
+     - +0.177 after repair
+     - 0
+     - +0.058 / +0.026
+     - not run
+     - not run
+     - 
+     - skew_t12.rst

@@ -39,7 +39,9 @@ The RTL is frozen at commit 65aff37. The figures below come from the
 release run: a clean clone of commit 1509962, built from an empty build
 folder by `make signoff` (runs/release_1.0.rst). They equal those of run
 T11, the closure run of the same flow in a working tree
-(runs/route_t11.rst).
+(runs/route_t11.rst). After the tag v1.0 the bench's backpressure case gained
+status bursts (a better test for a mutant); the RTL, the constraints and the
+flow are those of v1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -85,7 +87,9 @@ Open:
   (budget 0.30 and 0.15 ns). The ungated registers' own subtree spreads by
   0.415 ns and the CFAR's by 0.468 ns after the tree; the tree balances the
   groups' means, not the registers within a group. Setup and hold are met
-  at every corner with this spread.
+  at every corner with this spread. A trial with a delay buffer ahead of
+  every early leaf (run T12, runs/skew_t12.rst) brought the tree stage's
+  slow spread from 0.432 to 0.368 ns only, and was not taken.
 - The Liberty models of `make views` agree with the block's own port timing
   within 0.023 ns nominal (slow) and 0.022 ns (fast), not within the 0.010 ns
   that make check-views asks: the model has one insertion delay for all
