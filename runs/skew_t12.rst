@@ -82,6 +82,66 @@ is not in the flow.
 3 Next
 ======
 
+Table 3 groups the release run's leaves by their number of tree cells from
+the clock port (depth). In the CFAR's subtree the depth sets the arrival:
+one level more or less moves a leaf by about 0.14 ns, and the late tail is
+the 18 leaves one level deeper than the rest. The ungated leaves at depth 20
+spread by 0.29 ns at one depth, so their spread comes from the wires and
+loads of the branches, not from the number of levels.
+
+.. list-table:: Table 3. Leaf arrivals by depth, release run, slow corner (ns)
+   :header-rows: 1
+
+   * - Subtree
+     - Depth
+     - Leaves
+     - Mean
+     - Minimum
+     - Maximum
+   * - CFAR
+     - 15
+     - 9
+     - 2.784
+     - 2.768
+     - 2.809
+   * - CFAR
+     - 16
+     - 314
+     - 2.916
+     - 2.869
+     - 3.053
+   * - CFAR
+     - 17
+     - 18
+     - 3.137
+     - 3.077
+     - 3.164
+   * - Ungated
+     - 18
+     - 128
+     - 2.941
+     - 2.884
+     - 3.015
+   * - Ungated
+     - 19
+     - 121
+     - 2.925
+     - 2.725
+     - 3.009
+   * - Ungated
+     - 20
+     - 1,086
+     - 2.915
+     - 2.805
+     - 3.096
+   * - Ungated
+     - 23
+     - 128
+     - 2.931
+     - 2.920
+     - 2.957
+
+
 A leaf delay must be sized to the leaf's input, or the early leaves must be
 moved down a level, and the late CFAR leaves must be driven harder at their
 parents rather than the rest delayed to them. The bulk of the leaves (5% to
