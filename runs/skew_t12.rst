@@ -85,9 +85,10 @@ is not in the flow.
 Table 3 groups the release run's leaves by their number of tree cells from
 the clock port (depth). In the CFAR's subtree the depth sets the arrival:
 one level more or less moves a leaf by about 0.14 ns, and the late tail is
-the 18 leaves one level deeper than the rest. The ungated leaves at depth 20
-spread by 0.29 ns at one depth, so their spread comes from the wires and
-loads of the branches, not from the number of levels.
+the 18 leaves one level deeper than the rest. The 1,086 other leaves at
+depth 20 spread by 0.29 ns at one depth, so their spread comes from the wires and
+loads of the branches, not from the number of levels. "Other" is every leaf
+outside the CFAR's subtree, mostly the ungated registers.
 
 .. list-table:: Table 3. Leaf arrivals by depth, release run, slow corner (ns)
    :header-rows: 1
@@ -116,25 +117,25 @@ loads of the branches, not from the number of levels.
      - 3.137
      - 3.077
      - 3.164
-   * - Ungated
+   * - Other
      - 18
      - 128
      - 2.941
      - 2.884
      - 3.015
-   * - Ungated
+   * - Other
      - 19
      - 121
      - 2.925
      - 2.725
      - 3.009
-   * - Ungated
+   * - Other
      - 20
      - 1,086
      - 2.915
      - 2.805
      - 3.096
-   * - Ungated
+   * - Other
      - 23
      - 128
      - 2.931
