@@ -109,19 +109,29 @@ export SETUP_SLACK_MARGIN      = 0.0
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets as well. Root buffers every
-# 100, 200 and 300 um gave a mean slow-corner insertion delay of 3.20, 2.52
-# and 2.35 ns on this block, so the longest spacing is used.
+# Sized buffers by level (doc/plan.rst, section 5.3). The kit's fanout limit
+# of 8 holds on clock nets as well, so every cluster holds at most 8 loads.
 export CTS_CLUSTER_SIZE        = 8
-export CTS_BUF_DISTANCE        = 300
-export CTS_BRANCH_DISTANCE     = 100
-export CTS_MAX_WIRE_LENGTH     = 600
+export CTS_LEAF_CELL           = sg13g2_buf_4
+export CTS_INNER_CELL          = sg13g2_buf_8
+export CTS_GATE_BUFFER         = sg13g2_buf_8
+export CTS_TRUNK_CELL          = sg13g2_buf_16
+export CTS_INNER_LEVELS        = 2
+export CTS_LEVEL_SPANS         = 200
+export CTS_GATE_LEVELS         = 1
+export CTS_UNGATED_LEVELS      = 3
+export CTS_TRUNK_SPACING       = 800
 
-# delay buffers that balance the gated subtrees, with the delay of one at the
-# slow corner in ns
-export CTS_DELAY_CELL          = sg13g2_buf_8
-export CTS_DELAY_STEP          = 0.09
-export CTS_BALANCE_PASSES      = 6
+# Sizes open to a leaf and to an inner buffer when subtrees are balanced, the
+# skew budget of each corner in ns (doc/plan.rst, Table 7), the offset in
+# parts of that budget at which a buffer is resized, and the largest net span
+# in um on which a buffer may be made weaker.
+export CTS_LEAF_SIZES          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_INNER_SIZES         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SKEW_SLOW           = 0.30
+export CTS_SKEW_FAST           = 0.15
+export CTS_BALANCE_THRESHOLD   = 0.17
+export CTS_WEAKER_SPAN         = 300
 export HOLD_SLACK_MARGIN       = 0.03
 
 # Setup is repaired after the tree with a margin, because global route read

@@ -58,47 +58,6 @@ proc clock_sinks {net} {
     return $found
 }
 
-# Highest pins of the tree from the clock port whose subtrees hold registers
-# and no clock gate. Delay added there moves only the ungated registers.
-proc ungated_roots {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![is_clock_repeater $inst]} {
-            continue
-        }
-        set below [output_net $inst]
-        if {$below eq "NULL"} {
-            continue
-        }
-        if {[gates_below $below]} {
-            lappend found {*}[ungated_roots $below]
-        } elseif {[llength [clock_sinks $below]]} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
-proc gates_below {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match */u_clock_gate/u_gate [$inst getName]]} {
-            return 1
-        }
-        if {[is_clock_repeater $inst] && [output_net $inst] ne "NULL" && [gates_below [output_net $inst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc sta_pin {iterm} {
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {$pin eq "NULL"} {
@@ -269,28 +228,82 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The kit's Liberty limits every net to a fanout of 8, clock nets included, so
-# leaf clusters hold at most 8 sinks and the root gets a buffer every
-# CTS_BUF_DISTANCE. A gated subtree narrower than that spacing got no buffer
-# at its branch points, and its first buffer drove 32 loads. A buffer at every
-# branch longer than CTS_BRANCH_DISTANCE keeps each branch point to two.
-repair_clock_inverters
+# Built from the leaves up (doc/plan.rst, section 5.3). Every level groups its
+# loads by location into clusters of at most CTS_CLUSTER_SIZE, the kit's
+# fanout limit, and puts a buffer at each cluster's centroid. A gated subtree
+# ends in a buffer after its gate, whose own output cannot drive the subtree
+# within the slew limit. The macro's clock pin is taken from that buffer's
+# net, CTS_MACRO_LEVELS levels above its registers, so that it is clocked
+# early. The subtrees then join the trunk at the depth that balances them, and
+# the trunk runs from the root to the clock port through repeaters.
+source flow/scripts/clock_tree.tcl
 
-clock_tree_synthesis \
-    -sink_clustering_enable \
-    -sink_clustering_size               $::env(CTS_CLUSTER_SIZE) \
-    -distance_between_buffers           $::env(CTS_BUF_DISTANCE) \
-    -branching_point_buffers_distance   $::env(CTS_BRANCH_DISTANCE) \
-    -repair_clock_nets
+set cluster_size        $::env(CTS_CLUSTER_SIZE)
+set leaf_cell           $::env(CTS_LEAF_CELL)
+set inner_cell          $::env(CTS_INNER_CELL)
+set trunk_cell          $::env(CTS_TRUNK_CELL)
+set ::clock_tree_cells   0
+set ::clock_tree_masters {}
 
-# The Liberty slew limit of 2.5 ns lets the tool's own repair leave clock
-# wires of up to 1,470 um, which gave 540 ps at the three CFAR registers by
-# the south pins. Only wires longer than CTS_MAX_WIRE_LENGTH are buffered
-# again, because a bound of 200 um buffered 144 nets and added 2 ns of
-# insertion delay unevenly.
-repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+# depth of each subtree root in buffer levels above its registers
+set roots {}
 
-report_cts -out_file $reports_dir/cts.txt
+foreach gate [clock_gates] {
+    set net       [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    lassign [tree_levels $registers $cluster_size] levels top
+    foreach iterm $macro_pins {
+        $iterm disconnect
+    }
+    set after_gate [clock_buffer $::env(CTS_GATE_BUFFER) $top]
+    foreach iterm $macro_pins {
+        $iterm connect [output_net $after_gate]
+    }
+    $gate setLocation {*}[$after_gate getLocation]
+    dict lappend roots [expr {$levels + $::env(CTS_GATE_LEVELS)}] [$gate findITerm CLK]
+}
+
+set registers {}
+foreach iterm [[[block] findNet core_clk] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match */u_clock_gate/u_gate [[$iterm getInst] getName]]} {
+        lappend registers $iterm
+    }
+}
+lassign [tree_levels $registers $cluster_size $::env(CTS_UNGATED_LEVELS)] levels top
+dict lappend roots $levels {*}$top
+
+# Trunk levels. The loads of each depth are grouped, and the next depth's
+# roots join the buffers so made, until one root is left.
+set depth [tcl::mathfunc::min {*}[dict keys $roots]]
+set loads [dict get $roots $depth]
+while {[llength $loads] > 1 || $depth < [tcl::mathfunc::max {*}[dict keys $roots]]} {
+    set loads [tree_level $loads $trunk_cell $cluster_size]
+    incr depth
+    if {[dict exists $roots $depth]} {
+        lappend loads {*}[dict get $roots $depth]
+    }
+}
+set root [[lindex $loads 0] getInst]
+if {![is_clock_repeater $root]} {
+    set root [clock_buffer $trunk_cell $loads]
+}
+set repeaters [trunk_repeaters $root $trunk_cell $::env(CTS_TRUNK_SPACING)]
+
+puts "clock tree: [expr {$depth + $repeaters + 1}] levels from the port, $::clock_tree_cells buffers"
+dict for {cell count} $::clock_tree_masters {
+    puts [format "  %-16s %6d" $cell $count]
+}
 
 puts "tree buffers moved beside their loads: [trees_beside_macros [clock_buffers]]"
 
@@ -308,56 +321,17 @@ set_corner_rc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Gated subtrees balanced
+# Subtrees balanced by sizing
 # ------------------------------------------------------------------------------
-# The tree builder balances the gates as a group, so each gated subtree and
-# the ungated registers end with their own mean arrival. Every group is
-# brought to the latest mean of the first pass at the slow corner by delay
-# buffers ahead of its gate, or ahead of the ungated registers' own subtrees.
-# One buffer is added to each group per pass while it is more than half a
-# buffer early. A target taken afresh in each pass rose with every overshoot.
-set delay_cell  $::env(CTS_DELAY_CELL)
-set delay_step  $::env(CTS_DELAY_STEP)
 set balance_log $reports_dir/cts_balance.txt
 set stream [open $balance_log w]
-set inserted    0
-
-for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
-    set means {}
-    foreach {name pins} [clock_groups] {
-        dict set means $name [mean [lmap pin $pins {clock_arrival $pin slow}]]
-    }
-    if {$pass == 1} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    set added 0
-    dict for {name value} $means {
-        if {$target - $value < $delay_step / 2} {
-            continue
-        }
-        if {$name eq "ungated"} {
-            set roots [ungated_roots [[block] findNet core_clk]]
-        } else {
-            set roots [[[block] findInst $name/u_clock_gate/u_gate] findITerm CLK]
-        }
-        foreach root $roots {
-            incr inserted
-            insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $root] \
-                -buffer_name clkdelay_$inserted -net_name clkdelay_$inserted
-        }
-        puts $stream [format "pass %d  %-28s mean %6.3f ns  target %6.3f ns  one buffer at %d pins" \
-            $pass $name $value $target [llength $roots]]
-        incr added
-    }
-    if {!$added} {
-        puts $stream [format "pass %d  every group within %.3f ns of %6.3f ns" $pass [expr {$delay_step / 2}] $target]
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
+set ::skew_budget [dict create slow $::env(CTS_SKEW_SLOW) fast $::env(CTS_SKEW_FAST)]
+puts $stream [join [balance_by_sizing [list [[lindex [[[block] findNet core_clk] getITerms] 0] getInst]] \
+    $::env(CTS_BALANCE_THRESHOLD) $::env(CTS_WEAKER_SPAN)] "\n"]
 close $stream
 puts [exec cat $balance_log]
+detailed_placement
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Clock arrivals
