@@ -237,8 +237,10 @@ views: $(VIEW_INPUTS)
 	@$(MAKE) --no-print-directory check-views
 	@ls -l $(VIEWS)
 
-# Each view is read back by the tool that uses it, and a truncated abstract
-# must fail.
+# Each view is read back by the tool that uses it. A truncated abstract and a
+# model with one setup arc 0.05 ns late must fail.
+VIEW_BAD_MODEL = $(VIEWS)/check/bad_views_model_shift_$(firstword $(CORNERS)).lib
+
 check-views:
 	@for check in lef supply; do \
 	    VIEW_CHECK=$$check $(VIEW_CHECK) > $(LOGS)/check_views_$$check.log 2>&1 || \
@@ -258,6 +260,15 @@ check-views:
 	 elif ! grep -q "bad_views_truncated.lef" $(LOGS)/check_views_bad_lef.log; then \
 	    cat $(LOGS)/check_views_bad_lef.log; echo "check-views failed for another reason"; exit 1; \
 	 else grep "FAIL\|Error\|ERROR" $(LOGS)/check_views_bad_lef.log | head -5 | cut -c1-160; fi
+	@echo "check-views: a model with one setup arc 0.05 ns late must fail"
+	@mkdir -p $(VIEWS)/check
+	@awk -f tests/cases/bad_views_model_shift.awk $(VIEWS)/$(DESIGN_NAME)_$(firstword $(CORNERS)).lib > $(VIEW_BAD_MODEL)
+	@if VIEW_CHECK=liberty VIEW_CORNER=$(firstword $(CORNERS)) VIEW_FILE=$(VIEW_BAD_MODEL) $(VIEW_CHECK) \
+	        > $(LOGS)/check_views_bad_model.log 2>&1; then \
+	    cat $(LOGS)/check_views_bad_model.log; echo "check-views passed a shifted model arc"; exit 1; \
+	 elif ! grep -q "^FAIL model .* at s_axis_tdata\[0\] setup" $(LOGS)/check_views_bad_model.log; then \
+	    cat $(LOGS)/check_views_bad_model.log; echo "check-views failed for another reason"; exit 1; \
+	 else grep "^largest\|^MODEL DIFFERS\|^FAIL" $(LOGS)/check_views_bad_model.log | cut -c1-160; fi
 
 # ------------------------------------------------------------------------------
 # Integration notes

@@ -250,7 +250,8 @@ Table 9 lists them. Nothing of this folder is committed.
    * - pts_slow.lib, pts_fast.lib
      - timing models at slow_1p08V_125C with maximum RC and
        fast_1p32V_m40C with minimum RC, written one corner a session,
-       without the constraints' driving cells and without derates
+       without the constraints' driving cells and port loads and without
+       derates
    * - pts.v, pts.pg.v
      - netlist without and with supply pins
    * - pts_slow.spef, pts_fast.spef
@@ -271,6 +272,49 @@ fail on every run. OpenROAD drops the cells' supply connections when it reads
 pts.pg.v, so that view is checked for its parsing, linking and supply ports
 only.
 
+Each timing model is placed in a wrapper and timed with pts_func.sdc, whose
+budgets are moved to the core_clk pin by the mean insertion delay of section
+4. Its setup and hold slack on ten port paths is compared with the block's
+own timing of the same paths with sign-off's extraction, both without
+derates. Every setup, hold and clock-to-output arc of a model carries the
+clock arrival of its own register, so the two can differ only in the delay of
+the port nets, which the model holds as one capacitance and the block as its
+extracted RC tree. The check fails when any compared slack differs by more
+than 0.010 ns, and a model whose setup arc on s_axis_tdata[0] is 0.05 ns late
+(made from the slow view by tests/cases/bad_views_model_shift.awk) is shown to
+fail on every run. Table 10 gives the largest difference at each corner,
+from make views on the database and extraction of the release run.
+
+.. list-table:: Table 10. Largest difference between model and block (release run)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Views of release 1.0
+     - Current views
+     - Path
+   * - slow_1p08V_125C
+     - 0.023 ns
+     - 0.003 ns
+     - scan_out[0], setup
+   * - fast_1p32V_m40C
+     - 0.022 ns
+     - 0.003 ns
+     - scan_out[0], setup
+
+The views of release 1.0 differed for two reasons, both in the way the views
+were written. The block's port timing was taken with the constraints read
+before the extraction, so its budgets counted from a register 22 ps before
+the mean arrival at both corners. The models' clock-to-output arcs counted the
+constraints' 10 fF output load twice, because the delay calculator keeps the
+load with which it reduced a net's parasitics. The views are now written with
+the extraction read first and without the constraints' port loads. The
+clock-to-output arcs of the release 1.0 models are 23 to 46 ps later than the
+block at the slow corner and 10 to 21 ps later at the fast corner (at the
+smallest load of their tables), which makes chip-level hold checks on the
+outputs optimistic by as much. Their setup, hold and clock-tree arcs are
+unchanged.
+
 10 Open items
 =============
 
@@ -283,12 +327,9 @@ of that run.
   spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner,
   against 0.30 and 0.15 ns. Setup and hold are met at every corner with this
   spread; the chip sees only the insertion delay of section 4.
-* The timing models agree with the block's own port timing within 0.023 ns
-  at the slow corner and 0.022 ns at the fast corner (nominal, make
-  check-views), not within the 0.010 ns that the check asks and reports as
-  MODEL DIFFERS: the model carries one insertion delay for all registers,
-  while each port path starts or ends at its own register's clock arrival.
-  Use the models with that margin.
+* The timing models handed off with release 1.0 have clock-to-output arcs up
+  to 46 ps late (section 9). Models written by make views from the same
+  database now agree with the block within 0.003 ns.
 * The models carry no derates. At the chip level the 5% derates act on the
   models' delay arcs but not on their setup and hold arcs, which the block's
   own timing derates.

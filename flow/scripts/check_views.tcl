@@ -147,10 +147,17 @@ proc microns_of {dbu} {
 # The model is instantiated in a wrapper and timed with the mode's SDC view.
 # Budgets that count from a register inside the block are moved to the clock
 # port by the mean clock arrival at that corner, which is where the model's
-# arcs count from. The clock stays propagated, so that the model's clock-tree
-# arcs (min_clock_tree_path and max_clock_tree_path on core_clk) give the
-# block's insertion delay; with the clock ideal, as this check first had it,
-# every port differed from the block by about the insertion delay (2.2 ns).
+# arcs count from. The clock stays propagated. With an ideal clock OpenSTA
+# takes the model's clock-tree arc on core_clk (2.31 ns at the slow corner)
+# off every check, and every port differs from the block by about that.
+#
+# Every setup, hold and clock-to-output arc carries its own register's clock
+# arrival, so the model can differ from the block only where it sees an
+# output's net as one capacitance and the block sees the net's extracted RC
+# tree. On release 1.0 that came to 3 ps at most (scan_out[0], 0.13 pF of
+# net) at both corners, against a bound of 10 ps.
+set model_bound 0.010
+
 proc model_constraints {file mean} {
     set stream [open [require $file]]
     set text [string map [list "\\\n" " "] [read $stream]]
@@ -261,28 +268,37 @@ proc check_model {corner} {
     lappend lines [format "%-18s %9s %9s %9s %9s %9s %9s %9s %9s" port "block" "model" "block" "model" "block" "model" "block" "model"]
     lappend lines [format "%-18s %19s %19s %19s %19s" "" "setup, derated" "hold, derated" "setup, nominal" "hold, nominal"]
     set worst 0.0
+    set worst_path ""
     dict for {name figures} $block {
         lassign $figures setup hold nominal_setup nominal_hold
         lassign [dict get $model $name] model_setup model_hold model_nominal_setup model_nominal_hold
         lappend lines [format "%-18s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $name \
             $setup $model_setup $hold $model_hold $nominal_setup $model_nominal_setup $nominal_hold $model_nominal_hold]
-        foreach one [list [expr {$model_nominal_setup - $nominal_setup}] [expr {$model_nominal_hold - $nominal_hold}]] {
-            set worst [expr {max($worst, abs($one))}]
+        if {"NaN" in [dict get $model $name]} {
+            continue
+        }
+        foreach {kind one} [list setup [expr {$model_nominal_setup - $nominal_setup}] hold [expr {$model_nominal_hold - $nominal_hold}]] {
+            if {abs($one) >= $worst} {
+                set worst [expr {abs($one)}]
+                set worst_path "$name $kind"
+            }
         }
     }
-    lappend lines [format "largest nominal difference %.3f ns" $worst]
+    lappend lines [format "largest nominal difference %.3f ns (%s)" $worst $worst_path]
+
     # The model's arcs leave out the derates, so only the nominal figures
-    # should agree. A larger difference is reported, not stopped on: the
-    # model has one insertion delay for all registers, while each port path
-    # of the block has its own register's clock arrival.
-    if {$worst > 0.010} {
-        lappend lines "MODEL DIFFERS: nominal port slack differs from the block's by more than 0.010 ns"
+    # must agree.
+    if {$worst > $::model_bound} {
+        lappend lines [format "MODEL DIFFERS: nominal port slack differs from the block's by %.3f ns at %s, more than %.3f ns" \
+            $worst $worst_path $::model_bound]
     }
     puts [join $lines "\n"]
-    set stream [open $::views/check/${::design}_$corner.model.txt w]
+    set stream [open $::views/check/[file rootname [file tail $library_file]].model.txt w]
     puts $stream [join $lines "\n"]
     close $stream
-
+    if {$worst > $::model_bound} {
+        fault [format "model %s differs from the block by %.3f ns at %s" [file tail $library_file] $worst $worst_path]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -20,19 +20,31 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $build_dir/6_final.odb
 set renamed [plain_names]
 
+# The port delays count from the register nearest the mean clock arrival,
+# which is picked while the SDC is read, so the extraction comes first, as in
+# sign-off. Read after the SDC, the pick lay 22 ps before the mean at both
+# corners of release 1.0.
+read_signoff_spef $corner $spef
+
 # The SDC's driving cells are skipped while it is read, because
 # write_timing_model would count the clock port's driver into every arc. The
-# chip level gives its own drivers.
+# chip level gives its own drivers. Its port loads are held back until the
+# model is written, because the model's output arcs would count them twice
+# (0.028 ns at the slow corner on m_axis_tdata[0]).
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load sdc_set_load
+set port_loads {}
+proc set_load {args} { lappend ::port_loads $args }
 
 set ::clock_tree_built 1
 read_sdc flow/constraints/pts_func.sdc
 
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+rename set_load {}
+rename sdc_set_load set_load
 
-read_signoff_spef $corner $spef
 set_clock_latency -source 0 [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -59,6 +71,15 @@ close $stream
 # Timing model
 # ------------------------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Port loads
+# The extraction is read again after the loads are set, because a net keeps
+# the load that its parasitics were reduced with, and a later set_load
+# changes no delay.
+foreach load $port_loads {
+    set_load {*}$load
+}
+read_signoff_spef $corner $spef
 
 # ------------------------------------------------------------------------------
 # Port paths for the model comparison
