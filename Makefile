@@ -348,11 +348,12 @@ include tests/checks.mk
 OWN_CHECKS   ?= check-floorplan project-checks
 SIGNOFF_ARGS ?=
 
-# The own checks read the routed netlist, and the claim-loop report reads
-# sign-off's extraction of each corner, which the run above leaves in its
-# parasitics folder.
+# The own checks read the routed netlist, and the claim-loop and clock tree
+# reports read sign-off's extraction of each corner, which the run above
+# leaves in its parasitics folder.
 SIGNOFF_NETLISTS   = SCAN_NETLIST=$(BUILD)/6_final.v RESET_X_NETLIST=$(BUILD)/6_final.v \
-                     CLAIM_LOOP_SPEF=$(SIGNOFF_PARASITICS)/CORNER.spef
+                     CLAIM_LOOP_SPEF=$(SIGNOFF_PARASITICS)/CORNER.spef \
+                     CLOCK_TREE_SPEF=$(SIGNOFF_PARASITICS)/CORNER.spef
 
 .PHONY: signoff
 

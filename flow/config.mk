@@ -131,6 +131,16 @@ export HOLD_SLACK_MARGIN       = 0.03
 export CTS_SETUP_SLACK_MARGIN  = 0.4
 export BUFFER_CHAIN_LENGTH     = 4
 
+# Bounds of the clock tree report in ns, by corner, from the skew budget of
+# the plan (Table 7) and the release 1.1 tree (architecture plan, section 11).
+# A corner left out is reported without a bound. The macro offset is the
+# earlier mean arrival of a macro's capture and input registers less the
+# macro's own.
+export CLOCK_TREE_SPREAD       = slow 0.30  fast 0.15
+export CLOCK_TREE_INSERTION    = slow 2.00
+export CLOCK_TREE_MACRO_OFFSET = slow {0.20 0.40}
+export CLOCK_TREE_DUMMY_LOADS  = 0
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

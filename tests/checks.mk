@@ -3,10 +3,10 @@
 # ==============================================================================
 
 .PHONY: project-checks check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
-        check-current-density check-peak-lists
+        check-clock-tree check-current-density check-peak-lists
 
-project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-current-density \
-                check-peak-lists
+project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-clock-tree \
+                check-current-density check-peak-lists
 
 # ==============================================================================
 # Four-state reset simulation
@@ -129,6 +129,47 @@ check-claim-loop:
 	 else grep "could not be read" $(CLAIM_LOOP_BAD)_spef.log | cut -c1-160; fi
 	@if [ "$$(cat $(LOGS)/claim_loop.status)" != 0 ]; then \
 	    grep -h "^Error" $(foreach corner,$(CORNERS),$(LOGS)/claim_loop_$(corner).log); exit 1; fi
+
+# ==============================================================================
+# Clock tree report
+# ==============================================================================
+# CLOCK_TREE_ODB defaults to $(BUILD)/6_final.odb in the script. CLOCK_TREE_SPEF
+# names sign-off's extraction, with CORNER standing for sign-off's corner
+# name. Empty, it makes the script estimate parasitics from placement, or from
+# global route with CLOCK_TREE_ESTIMATE=global_routing, as after the tree and
+# after global route. The bounds are the CLOCK_TREE settings of
+# flow/config.mk. Each corner is timed in a session of its own, and the two
+# reports are joined in clock_tree.txt.
+CLOCK_TREE_SPEF    ?= $(SIGNOFF_PARASITICS)/CORNER.spef
+CLOCK_TREE          = CLOCK_TREE_SPEF='$(CLOCK_TREE_SPEF)' $(OPENROAD) flow/scripts/check_clock_tree.tcl
+CLOCK_TREE_REPORTS  = $(BUILD)/reports
+CLOCK_TREE_BAD      = $(LOGS)/clock_tree_bad
+CLOCK_TREE_BAD_CASE = tests/cases/bad_clock_tree_late_leaf.tcl
+
+check-clock-tree:
+	@mkdir -p $(LOGS) $(CLOCK_TREE_REPORTS)
+	@rm -f $(foreach corner,$(CORNERS),$(CLOCK_TREE_REPORTS)/clock_tree_$(corner).txt)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	    echo "check-clock-tree: corner $$corner"; \
+	    CLOCK_TREE_CORNER=$$corner $(CLOCK_TREE) > $(LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    test -f $(CLOCK_TREE_REPORTS)/clock_tree_$$corner.txt || { grep -v '^\[INFO' $(LOGS)/clock_tree_$$corner.log | tail -20; exit 1; }; \
+	    grep "^PASS\|^FAIL\|^clock tree report" $(LOGS)/clock_tree_$$corner.log; \
+	done; \
+	cat $(foreach corner,$(CORNERS),$(CLOCK_TREE_REPORTS)/clock_tree_$(corner).txt) > $(CLOCK_TREE_REPORTS)/clock_tree.txt; \
+	echo $$status > $(LOGS)/clock_tree.status
+	@echo "check-clock-tree: the earliest leaf buffer made 0.5 ns later than the latest register must fail"
+	@if CLOCK_TREE_CORNER=$(firstword $(CORNERS)) CLOCK_TREE_CASE=$(CLOCK_TREE_BAD_CASE) \
+	    CLOCK_TREE_REPORT=$(CLOCK_TREE_BAD).txt $(CLOCK_TREE) > $(CLOCK_TREE_BAD).log 2>&1; then \
+	    cat $(CLOCK_TREE_BAD).log; echo "check-clock-tree passed a slowed leaf"; exit 1; \
+	 fi; \
+	 leaf=$$(sed -n 's/^case: leaf \([^ ]*\) slowed by .*/\1/p' $(CLOCK_TREE_BAD).log); \
+	 if [ -z "$$leaf" ] || ! grep "^FAIL $(firstword $(CORNERS)) spread of all registers" $(CLOCK_TREE_BAD).log | \
+	        grep -qF "behind $$leaf)"; then \
+	    grep -v '^\[INFO' $(CLOCK_TREE_BAD).log | tail -30; echo "check-clock-tree failed for another reason"; exit 1; \
+	 else grep "^case: \|^FAIL $(firstword $(CORNERS)) spread of all" $(CLOCK_TREE_BAD).log | cut -c1-200; fi
+	@if [ "$$(cat $(LOGS)/clock_tree.status)" != 0 ]; then \
+	    echo "check-clock-tree: bounds failed, see $(CLOCK_TREE_REPORTS)/clock_tree.txt"; exit 1; fi
 
 # ==============================================================================
 # DC current density

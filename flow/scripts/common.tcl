@@ -71,10 +71,13 @@ set rc_corner_factors {
 
 # The platform's per-layer and wire values are scaled for each corner, so
 # that the estimates after the tree and after global route see the RC that
-# sign-off extracts.
-proc set_corner_rc {} {
+# sign-off extracts. A session with fewer corners names its own.
+proc set_corner_rc {{corners {}}} {
     set platform_rc [split [exec cat $::env(PLATFORM_DIR)/setRC.tcl] "\n"]
     foreach {corner factors} $::rc_corner_factors {
+        if {[llength $corners] && $corner ni $corners} {
+            continue
+        }
         foreach line $platform_rc {
             if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
                 continue
