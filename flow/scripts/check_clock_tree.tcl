@@ -4,7 +4,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/signoff_parasitics.tcl
-source flow/scripts/clock_tree.tcl
+source flow/scripts/clock_report.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree.tcl  Clock tree figures, bounds and report
+# clock_report.tcl  Clock tree figures, bounds and report
 # ==============================================================================
 # A stage may source this file and call clock_tree::report in its own session
 # on estimated parasitics. On the release tree, a session with both corners
