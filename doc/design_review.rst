@@ -464,7 +464,60 @@ survivors.
        the mutant, seed 1 with an extra status word and seed 2 with one
        missing, ahead of the first point.
 
-6 Found sound
+6 Clock tree and power change, release 1.1
+==========================================
+
+Release 1.1 rebuilds the clock tree of the frozen RTL for power, with sized
+buffers by level, no dummy loads, a buffer behind each clock gate and the
+macros clocked early (PTS architecture plan, section 11, and PTS plan, sections
+5.3, 7.1 and 7.2). The change was reviewed against the requirements and the
+architecture plan, with the kit's Liberty figures for the clock pins, the
+buffers, the clock gate and the SRAM macro. The tree trials are runs K1, K2 and
+on, and the release run is Release 1.1. Table 7 gives the two findings of that
+review with the runs that cover each.
+
+.. list-table:: Table 7. Clock tree and power findings
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - C1
+     - The architecture plan set each macro's clock 0.3 ns ahead of its capture
+       registers. The hold checks on the macro's address, data and control pins
+       are against the registers that drive them, which the skew budget lets
+       lie 0.30 ns either way of the capture registers. If they sit 0.30 ns
+       early, the macro clock meets them at the same time, and the hold repair
+       stays as in release 1.0, where 1,151 delay cells stood on the 600 macro
+       input pins.
+     - Minor
+     - The offset is taken against the earlier of the mean arrival of the
+       macro's capture registers and that of the registers that drive its
+       inputs, and is reported as a figure at the slow and fast corners
+       (PTS architecture plan, section 11, and PTS plan, section 5.3).
+     - Runs K1 and Release 1.1: the clock report gives the macro offset
+       against both groups at the slow and fast corners after the tree, at
+       global route and at sign-off (FILL ns slow and FILL ns fast at
+       sign-off), and FILL delay cells stand on the macro inputs, against
+       1,151 in release 1.0.
+   * - C2
+     - The architecture plan's account of the release 1.0 worst path (DOUT
+       driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67
+       times its 64 fF limit, which would fail the electrical check and put the
+       1.0 sign-off in doubt.
+     - Not a fault
+     - The release run's timing report gives 7.7 fF on A_DOUT[16]. The
+       107.5 fF is on the output of the nand2_1 that DOUT drives. Sign-off's
+       electrical check passed on every net, and the 1.0 verdict stands. The
+       architecture plan's wording was corrected, and the PTS plan gives both
+       loads (section 7.1).
+     - Runs K1 and Release 1.1: the largest load on any macro DOUT net, as a
+       figure in the clock and placement records (FILL fF).
+
+7 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the

@@ -279,7 +279,7 @@ level pts). The items below are open at this release; none of them is a check
 of that run.
 
 * The owner of the range-FFT block has not accepted the pin order.
-* The clock skew budget of the plan (clocking) is not met: register arrivals
+* The clock skew budget of the plan (section 5.4) is not met: register arrivals
   spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner,
   against 0.30 and 0.15 ns. Setup and hold are met at every corner with this
   spread; the chip sees only the insertion delay of section 4.

@@ -341,6 +341,9 @@ specified in section 8 of the interface specification.
 5 Clocks and test
 =================
 
+5.1 Modes
+---------
+
 core_clk is the only clock, and there is no clock-domain crossing. Table 5 gives
 the two modes.
 
@@ -365,6 +368,9 @@ Timing is closed at the slow corner (slow_1p08V_125C) with 5% derates, a setup
 uncertainty of 225 ps and a hold uncertainty of 50 ps. Hold is also checked at
 the fast corner.
 
+5.2 Clock gates
+---------------
+
 Table 6 lists the clock gates. Each is a pts_clock_gate around sg13g2_slgcp_1,
 with its test enable driven by scan_en.
 
@@ -388,11 +394,327 @@ with its test enable driven by scan_en.
      - 4
      - Lane active or reset
 
-The clock tree is built after placement with each gate moved to the centroid
-of its loads. The ungated registers and each gate's subtree are then delayed
-to the latest of their mean arrivals in steps of one sg13g2_buf_8. Clock
-nets keep the kit's fanout limit of 8, and the clock pins keep a slew of at
-most 150 ps at the typical corner.
+5.3 Clock tree
+--------------
+
+The clock tree is built after placement. It drives 11,189 register clock pins
+(11,121 sg13g2_sdfrbpq_1 and 68 sg13g2_sdfrbpq_2 in release 1.0), the 8 macro
+A_CLK pins and the CLK pins of the 13 clock gates. A register's CLK pin is
+2.94 fF at the typical corner and 2.75 fF at the slow corner, A_CLK is 3.8 fF
+and a gate's CLK 5.0 fF (typical). Every net of the tree drives at most 8 loads,
+the kit's fanout limit, which the constraints and the Liberty default apply to
+clock nets as well, and every clock pin sees a slew of at most 150 ps at the
+typical corner. The tree has no dummy load and no delay chain. Table 7 gives
+the domains and the number of clusters at each level.
+
+.. list-table:: Table 7. Clock domains and clusters
+   :header-rows: 1
+   :widths: 30 14 10 14 16 16
+
+   * - Domain
+     - Registers
+     - Macros
+     - Leaves
+     - Level 2
+     - Level 3
+   * - Ungated
+     - 7,319
+     - 0
+     - 915
+     - 115
+     - 15
+   * - CFAR datapath
+     - 1,970
+     - 0
+     - 247
+     - 31
+     - 4
+   * - Lane, each of 4
+     - 196
+     - 0
+     - 25
+     - 4
+     -
+   * - Spectrum buffer, each of 6
+     - 140
+     - 1
+     - 18
+     - 3
+     -
+   * - Peak-list buffer, each of 2
+     - 138
+     - 1
+     - 18
+     - 3
+     -
+   * - Total
+     - 11,189
+     - 8
+     - 1,406
+     - 186
+     - 19
+
+A leaf is a cluster of at most 8 registers of one domain, driven by an
+sg13g2_buf_4 at the cluster's centroid. The clusters come from recursive
+bisection of the registers' locations. Each cut runs across the longer side of
+the set, and each half holds a whole number of clusters, so a domain of n
+registers gives n/8 leaves, rounded up. Spread evenly over the 3.20 mm2 of core
+outside the macros, a register has 286 um2 and a leaf covers about 2,290 um2,
+a square of 48 um. A register cell is 63.5 um2, so where registers alone fill
+the rows at 58% utilisation, as in the claim tables and the CFAR's window, a
+register has 109 um2 and a leaf a square of 30 um. Bisection of the registers
+of the release 1.0 placement gives leaves of 64 to 66 um median half
+perimeter, with 100 um of wire from the centroid to the 8 clock pins at the
+median and 141 um at the 90th percentile (spanning tree, estimate).
+
+The estimates of this section take 0.2 fF/um of wire at the typical corner,
+scaled by 1.12 at the slow corner and 0.88 at the fast corner as sign-off scales
+its extraction, and add the Elmore delay of the wire to the farthest load of
+each net, with 2.49 ohm/um (the platform's clock wire) on levels 1 and 2 and
+0.68 ohm/um (Metal5) above them. The clock nets of release 1.0 came to
+0.164 fF/um at the typical corner (50.6 pF over 308 mm in the final DEF and the
+typical SPEF of the release run), so 0.2 fF/um is on the high side. Table 8
+gives the leaf stage from Liberty for the median leaf and a long one, with an
+input slew of 0.06 ns (typical) and 0.10 ns (slow).
+
+.. list-table:: Table 8. Leaf stage (estimate)
+   :header-rows: 1
+   :widths: 18 12 16 18 18 18
+
+   * - Driver
+     - Wire (um)
+     - Load, typical (fF)
+     - Slew, typical (ns)
+     - Slew, slow (ns)
+     - Delay, slow (ns)
+   * - sg13g2_buf_4
+     - 100
+     - 44
+     - 0.061
+     - 0.095
+     - 0.198
+   * - sg13g2_buf_4
+     - 200
+     - 64
+     - 0.079
+     - 0.127
+     - 0.225
+   * - sg13g2_buf_2
+     - 100
+     - 44
+     - 0.098
+     - 0.154
+     - 0.231
+   * - sg13g2_buf_2
+     - 200
+     - 64
+     - 0.138
+     - 0.223
+     - 0.277
+
+sg13g2_buf_2 would meet the 150 ps limit on leaves of up to about 200 um, which
+are 96% of them, and would save about 3.4 mW (estimate). It is 0.03 to 0.05 ns
+slower at the slow corner, and a mix of both drivers would add that to the
+skew, so every leaf uses sg13g2_buf_4. A cut can leave a cluster on both sides
+of a macro or a gap, and such a leaf is long. On the release 1.0 placement 51
+of the 1,406 leaves need more than 200 um of wire and 5 more than 400 um (up
+to 860 um), and a leaf of 400 um is about 0.08 ns later at the slow corner
+than one of 100 um.
+
+Above the leaves, clusters of at most 8 buffers of one domain are formed in the
+same way and driven by an sg13g2_buf_8 at their centroid. A buffer stands only
+at a cluster, never at a bare branch point, so every buffer drives at most 8
+loads. Each sg13g2_slgcp_1 is moved to the centroid of its sinks and drives one
+sg13g2_buf_8 beside it, which drives the top level of the subtree (3 or 4
+buffers, and the macro's A_CLK in a spectrum or peak-list buffer). The gate
+alone gave 0.387 ns of slew into 61 fF at the slow corner in release 1.0, on
+its worst setup path, so it drives nothing but its buffer.
+
+The tree is balanced by depth, the number of cell levels between a subtree's
+root and its registers. The 15 ungated level-3 buffers have depth 3, the gate of
+a lane or of a spectrum or peak-list buffer has depth 4 (two levels, the gate
+buffer and the gate), and the CFAR's gate depth 5. The trunk groups the roots of
+depth 3 into sg13g2_buf_16 clusters of at most 8, adds the roots of depth 4 to
+the loads of the next level, and so on up to one root, so every path from the
+root to a register passes six cells. From the root, sg13g2_buf_16 repeaters at
+most 400 um apart run to the core_clk pin on the south edge. Table 9 gives the
+levels with their wire and stage delays, estimated on the release 1.0
+placement. The wire of a net is the median over its level of the spanning tree
+from the driver to its loads, and a stage delay is the cell's delay from
+Liberty and the wire's delay to the farthest load. The root lands about
+1,200 um from the core_clk pin, which takes three repeaters.
+
+.. list-table:: Table 9. Levels of the tree (estimate)
+   :header-rows: 1
+   :widths: 10 24 8 22 16 20
+
+   * - Depth
+     - Cell
+     - Count
+     - Loads of each
+     - Wire of a net (um)
+     - Stage delay, slow / fast (ns)
+   * - 1
+     - sg13g2_buf_4, leaf
+     - 1,406
+     - Up to 8 registers
+     - 100
+     - 0.20 / 0.08
+   * - 2
+     - sg13g2_buf_8
+     - 186
+     - Up to 8 leaves
+     - 300
+     - 0.21 to 0.24 / 0.08 to 0.09
+   * - 3
+     - sg13g2_buf_8, ungated and CFAR
+     - 19
+     - Up to 8 level-2 buffers
+     - 860
+     - 0.34 to 0.37 / 0.13 to 0.14
+   * - 3 or 4
+     - sg13g2_buf_8, gate buffer
+     - 13
+     - 3 or 4 buffers, A_CLK
+     - 500 to 1,040
+     - 0.24 to 0.30 / 0.10 to 0.12
+   * - 4 or 5
+     - sg13g2_slgcp_1, gate
+     - 13
+     - Its gate buffer
+     - 20
+     - 0.23 to 0.26 / 0.09 to 0.10
+   * - 4
+     - sg13g2_buf_16, trunk
+     - 2
+     - 7 or 8 ungated level-3 buffers
+     - 2,500 to 2,800
+     - 0.48 / 0.21
+   * - 5
+     - sg13g2_buf_16, trunk
+     - 2
+     - 7, from the 2 depth-4 buffers and 12 gates
+     - 2,300 to 3,100
+     - 0.44 / 0.20
+   * - 6
+     - sg13g2_buf_16, root
+     - 1
+     - 2 depth-5 buffers and the CFAR gate
+     - 1,700
+     - 0.28 / 0.13
+   * - Repeater
+     - sg13g2_buf_16
+     - 3
+     - 1
+     - 400
+     - 0.16 to 0.17 / 0.07 to 0.09
+
+Table 10 adds the stages from the core_clk pin to the registers of each kind,
+without derate. The repeaters and the root take 0.78 ns of each path at the
+slow corner and 0.37 ns at the fast corner.
+
+.. list-table:: Table 10. Insertion delay (estimate)
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Registers
+     - Cells below the root
+     - Slow (ns)
+     - Fast (ns)
+   * - Ungated
+     - Trunk of depth 5 and 4, levels 3, 2 and 1
+     - 2.50
+     - 1.10
+   * - Lanes, spectrum and peak-list buffers
+     - Trunk of depth 5, gate, gate buffer, levels 2 and 1
+     - 2.14
+     - 0.93
+   * - CFAR datapath
+     - Gate, gate buffer, levels 3, 2 and 1
+     - 2.08
+     - 0.88
+
+By this estimate the insertion delay is up to 0.5 ns over its target of 2.0 ns
+at the slow corner, and the ungated registers arrive about 0.4 ns (slow) and
+0.2 ns (fast) after the gated ones, more than the skew budget of section 5.4.
+Equal depth does not give equal delay here, because a trunk sg13g2_buf_16 drives
+2.3 to 3.1 mm of wire (0.5 to 0.7 pF) and takes about 0.45 ns at the slow
+corner, while the gate and its buffer take about 0.25 ns each. At the
+0.164 fF/um of the release 1.0 clock nets the three paths take 2.27, 1.96 and
+1.93 ns at the slow corner. The tree stage report
+(build/pts/reports/cts_clock.txt) and the clock report
+(build/pts/reports/clock_tree.txt) give the measured insertion delay and the
+arrivals of each group.
+
+The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
+its capture clock do not share. Registers whose clocks part at the root pay
+0.13 to 0.17 ns, and registers under one level-2 buffer about 0.02 ns
+(estimate). The insertion delay target of 2.0 ns at the slow corner bounds that
+cost at 0.2 ns.
+
+Each macro's A_CLK is taken from the output net of its gate buffer, two levels
+above the registers of its buffer, so the macro is clocked earlier by a level-2
+and a leaf stage. From Table 9 that is about 0.41 ns at the slow corner, 0.25 ns
+at the typical corner and 0.16 ns at the fast corner (estimate), just above the
+window of the target, 0.3 ns early at the slow corner (0.2 to 0.4 ns). The
+offset is measured against the earlier of two mean arrivals, that of the macro's
+capture registers and that of the registers that drive its inputs. Both groups
+are leaves of the same subtree, so their means differ only by the spread of the
+leaves. The offset adds to the DOUT budget of section 7.1 and is taken off the
+hold repair of section 7.2. The clock report gives it against both groups at the
+slow and fast corners.
+
+Table 11 estimates the power of the clock network at the typical corner with
+every gate open, from the pin capacitances and internal energies in Liberty, the
+261 mm of wire that the bisection gives at 0.2 fF/um, and 1.2 V at 133 MHz,
+where each pF switched once a cycle takes 0.192 mW. Release 1.0 is estimated in
+the same way, with its routed clock wire and the cells of sign-off's power
+report of the release run. Sign-off's clock figure holds the tree's cells and
+the switching of the clock nets. The registers' own clock power counts as
+sequential power and does not change.
+
+.. list-table:: Table 11. Clock network power at the typical corner (estimate)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Tree cells
+     - 3,093 sg13g2_buf_16, 179 sg13g2_buf_8 and 675 inverters, with 950
+       dummy loads among them
+     - 1,406 sg13g2_buf_4, 218 sg13g2_buf_8 and 8 sg13g2_buf_16
+   * - Register clock pins
+     - 32.9 pF
+     - 32.9 pF
+   * - Inputs of the tree cells
+     - 58.2 pF
+     - 7.2 pF
+   * - Clock wire
+     - 50.6 pF (308 mm, routed)
+     - 52.2 pF (261 mm)
+   * - Switching
+     - 27.2 mW
+     - 17.7 mW
+   * - Internal power of the tree cells
+     - 61.1 mW
+     - 9.2 mW
+   * - Clock network
+     - 88.4 mW
+     - 26.9 mW
+
+For release 1.0 the estimate is 24% above sign-off's 71.0 mW on the workload
+(about 48.6 mW internal and 22.1 mW switching in the tree's cells), largely
+because the gated subtrees run for part of the workload only. The 26.9 mW of
+release 1.1 is therefore an upper estimate against the target of 40 mW. The
+saving lies in the inputs and the internal power of the tree cells. The wire
+stays near that of release 1.0, since the leaves carry 158 of its 261 mm. With
+the 63.8 mW outside the clock network in release 1.0 (134.8 less 71.0 mW), the
+block would come to about 91 mW against the target of 105 mW. Sign-off's
+clock_power_mw and power_mw on the locked workload give the measured figures.
+
+5.4 Clock skew budget
+---------------------
 
 Both uncertainties stay in full once the clock is propagated, so the skew of
 the tree is paid from path slack and not from the uncertainty. Setup is bound
@@ -403,10 +725,10 @@ corner are about half of those at the slow corner, which gives 0.15 ns there.
 Every picosecond of that beyond the 50 ps of hold uncertainty on a short path
 between neighbouring flip-flops costs hold repair. The port registers are held
 to half of the sign-off bound for a block with macros (500 ps from the mean
-arrival). Table 7 gives the budget, measured as the spread of the arrivals at
+arrival). Table 12 gives the budget, measured as the spread of the arrivals at
 the register clock pins, midway between early and late.
 
-.. list-table:: Table 7. Clock skew budget
+.. list-table:: Table 12. Clock skew budget
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -419,15 +741,10 @@ the register clock pins, midway between early and late.
      - 0.15 ns
      - max - min, and max - min within 0.25 ns of the mean
 
-The budget is not met. Run T11 measured a spread of 0.505 ns at the slow
-corner and 0.212 ns at the fast corner (make views, sign-off's extraction).
-The tree balances the means of the ungated registers and of each gate's
-subtree, but not the registers within a group: the ungated registers alone
-spread by 0.415 ns after the tree. Setup and hold are met at every corner
-with this spread, because the repair after the tree, after global route and
-in the ECO stage times the propagated clock, so the skew was paid from path
-slack and by hold buffers. Run T12 delayed the early leaves of the tree
-and was not taken (0.368 ns at the tree stage). The budget stays open.
+The record of each release run gives the measured spread.
+
+5.5 Scan
+--------
 
 Every flip-flop is a scan flip-flop. The kit has no flip-flop without a reset pin,
 and the reset is synchronous, so RESET_B is tied high on all of them. The flops
@@ -444,10 +761,10 @@ ones. A_DLY is tied high, as the kit's datasheet recommends.
 6.1 Throughput
 --------------
 
-Table 8 compares the work of each unit for one pixel with the 768 cycles that a
+Table 13 compares the work of each unit for one pixel with the 768 cycles that a
 pixel takes to arrive.
 
-.. list-table:: Table 8. Work per pixel in cycles
+.. list-table:: Table 13. Work per pixel in cycles
    :header-rows: 1
    :widths: 22 34 11 11 22
 
@@ -491,7 +808,7 @@ D = 24.
 6.2 Latency
 -----------
 
-Table 9 gives the latency budget of pixel p, counted from the edge that accepts
+Table 14 gives the latency budget of pixel p, counted from the edge that accepts
 its last beat (cycle 0). The worst case for the writer is a constant segment that
 ends with D peaks in its last D/2 beats, detected two a cycle and written one a
 cycle. These peaks lie on alternate bins, where the mean of the reference cells is
@@ -500,7 +817,7 @@ about half the peak height, and they pass the CFAR only with CFAR_SCALE below 2.
 reading a beat to handing its peaks to the writer, the scoring pipeline 12 cycles
 and the acceptance 4 cycles beyond its D table reads.
 
-.. list-table:: Table 9. Latency from the last input beat
+.. list-table:: Table 14. Latency from the last input beat
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -561,10 +878,11 @@ of the next pixel. No word is lost.
 ---------------
 
 A macro's DOUT is valid 5.15 to 5.46 ns after its clock at the slow corner
-(1.85 to 1.98 ns at the fast corner). Table 10 shows what is left for the wire to
-the capture flip-flop.
+(1.85 to 1.98 ns at the fast corner). Table 15 shows what is left for the path
+to the capture flip-flop, first with the macro clocked with its capture
+registers and then with the early macro clock of section 5.3.
 
-.. list-table:: Table 10. DOUT budget at the slow corner
+.. list-table:: Table 15. DOUT budget at the slow corner
    :header-rows: 1
    :widths: 70 30
 
@@ -578,37 +896,62 @@ the capture flip-flop.
      - -5.733
    * - Setup of the capture flip-flop (sg13g2_sdfrbpq_1)
      - -0.32
-   * - Left for the DOUT wire and clock skew
+   * - Left for the capture gate, the wires and clock skew
      - 1.22
+   * - Macro clock ahead of its registers (target of section 5.3)
+     - +0.30
+   * - Left with the early macro clock
+     - 1.52
 
-DOUT therefore goes straight to a capture flip-flop beside its pin, with no logic
-between them, and the capture register is behind the same clock gate as its
-macro. With the input register, the macro access and the capture register, read
-data is valid three cycles after the read request.
+The capture register loads DOUT while capture_pending is set and zero otherwise,
+so that read_data is zero outside its valid cycle. Each DOUT bit therefore
+passes one AND with capture_pending before its flip-flop (an sg13g2_nand2_1 and
+an sg13g2_inv_1 in release 1.0). The AND and the flip-flop stand beside the DOUT
+pin, whose limit is 64 fF, and the capture register is behind the same clock
+gate as its macro. In release 1.0 the worst setup path at the slow corner was
+such a read (+0.052 ns). A_DOUT[16] carried 7.7 fF, the nand2_1 that it drives
+carried 107.5 fF, nearly all of it wire, to a capture flip-flop that did not
+stand beside the pin, and the macro's clock came 0.27 ns after the capture
+register's. With the offset estimated in section 5.3 (about 0.41 ns at the slow
+corner, of which the derate takes 0.02 ns) about 1.6 ns are left. DOUT changes
+no earlier than 1.85 ns after the macro clock at the fast corner, so the early
+clock leaves the hold of the capture registers with a wide margin. With the
+input register, the macro access and the capture register, read data is valid
+three cycles after the read request.
 
 7.2 Macro inputs
 ----------------
 
 The setup requirement of a macro input is negative at the slow corner, so the
-input registers beside the macro have nearly the whole cycle. The hold
-requirement is the larger constraint. At the slow corner it is up to 0.85 ns on
-address and control pins and 1.05 ns on DIN, against about 0.27 ns clock to Q of
-the driving flip-flop. Hold repair must add about 0.6 ns on each address and
-control pin and about 0.8 ns on each DIN pin, which is one sg13g2_dlygate4sd3_1
-(0.54 to 0.66 ns at the slow corner) on most of them. That is about 600 delay
-cells (0.01 mm2) over the eight macros, placed beside the macro pins. At the fast
-corner the requirements are only 0.34 and 0.41 ns, so the slow corner sets the
-repair here.
+input registers beside the macro have nearly the whole cycle, less the offset
+of the early macro clock. The hold requirement is the larger constraint. At the
+slow corner it is up to 0.85 ns on address and control pins and 1.05 ns on DIN,
+against about 0.27 ns clock to Q of the driving flip-flop, which leaves about
+0.6 and 0.8 ns to hold repair, and more once the 5% derate and the 0.05 ns hold
+uncertainty are added. One sg13g2_dlygate4sd3_1 gives 0.54 to 0.66 ns at the
+slow corner, so release 1.0, whose macro clocks came after their registers,
+needed two on nearly every pin. Its hold repair placed 1,151 of them on the 600
+macro input pins (address, DIN, A_MEN, A_WEN and A_REN), counted in the final
+DEF of the release run.
+
+The early macro clock of section 5.3 comes ahead of the registers that drive
+the macro's inputs, and the offset is taken off the hold requirement. At the
+target of 0.3 ns about 0.35 ns is left on each address and control pin and
+0.55 ns on each DIN pin, uncertainty included, which one delay cell covers on
+most pins, about 600 cells over the eight macros, placed beside the macro pins.
+At the fast corner the requirements are only 0.34 and 0.41 ns and the offset
+about 0.16 ns, so the slow corner still sets the repair. The record of each
+release gives the count of delay cells on the macro inputs.
 
 7.3 Claim loop
 --------------
 
 The claim loop runs from the select and score registers and each table entry
-through that entry's own compare and write enable back into the entry. Table 11
+through that entry's own compare and write enable back into the entry. Table 16
 gives the worst claim-loop path of run P8 at the slow corner, with placement
 parasitics and ideal clocks.
 
-.. list-table:: Table 11. Claim loop in run P8
+.. list-table:: Table 16. Claim loop in run P8
    :header-rows: 1
    :widths: 70 30
 
@@ -665,9 +1008,9 @@ of 33,000 cells is meant. Before synthesis, each unit of D was expected to add
 about 190 flip-flops (87 claim bits, 60 register-file bits and one 46-bit FIFO
 entry) and about 600 cells with their multiplexers and comparators, which put
 33,000 cells near D = 27. D was then set from the first synthesis, whose counts
-Table 12 gives.
+Table 17 gives.
 
-.. list-table:: Table 12. First synthesis by depth
+.. list-table:: Table 17. First synthesis by depth
    :header-rows: 1
    :widths: 10 18 18 18 36
 
@@ -704,12 +1047,12 @@ placement. Tie cells are counted apart from the 33,000 but take area.
 
 The floorplan stage derives the outline at D = 24 from the cell area before
 placement, with the scan flip-flops and tie cells that the flow adds, at 52%
-starting utilisation and an aspect ratio of 1.4 to 1. Table 13 gives the result
+starting utilisation and an aspect ratio of 1.4 to 1. Table 18 gives the result
 for the frozen RTL (commit 65aff37, 68,251 logic cells), taken from the
 floorplan report of run P8 (commit 3ce72dd). The macro size comes from the
 kit's datasheet, 784.48 by 118.78 um each.
 
-.. list-table:: Table 13. Area and outline of the frozen RTL at D = 24
+.. list-table:: Table 18. Area and outline of the frozen RTL at D = 24
    :header-rows: 1
    :widths: 60 40
 

@@ -53,7 +53,7 @@ flow are those of v1.0.
 | Flow against sign-off | within a few ps | setup +0.052 against +0.0522 ns, hold +0.001 against +0.0015 ns | release run (runs/release_1.0/eco_figures.txt), run T11 (runs/route_t11.rst, Table 3) |
 | Clock pin slew, typical corner | 150 ps at most | 84.8 ps (sign-off's clock slew figure) | sign-off, release run |
 | Fanout, slew, capacitance, port buffers | no miss | none | sign-off, release run |
-| Clock skew budget (doc/plan.rst, clocking) | 0.30 ns slow, 0.15 ns fast | 0.505 ns slow, 0.212 ns fast (not met) | make views, release run |
+| Clock skew budget (doc/plan.rst, section 5.4) | 0.30 ns slow, 0.15 ns fast | 0.505 ns slow, 0.212 ns fast (not met) | make views, release run |
 | Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | sign-off, release run |
 | Static IR drop | 3% per rail | 0.26% (3.1 mV), estimate with ideal sources at assumed TopMetal2 straps | sign-off, release run |
 | RTL equal to netlist (rtl check) | proved | 7 of 7 items, 103 of 36,025 compare points on random cycles only | sign-off, release run |
@@ -82,14 +82,14 @@ bad input.
 
 Open:
 
-- The clock skew budget of doc/plan.rst is not met: the register arrivals
-  spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner
-  (budget 0.30 and 0.15 ns). The ungated registers' own subtree spreads by
-  0.415 ns and the CFAR's by 0.468 ns after the tree; the tree balances the
-  groups' means, not the registers within a group. Setup and hold are met
-  at every corner with this spread. A trial with a delay buffer ahead of
-  every early leaf (run T12, runs/skew_t12.rst) brought the tree stage's
-  slow spread from 0.432 to 0.368 ns only, and was not taken.
+- The clock skew budget of doc/plan.rst (section 5.4) is not met: the
+  register arrivals spread by 0.505 ns at the slow corner and 0.212 ns at
+  the fast corner (budget 0.30 and 0.15 ns). The ungated registers' own
+  subtree spreads by 0.415 ns and the CFAR's by 0.468 ns after the tree; the
+  tree balances the groups' means, not the registers within a group. Setup
+  and hold are met at every corner with this spread. A trial with a delay
+  buffer ahead of every early leaf (run T12, runs/skew_t12.rst) brought the
+  tree stage's slow spread from 0.432 to 0.368 ns only, and was not taken.
 - The Liberty models of `make views` agree with the block's own port timing
   within 0.023 ns nominal (slow) and 0.022 ns (fast), not within the 0.010 ns
   that make check-views asks: the model has one insertion delay for all
