@@ -54,6 +54,19 @@ text   = ["default: begin"]
 reason = "the association state has seven codes in three bits, and no input leads to the eighth"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# Power of the workload at the typical corner, the clock network and the
+# whole block (doc/plan.rst, section 5.3)
+[[goal]]
+figure = "clock_power_mw"
+max    = 40
+
+[[goal]]
+figure = "power_mw"
+max    = 105
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 # The chip feeds the block's TopMetal1 stripes from its own TopMetal2 straps,
