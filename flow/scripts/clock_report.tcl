@@ -268,6 +268,28 @@ proc clock_tree::registers_of {pins direction registers} {
     return [dict keys $found]
 }
 
+# Buffers and delay cells in series ahead of a pin, which is how hold repair
+# lengthens a short path into a macro input
+proc clock_tree::cells_ahead {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend found [[$inst getMaster] getName]
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return $found
+}
+
 proc clock_tree::macro_figures {macro clock_nets registers arrivals scene} {
     variable data_out
     set outputs {}
@@ -300,8 +322,21 @@ proc clock_tree::macro_figures {macro clock_nets registers arrivals scene} {
         }
     }
 
+    set delay_cells 0
+    set buffers     0
+    foreach iterm $inputs {
+        foreach master [cells_ahead $iterm] {
+            if {[string match *dlygate* $master]} {
+                incr delay_cells
+            } else {
+                incr buffers
+            }
+        }
+    }
+
     set figures [dict create outputs [llength $outputs] inputs [llength $inputs] \
-                     capture [llength $capture] driving [llength $driving] load $load load_pin $load_pin]
+                     capture [llength $capture] driving [llength $driving] load $load load_pin $load_pin \
+                     delay_cells $delay_cells buffers $buffers]
     foreach key {capture driving} {
         set group [set $key]
         if {[llength $group]} {
@@ -457,6 +492,23 @@ proc clock_tree::report {scene file header routed} {
             [dict get $figure capture] $capture_mean [dict get $figure driving] $driving_mean \
             $offset [dict get $figure load] [dict get $figure load_pin]]
     }
+    lappend lines ""
+
+    # cells ahead of the macro inputs
+    lappend lines "Buffers and delay cells in series ahead of the macros' inputs."
+    lappend lines ""
+    lappend lines [format "%-6s %-34s %7s %12s %8s" corner macro inputs "delay cells" buffers]
+    set total_delay 0
+    set total_buffers 0
+    foreach item [lsort -index 0 $macro_pins] {
+        lassign $item name iterm
+        set figure [macro_figures [$iterm getInst] $clock_nets $registers $arrivals $scene]
+        lappend lines [format "%-6s %-34s %7d %12d %8d" $scene $name [dict get $figure inputs] \
+            [dict get $figure delay_cells] [dict get $figure buffers]]
+        incr total_delay   [dict get $figure delay_cells]
+        incr total_buffers [dict get $figure buffers]
+    }
+    lappend lines [format "%-6s %-34s %7s %12d %8d" $scene "all macros" "" $total_delay $total_buffers]
     lappend lines ""
 
     # inventory
