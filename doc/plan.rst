@@ -397,85 +397,90 @@ with its test enable driven by scan_en.
 5.3 Clock tree
 --------------
 
-The clock tree is built after placement. It drives 11,189 register clock pins
-(11,121 sg13g2_sdfrbpq_1 and 68 sg13g2_sdfrbpq_2 in release 1.0), the 8 macro
-A_CLK pins and the CLK pins of the 13 clock gates. A register's CLK pin is
-2.94 fF at the typical corner and 2.75 fF at the slow corner, A_CLK is 3.8 fF
-and a gate's CLK 5.0 fF (typical). Every net of the tree drives at most 8 loads,
-the kit's fanout limit, which the constraints and the Liberty default apply to
-clock nets as well, and every clock pin sees a slew of at most 150 ps at the
-typical corner. The tree has no dummy load and no delay chain. Table 7 gives
-the domains and the number of clusters at each level.
+The clock tree is built after placement, level by level from the registers up.
+It drives 11,189 register clock pins (11,121 sg13g2_sdfrbpq_1 and 68
+sg13g2_sdfrbpq_2 in release 1.0), the 8 macro A_CLK pins and the CLK pins of the
+13 clock gates. A register's CLK pin is 2.94 fF at the typical corner and
+2.75 fF at the slow corner, A_CLK is 3.8 fF and a gate's CLK 5.0 fF (typical).
+Every net of the tree drives at most 8 loads, the kit's fanout limit, which the
+constraints and the Liberty default apply to clock nets as well, and every clock
+pin sees a slew of at most 150 ps at the typical corner. The tree has no dummy
+load and no delay chain. Table 7 gives the clock domains, the clusters that
+bisection alone makes of them and the depth at which each joins the trunk.
 
 .. list-table:: Table 7. Clock domains and clusters
    :header-rows: 1
-   :widths: 30 14 10 14 16 16
+   :widths: 28 12 9 11 11 11 18
 
    * - Domain
      - Registers
      - Macros
      - Leaves
-     - Level 2
-     - Level 3
+     - Depth 2
+     - Depth 3
+     - Joins the trunk
    * - Ungated
      - 7,319
      - 0
      - 915
      - 115
      - 15
+     - 15 buffers at depth 3
    * - CFAR datapath
      - 1,970
      - 0
      - 247
      - 31
      - 4
+     - Gate at depth 4
    * - Lane, each of 4
      - 196
      - 0
      - 25
      - 4
      -
+     - Gate at depth 3
    * - Spectrum buffer, each of 6
      - 140
      - 1
      - 18
      - 3
      -
+     - Gate at depth 3
    * - Peak-list buffer, each of 2
      - 138
      - 1
      - 18
      - 3
      -
+     - Gate at depth 3
    * - Total
      - 11,189
      - 8
      - 1,406
      - 186
      - 19
+     -
 
 A leaf is a cluster of at most 8 registers of one domain, driven by an
-sg13g2_buf_4 at the cluster's centroid. The clusters come from recursive
-bisection of the registers' locations. Each cut runs across the longer side of
-the set, and each half holds a whole number of clusters, so a domain of n
-registers gives n/8 leaves, rounded up. Spread evenly over the 3.20 mm2 of core
-outside the macros, a register has 286 um2 and a leaf covers about 2,290 um2,
-a square of 48 um. A register cell is 63.5 um2, so where registers alone fill
-the rows at 58% utilisation, as in the claim tables and the CFAR's window, a
-register has 109 um2 and a leaf a square of 30 um. Bisection of the registers
-of the release 1.0 placement gives leaves of 64 to 66 um median half
-perimeter, with 100 um of wire from the centroid to the 8 clock pins at the
-median and 141 um at the 90th percentile (spanning tree, estimate).
+sg13g2_buf_4. The clusters come from recursive bisection of the registers'
+locations. Each cut runs across the longer side of the set, and each half holds
+a whole number of clusters, so a domain of n registers gives at least n/8
+leaves, rounded up. A cluster whose half perimeter exceeds 200 um is cut again,
+so that scattered registers do not share a leaf. Without that cut, bisection of
+the release 1.0 placement left 51 of the 1,406 leaves with more than 200 um of
+wire and 5 with more than 400 um (up to 860 um). With it, the tree trials built
+1,458 leaves.
 
 The estimates of this section take 0.2 fF/um of wire at the typical corner,
 scaled by 1.12 at the slow corner and 0.88 at the fast corner as sign-off scales
-its extraction, and add the Elmore delay of the wire to the farthest load of
-each net, with 2.49 ohm/um (the platform's clock wire) on levels 1 and 2 and
-0.68 ohm/um (Metal5) above them. The clock nets of release 1.0 came to
+its extraction, and add the Elmore delay of the wire to the farthest load at
+2.49 ohm/um (the platform's clock wire). The clock nets of release 1.0 came to
 0.164 fF/um at the typical corner (50.6 pF over 308 mm in the final DEF and the
 typical SPEF of the release run), so 0.2 fF/um is on the high side. Table 8
-gives the leaf stage from Liberty for the median leaf and a long one, with an
-input slew of 0.06 ns (typical) and 0.10 ns (slow).
+gives the leaf stage from Liberty for the median leaf of the release 1.0
+placement (100 um of wire from the driver to its 8 clock pins) and a long one,
+with an input slew of 0.06 ns (typical) and 0.10 ns (slow).
 
 .. list-table:: Table 8. Leaf stage (estimate)
    :header-rows: 1
@@ -512,168 +517,128 @@ input slew of 0.06 ns (typical) and 0.10 ns (slow).
      - 0.223
      - 0.277
 
-sg13g2_buf_2 would meet the 150 ps limit on leaves of up to about 200 um, which
-are 96% of them, and would save about 3.4 mW (estimate). It is 0.03 to 0.05 ns
-slower at the slow corner, and a mix of both drivers would add that to the
-skew, so every leaf uses sg13g2_buf_4. A cut can leave a cluster on both sides
-of a macro or a gap, and such a leaf is long. On the release 1.0 placement 51
-of the 1,406 leaves need more than 200 um of wire and 5 more than 400 um (up
-to 860 um), and a leaf of 400 um is about 0.08 ns later at the slow corner
-than one of 100 um.
+sg13g2_buf_2 meets the slew limit on leaves of up to about 200 um of wire and is
+0.03 to 0.05 ns slower than sg13g2_buf_4 at the slow corner. It is the step that
+balancing takes on an early leaf.
 
 Above the leaves, clusters of at most 8 buffers of one domain are formed in the
-same way and driven by an sg13g2_buf_8 at their centroid. A buffer stands only
-at a cluster, never at a bare branch point, so every buffer drives at most 8
-loads. Each sg13g2_slgcp_1 is moved to the centroid of its sinks and drives one
-sg13g2_buf_8 beside it, which drives the top level of the subtree (3 or 4
-buffers, and the macro's A_CLK in a spectrum or peak-list buffer). The gate
-alone gave 0.387 ns of slew into 61 fF at the slow corner in release 1.0, on
-its worst setup path, so it drives nothing but its buffer.
+same way, without a span limit. The two inner levels (depths 2 and 3) use
+sg13g2_buf_8, and a level above them would use sg13g2_buf_16. The ungated
+registers get three levels. A gated subtree gets as many levels as leave at
+most 8 buffers at its top, which is two for a lane, a spectrum buffer or a
+peak-list buffer and three for the CFAR datapath. A buffer stands only at a
+cluster, never at a bare branch point. Every buffer but the trunk's repeaters
+is placed in the middle of its loads' extent (the middle of their bounding box)
+and not at their centroid, which keeps the longest branch of each net short. A
+tree cell that a macro separates from most of its loads, or that stands in a
+macro's halo, is then moved to the row just outside the macro on its loads'
+side.
 
-The tree is balanced by depth, the number of cell levels between a subtree's
-root and its registers. The 15 ungated level-3 buffers have depth 3, the gate of
-a lane or of a spectrum or peak-list buffer has depth 4 (two levels, the gate
-buffer and the gate), and the CFAR's gate depth 5. The trunk groups the roots of
-depth 3 into sg13g2_buf_16 clusters of at most 8, adds the roots of depth 4 to
-the loads of the next level, and so on up to one root, so every path from the
-root to a register passes six cells. From the root, sg13g2_buf_16 repeaters at
-most 400 um apart run to the core_clk pin on the south edge. Table 9 gives the
-levels with their wire and stage delays, estimated on the release 1.0
-placement. The wire of a net is the median over its level of the spanning tree
-from the driver to its loads, and a stage delay is the cell's delay from
-Liberty and the wire's delay to the farthest load. The root lands about
-1,200 um from the core_clk pin, which takes three repeaters.
+Each sg13g2_slgcp_1 is moved to the centroid of its sinks before the tree is
+built. Once its subtree is built, one sg13g2_buf_8 is put after the gate to
+drive the top level of the subtree, and the gate is moved beside that buffer.
+In a spectrum or peak-list buffer the macro's A_CLK hangs on the output net of
+the gate buffer, two levels above the registers. The gate alone gave 0.387 ns
+of slew into 61 fF at the slow corner in release 1.0, on its worst setup path,
+so it drives nothing but its buffer.
 
-.. list-table:: Table 9. Levels of the tree (estimate)
+The subtrees join the trunk by depth, the number of levels between a subtree's
+root and its registers, in which a gate and its buffer count as one level. The
+ungated top buffers have depth 3, a lane, spectrum or peak-list gate has depth 3
+(two levels and the gate) and the CFAR gate depth 4. The trunk groups the 27
+roots of depth 3 into sg13g2_buf_16 clusters of at most 8 at depth 4, adds the
+CFAR gate to the loads of that depth, and so on up to one root. From the root,
+sg13g2_buf_16 repeaters at most 800 um apart run straight to the core_clk pin
+on the south edge. Table 9 gives the cells by depth.
+
+.. list-table:: Table 9. Cells of the tree by depth
    :header-rows: 1
-   :widths: 10 24 8 22 16 20
+   :widths: 12 48 40
 
    * - Depth
-     - Cell
-     - Count
+     - Cells
      - Loads of each
-     - Wire of a net (um)
-     - Stage delay, slow / fast (ns)
    * - 1
      - sg13g2_buf_4, leaf
-     - 1,406
-     - Up to 8 registers
-     - 100
-     - 0.20 / 0.08
+     - Up to 8 registers of one domain, within 200 um of half perimeter
    * - 2
      - sg13g2_buf_8
-     - 186
      - Up to 8 leaves
-     - 300
-     - 0.21 to 0.24 / 0.08 to 0.09
    * - 3
-     - sg13g2_buf_8, ungated and CFAR
-     - 19
-     - Up to 8 level-2 buffers
-     - 860
-     - 0.34 to 0.37 / 0.13 to 0.14
-   * - 3 or 4
-     - sg13g2_buf_8, gate buffer
-     - 13
-     - 3 or 4 buffers, A_CLK
-     - 500 to 1,040
-     - 0.24 to 0.30 / 0.10 to 0.12
-   * - 4 or 5
-     - sg13g2_slgcp_1, gate
-     - 13
-     - Its gate buffer
-     - 20
-     - 0.23 to 0.26 / 0.09 to 0.10
+     - sg13g2_buf_8, 15 ungated and 4 in the CFAR datapath
+     - Up to 8 depth-2 buffers
+   * - 3
+     - sg13g2_slgcp_1 and its sg13g2_buf_8, 12 gates of the lanes, spectrum
+       buffers and peak-list buffers
+     - The depth-2 buffers of its subtree, and the macro's A_CLK
    * - 4
-     - sg13g2_buf_16, trunk
-     - 2
-     - 7 or 8 ungated level-3 buffers
-     - 2,500 to 2,800
-     - 0.48 / 0.21
+     - sg13g2_buf_16, 4 trunk buffers
+     - Up to 8 of the 27 roots of depth 3
+   * - 4
+     - sg13g2_slgcp_1 and its sg13g2_buf_8, CFAR datapath
+     - The depth-3 buffers of its subtree
    * - 5
-     - sg13g2_buf_16, trunk
-     - 2
-     - 7, from the 2 depth-4 buffers and 12 gates
-     - 2,300 to 3,100
-     - 0.44 / 0.20
-   * - 6
      - sg13g2_buf_16, root
-     - 1
-     - 2 depth-5 buffers and the CFAR gate
-     - 1,700
-     - 0.28 / 0.13
-   * - Repeater
-     - sg13g2_buf_16
-     - 3
-     - 1
-     - 400
-     - 0.16 to 0.17 / 0.07 to 0.09
+     - The 4 trunk buffers and the CFAR gate
+   * - Repeaters
+     - sg13g2_buf_16, one in the trials
+     - The next repeater or the root
 
-Table 10 adds the stages from the core_clk pin to the registers of each kind,
-without derate. The repeaters and the root take 0.78 ns of each path at the
-slow corner and 0.37 ns at the fast corner.
+From the core_clk pin an ungated register's clock passes six cells and a gated
+register's seven, since a gate and its buffer are two cells at one depth. In
+the tree trials (runs K1 to K9, runs/tree_k.rst) the tree came to 7 levels from
+the port and held 1,458 sg13g2_buf_4, 225 sg13g2_buf_8 and 6 sg13g2_buf_16 as
+built.
 
-.. list-table:: Table 10. Insertion delay (estimate)
-   :header-rows: 1
-   :widths: 30 40 15 15
-
-   * - Registers
-     - Cells below the root
-     - Slow (ns)
-     - Fast (ns)
-   * - Ungated
-     - Trunk of depth 5 and 4, levels 3, 2 and 1
-     - 2.50
-     - 1.10
-   * - Lanes, spectrum and peak-list buffers
-     - Trunk of depth 5, gate, gate buffer, levels 2 and 1
-     - 2.14
-     - 0.93
-   * - CFAR datapath
-     - Gate, gate buffer, levels 3, 2 and 1
-     - 2.08
-     - 0.88
-
-By this estimate the insertion delay is up to 0.5 ns over its target of 2.0 ns
-at the slow corner, and the ungated registers arrive about 0.4 ns (slow) and
-0.2 ns (fast) after the gated ones, more than the skew budget of section 5.4.
-Equal depth does not give equal delay here, because a trunk sg13g2_buf_16 drives
-2.3 to 3.1 mm of wire (0.5 to 0.7 pF) and takes about 0.45 ns at the slow
-corner, while the gate and its buffer take about 0.25 ns each. At the
-0.164 fF/um of the release 1.0 clock nets the three paths take 2.27, 1.96 and
-1.93 ns at the slow corner. The tree stage report
-(build/pts/reports/cts_clock.txt) and the clock report
-(build/pts/reports/clock_tree.txt) give the measured insertion delay and the
-arrivals of each group.
+Equal depth does not give equal delay, because the wire spans of the nets differ
+from cluster to cluster. After the tree is built, the constraints are read again
+with the clock propagated, and the subtrees are balanced by sizing, level by
+level from the top. The lateness of a buffer is the mean offset of its registers
+from the mean arrival of all registers, taken at the slow and fast corners, each
+in parts of its corner's skew budget (0.30 and 0.15 ns, Table 11), and averaged
+over the two. A buffer later than 0.17 of the budget (0.05 ns at the slow
+corner) is made one size stronger, and one earlier than that one size weaker,
+but only where its net spans at most 300 um. A leaf may be sg13g2_buf_2,
+sg13g2_buf_4 or sg13g2_buf_8, and any other buffer sg13g2_buf_4, sg13g2_buf_8
+or sg13g2_buf_16. A change higher up moves many registers and is made first, so
+the leaves take up only what is left. The arrivals come from placement
+parasitics with the platform's clock wire RC at each corner, midway between
+early and late. The tree stage reports the arrivals of each group
+(build/pts/reports/cts_clock.txt) and the buffers resized at each level
+(build/pts/reports/cts_balance.txt).
 
 The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
-its capture clock do not share. Registers whose clocks part at the root pay
-0.13 to 0.17 ns, and registers under one level-2 buffer about 0.02 ns
-(estimate). The insertion delay target of 2.0 ns at the slow corner bounds that
-cost at 0.2 ns.
+its capture clock do not share. Registers under one depth-2 buffer pay about
+0.02 ns for the leaf stage that they do not share (Table 8, estimate). The
+insertion delay target of 2.0 ns at the slow corner bounds the cost of any pair
+at 0.2 ns.
 
-Each macro's A_CLK is taken from the output net of its gate buffer, two levels
-above the registers of its buffer, so the macro is clocked earlier by a level-2
-and a leaf stage. From Table 9 that is about 0.41 ns at the slow corner, 0.25 ns
-at the typical corner and 0.16 ns at the fast corner (estimate), just above the
-window of the target, 0.3 ns early at the slow corner (0.2 to 0.4 ns). The
-offset is measured against the earlier of two mean arrivals, that of the macro's
-capture registers and that of the registers that drive its inputs. Both groups
-are leaves of the same subtree, so their means differ only by the spread of the
-leaves. The offset adds to the DOUT budget of section 7.1 and is taken off the
-hold repair of section 7.2. The clock report gives it against both groups at the
-slow and fast corners.
+Each macro's A_CLK is taken from the output net of its gate buffer, so the macro
+is clocked earlier than its registers by a depth-2 stage and a leaf stage. With
+300 um of wire on a depth-2 net and 100 um on a leaf, the medians on the release
+1.0 placement, that is about 0.41 ns at the slow corner, 0.25 ns at the typical
+corner and 0.16 ns at the fast corner (estimate), just above the window of the
+target, 0.3 ns early at the slow corner (0.2 to 0.4 ns). The offset is measured
+against the earlier of two mean arrivals, that of the macro's capture registers
+and that of the registers that drive its inputs. Both groups are leaves of the
+same subtree, so their means differ only by the spread of the leaves.
+Balancing resizes buffers for their registers alone and can move the offset.
+The offset adds to the DOUT budget of section 7.1 and is taken off the hold
+repair of section 7.2. The clock report (build/pts/reports/clock_tree.txt)
+gives it against both groups at the slow and fast corners.
 
-Table 11 estimates the power of the clock network at the typical corner with
+Table 10 estimates the power of the clock network at the typical corner with
 every gate open, from the pin capacitances and internal energies in Liberty, the
-261 mm of wire that the bisection gives at 0.2 fF/um, and 1.2 V at 133 MHz,
-where each pF switched once a cycle takes 0.192 mW. Release 1.0 is estimated in
-the same way, with its routed clock wire and the cells of sign-off's power
-report of the release run. Sign-off's clock figure holds the tree's cells and
-the switching of the clock nets. The registers' own clock power counts as
-sequential power and does not change.
+261 mm of wire that bisection of the release 1.0 placement gives at 0.2 fF/um,
+and 1.2 V at 133 MHz, where each pF switched once a cycle takes 0.192 mW. The
+cells of release 1.1 are those of the trials as built. Balancing changes their
+sizes, and the record of the release run gives the final counts. Release 1.0
+is estimated in the same way, with its routed clock wire and the cells of
+sign-off's power report of the release run. Sign-off's clock figure holds the
+tree's cells and the switching of the clock nets. The registers' own clock
+power counts as sequential power and does not change.
 
-.. list-table:: Table 11. Clock network power at the typical corner (estimate)
+.. list-table:: Table 10. Clock network power at the typical corner (estimate)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -683,35 +648,40 @@ sequential power and does not change.
    * - Tree cells
      - 3,093 sg13g2_buf_16, 179 sg13g2_buf_8 and 675 inverters, with 950
        dummy loads among them
-     - 1,406 sg13g2_buf_4, 218 sg13g2_buf_8 and 8 sg13g2_buf_16
+     - 1,458 sg13g2_buf_4, 225 sg13g2_buf_8 and 6 sg13g2_buf_16, before
+       balancing
    * - Register clock pins
      - 32.9 pF
      - 32.9 pF
    * - Inputs of the tree cells
      - 58.2 pF
-     - 7.2 pF
+     - 7.4 pF
    * - Clock wire
      - 50.6 pF (308 mm, routed)
      - 52.2 pF (261 mm)
    * - Switching
      - 27.2 mW
-     - 17.7 mW
+     - 17.8 mW
    * - Internal power of the tree cells
      - 61.1 mW
-     - 9.2 mW
+     - 9.5 mW
    * - Clock network
      - 88.4 mW
-     - 26.9 mW
+     - 27.3 mW
 
 For release 1.0 the estimate is 24% above sign-off's 71.0 mW on the workload
 (about 48.6 mW internal and 22.1 mW switching in the tree's cells), largely
-because the gated subtrees run for part of the workload only. The 26.9 mW of
+because the gated subtrees run for part of the workload only. The 27.3 mW of
 release 1.1 is therefore an upper estimate against the target of 40 mW. The
 saving lies in the inputs and the internal power of the tree cells. The wire
 stays near that of release 1.0, since the leaves carry 158 of its 261 mm. With
 the 63.8 mW outside the clock network in release 1.0 (134.8 less 71.0 mW), the
-block would come to about 91 mW against the target of 105 mW. Sign-off's
-clock_power_mw and power_mw on the locked workload give the measured figures.
+block would come to about 91 mW against the target of 105 mW.
+
+The records of the tree trials (runs/tree_k.rst) and of the release run
+(runs/release_1.1.rst) give the measured figures: the insertion delay, the
+spread of the arrivals at both corners, the macro offsets, the cells after
+balancing, and sign-off's clock_power_mw and power_mw on the locked workload.
 
 5.4 Clock skew budget
 ---------------------
@@ -725,10 +695,10 @@ corner are about half of those at the slow corner, which gives 0.15 ns there.
 Every picosecond of that beyond the 50 ps of hold uncertainty on a short path
 between neighbouring flip-flops costs hold repair. The port registers are held
 to half of the sign-off bound for a block with macros (500 ps from the mean
-arrival). Table 12 gives the budget, measured as the spread of the arrivals at
+arrival). Table 11 gives the budget, measured as the spread of the arrivals at
 the register clock pins, midway between early and late.
 
-.. list-table:: Table 12. Clock skew budget
+.. list-table:: Table 11. Clock skew budget
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -761,10 +731,10 @@ ones. A_DLY is tied high, as the kit's datasheet recommends.
 6.1 Throughput
 --------------
 
-Table 13 compares the work of each unit for one pixel with the 768 cycles that a
+Table 12 compares the work of each unit for one pixel with the 768 cycles that a
 pixel takes to arrive.
 
-.. list-table:: Table 13. Work per pixel in cycles
+.. list-table:: Table 12. Work per pixel in cycles
    :header-rows: 1
    :widths: 22 34 11 11 22
 
@@ -808,7 +778,7 @@ D = 24.
 6.2 Latency
 -----------
 
-Table 14 gives the latency budget of pixel p, counted from the edge that accepts
+Table 13 gives the latency budget of pixel p, counted from the edge that accepts
 its last beat (cycle 0). The worst case for the writer is a constant segment that
 ends with D peaks in its last D/2 beats, detected two a cycle and written one a
 cycle. These peaks lie on alternate bins, where the mean of the reference cells is
@@ -817,7 +787,7 @@ about half the peak height, and they pass the CFAR only with CFAR_SCALE below 2.
 reading a beat to handing its peaks to the writer, the scoring pipeline 12 cycles
 and the acceptance 4 cycles beyond its D table reads.
 
-.. list-table:: Table 14. Latency from the last input beat
+.. list-table:: Table 13. Latency from the last input beat
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -878,11 +848,11 @@ of the next pixel. No word is lost.
 ---------------
 
 A macro's DOUT is valid 5.15 to 5.46 ns after its clock at the slow corner
-(1.85 to 1.98 ns at the fast corner). Table 15 shows what is left for the path
+(1.85 to 1.98 ns at the fast corner). Table 14 shows what is left for the path
 to the capture flip-flop, first with the macro clocked with its capture
 registers and then with the early macro clock of section 5.3.
 
-.. list-table:: Table 15. DOUT budget at the slow corner
+.. list-table:: Table 14. DOUT budget at the slow corner
    :header-rows: 1
    :widths: 70 30
 
@@ -947,11 +917,11 @@ release gives the count of delay cells on the macro inputs.
 --------------
 
 The claim loop runs from the select and score registers and each table entry
-through that entry's own compare and write enable back into the entry. Table 16
+through that entry's own compare and write enable back into the entry. Table 15
 gives the worst claim-loop path of run P8 at the slow corner, with placement
 parasitics and ideal clocks.
 
-.. list-table:: Table 16. Claim loop in run P8
+.. list-table:: Table 15. Claim loop in run P8
    :header-rows: 1
    :widths: 70 30
 
@@ -1008,9 +978,9 @@ of 33,000 cells is meant. Before synthesis, each unit of D was expected to add
 about 190 flip-flops (87 claim bits, 60 register-file bits and one 46-bit FIFO
 entry) and about 600 cells with their multiplexers and comparators, which put
 33,000 cells near D = 27. D was then set from the first synthesis, whose counts
-Table 17 gives.
+Table 16 gives.
 
-.. list-table:: Table 17. First synthesis by depth
+.. list-table:: Table 16. First synthesis by depth
    :header-rows: 1
    :widths: 10 18 18 18 36
 
@@ -1047,12 +1017,12 @@ placement. Tie cells are counted apart from the 33,000 but take area.
 
 The floorplan stage derives the outline at D = 24 from the cell area before
 placement, with the scan flip-flops and tie cells that the flow adds, at 52%
-starting utilisation and an aspect ratio of 1.4 to 1. Table 18 gives the result
+starting utilisation and an aspect ratio of 1.4 to 1. Table 17 gives the result
 for the frozen RTL (commit 65aff37, 68,251 logic cells), taken from the
 floorplan report of run P8 (commit 3ce72dd). The macro size comes from the
 kit's datasheet, 784.48 by 118.78 um each.
 
-.. list-table:: Table 18. Area and outline of the frozen RTL at D = 24
+.. list-table:: Table 17. Area and outline of the frozen RTL at D = 24
    :header-rows: 1
    :widths: 60 40
 

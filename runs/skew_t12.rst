@@ -5,7 +5,7 @@ Run T12: leaf delays against the clock skew budget
 1 Cause
 =======
 
-The skew budget of the plan (section 5.4, Table 12) is 0.30 ns at the slow
+The skew budget of the plan (section 5.4, Table 11) is 0.30 ns at the slow
 corner and 0.15 ns at the fast corner. The release run measured 0.505 ns and
 0.212 ns at sign-off, and 0.432 ns and 0.330 ns at the tree stage. The tree
 stage balances the mean arrival of the ungated registers and of each clock
