@@ -353,10 +353,11 @@ include tests/checks.mk
 # Sign-off
 # ==============================================================================
 # The whole run, every group, mode and corner, on the routed block. The
-# project's own checks are the make targets that tests/checks.mk lists in
-# OWN_CHECKS. Every one runs even when an earlier one fails, and the hand-off
-# views follow from sign-off's extraction.
-OWN_CHECKS   ?= check-floorplan project-checks
+# project's own checks are the make targets of tests/checks.mk listed one by
+# one in OWN_CHECKS, so that every one runs even when an earlier one fails,
+# and the hand-off views follow from sign-off's extraction.
+OWN_CHECKS   ?= check-floorplan check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
+                check-current-density check-peak-lists check-clock-tree
 SIGNOFF_ARGS ?=
 
 # The own checks read the routed netlist, and the claim-loop and clock tree

@@ -123,7 +123,7 @@ export CTS_UNGATED_LEVELS      = 3
 export CTS_TRUNK_SPACING       = 800
 
 # Sizes open to a leaf and to an inner buffer when subtrees are balanced, the
-# skew budget of each corner in ns (doc/plan.rst, Table 7), the offset in
+# skew budget of each corner in ns (doc/plan.rst, Table 11), the offset in
 # parts of that budget at which a buffer is resized, and the largest net span
 # in um on which a buffer may be made weaker.
 export CTS_LEAF_SIZES          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -141,8 +141,8 @@ export HOLD_SLACK_MARGIN       = 0.03
 export CTS_SETUP_SLACK_MARGIN  = 0.4
 export BUFFER_CHAIN_LENGTH     = 4
 
-# Bounds of the clock tree report in ns, by corner, from the skew budget of
-# the plan (Table 7) and the release 1.1 tree (architecture plan, section 11).
+# Bounds of the clock tree report in ns, by corner, from the skew budget and
+# the tree of doc/plan.rst (Table 11 and section 5.3).
 # A corner left out is reported without a bound. The macro offset is the
 # earlier mean arrival of a macro's capture and input registers less the
 # macro's own.

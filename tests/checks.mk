@@ -5,8 +5,8 @@
 .PHONY: project-checks check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
         check-clock-tree check-current-density check-peak-lists
 
-project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop check-clock-tree \
-                check-current-density check-peak-lists
+project-checks: check-reset-x check-reset-x-netlist check-scan-shift check-claim-loop \
+                check-current-density check-peak-lists check-clock-tree
 
 # ==============================================================================
 # Four-state reset simulation
