@@ -498,11 +498,11 @@ review with the runs that cover each.
        macro's capture registers and that of the registers that drive its
        inputs, and is reported as a figure at the slow and fast corners
        (PTS architecture plan, section 11, and PTS plan, section 5.3).
-     - Runs K1 and Release 1.1: the clock report gives the macro offset
-       against both groups at the slow and fast corners after the tree, at
-       global route and at sign-off (FILL ns slow and FILL ns fast at
-       sign-off), and FILL delay cells stand on the macro inputs, against
-       1,151 in release 1.0.
+     - Runs K1 to K8 and Release 1.1: the clock report gives the macro
+       offset against both groups at the slow and fast corners at global
+       route and at sign-off (0.294 to 0.410 ns slow and 0.120 to 0.159 ns
+       fast at sign-off, u_peak_list_b 0.010 ns over the window), and 571
+       delay cells stand on the macro inputs, against 1,151 in release 1.0.
    * - C2
      - The architecture plan's account of the release 1.0 worst path (DOUT
        driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67
@@ -514,8 +514,10 @@ review with the runs that cover each.
        electrical check passed on every net, and the 1.0 verdict stands. The
        architecture plan's wording was corrected, and the PTS plan gives both
        loads (section 7.1).
-     - Runs K1 and Release 1.1: the largest load on any macro DOUT net, as a
-       figure in the clock and placement records (FILL fF).
+     - Release 1.1: the largest load on any macro DOUT net is a figure of
+       the clock report, 17.1 fF at the slow corner on A_DOUT[62] of
+       u_spectrum_a_down (release 1.0: 31.8 fF, also on
+       u_spectrum_a_down).
 
 7 Found sound
 =============

@@ -14,7 +14,10 @@ sign-off run, extracted, at the worst corner of func mode, with 6 threads.
 Hold is given at the slow and the fast corner. DRC is the router's marker
 count and the kit's deck count. The floorplan trials (T) give the slack after
 global route with the flow's estimate (nominal RC for T2 and T3, sign-off's
-per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
+per-corner RC from T4 on), with 4 to 6 threads. The clock-tree trials (K)
+of release 1.1 start from the release run's placement and give the same
+figures at the tree stage or at global route, with 6 threads. Table 1 lists
+the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -299,3 +302,63 @@ per-corner RC from T4 on), with 4 to 6 threads. Table 1 lists the runs.
      - not run
      - 
      - skew_t12.rst
+   * - K1
+     - 829a400's builder, depth only, in a working tree
+     - global route
+     - -0.420 (+0.186 after the tree's repair)
+     - -3.6
+     - +0.105 / +0.033
+     - 0
+     - not run
+     - 
+     - tree_k.rst
+   * - K2 to K4, K6, K7
+     - working tree between 829a400 and 895fafe
+     - tree stage
+     - +0.243 (K2), after repair
+     - 0
+     - +0.092 / +0.028 (K2)
+     - not run
+     - not run
+     - 
+     - tree_k.rst
+   * - K5
+     - 895fafe's tree, in a working tree
+     - global route
+     - -0.508 (+0.324 after the tree's repair)
+     - -5.8
+     - +0.147 / +0.030
+     - 0
+     - not run
+     - 
+     - tree_k.rst
+   * - Release 1.1
+     - 895fafe, clean clone
+     - GDS, whole sign-off run, project checks, views
+     - +0.069
+     - 0
+     - +0.095 / +0.024
+     - 0
+     - 0 markers, 0 deck markers
+     - 1,422,444, 55.1%
+     - release_1.1.rst
+   * - K8
+     - 895fafe with the clock layers of runs/k9/tree_trials.patch
+     - global route, detailed route
+     - -0.427 (+0.339 after the tree's repair)
+     - -4.6
+     - +0.134 / +0.035
+     - 0
+     - 0 markers after 8 passes, 78 antenna nets
+     - 
+     - tree_k.rst
+   * - K9
+     - K8 with the resizing on the global routes (runs/k9/tree_trials.patch)
+     - stopped in global route (EST-0104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tree_k.rst
