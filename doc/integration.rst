@@ -13,8 +13,9 @@ specified in the PTS interface specification, and the floorplan and clocking in
 the PTS plan. This sheet gives what the chip needs to place, supply, time and
 verify the block.
 
-Table 1 summarises the block as hardened. The outline is fixed from the RTL
-freeze on.
+Table 1 summarises the block as hardened in release 1.1. The outline is fixed
+from the RTL freeze on, and the abstract of release 1.1 is identical to that of
+release 1.0.
 
 .. list-table:: Table 1. Block summary
    :header-rows: 1
@@ -23,7 +24,7 @@ freeze on.
    * - Item
      - Value
    * - Die
-     - 2,368.80 x 1,701.00 um, long side north
+     - 2,368.32 x 1,697.22 um, long side north
    * - Clock
      - core_clk, 7.5 ns in functional mode, 40 ns in scan shift
    * - Reset
@@ -35,20 +36,22 @@ freeze on.
    * - Macros inside
      - eight RM_IHPSG13_1P_256x64_c2_bm_bist
    * - Sign-off state
-     - not signed off (section 10)
+     - not signed off, clock-tree check open (section 10)
 
 2 Pins
 ======
 
-The signal pins are 0.2 um wide and 1 um deep, on Metal2 at the north and south
-edges. The stream pins are on the north edge, the clock, reset and scan pins in
-the middle of the south edge. The tables below are written by
+The signal pins are 0.2 um wide and 1 um deep, on Metal2 at the north and
+south edges. The stream pins are on the north edge, the clock, reset and scan
+pins in the middle of the south edge. The tables below are written by
 flow/scripts/write_pin_table.tcl (make integration-pins RUN=name) from the
-final routed database. They hold the figures of the release run (release-1.0,
-equal to run T11) and are regenerated with every final run, so no position
-should be copied from an older copy of this sheet. Both stream spans stand
-above the spine between the macro columns, with s_axis west of m_axis and each
-bus bit-ascending from west to east, over about 600 um of the north edge.
+final routed database and name the run that they were written from. They are
+regenerated with every final run, so no position should be copied from an
+older copy of this sheet. The pins of release 1.1 are those of release 1.0,
+because the abstracts of the two release runs are identical. Both stream spans
+stand above the spine between the macro columns, with s_axis west of m_axis
+and each bus bit-ascending from west to east, over about 600 um of the north
+edge.
 
 .. include:: integration_pins.rst
 
@@ -130,11 +133,11 @@ longest of the inputs.
 
 core_clk is the only clock. Table 6 gives the insertion delay from the core_clk
 pin to the block's 11,189 flip-flops and their spread, midway between early and
-late arrival. The figures come from make views on the database of the release run with
-sign-off's extraction (maximum RC at the slow corner, minimum RC at the fast
-corner), one corner a session.
+late arrival. The figures come from make views on the database of the release
+1.1 run with sign-off's extraction (maximum RC at the slow corner, minimum RC
+at the fast corner), one corner a session.
 
-.. list-table:: Table 6. Clock insertion delay at the registers (release run)
+.. list-table:: Table 6. Clock insertion delay at the registers (release 1.1 run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -144,15 +147,23 @@ corner), one corner a session.
      - Maximum
      - Spread
    * - slow_1p08V_125C
-     - 2.309 ns
-     - 2.595 ns
-     - 2.813 ns
-     - 0.505 ns
+     - 1.363 ns
+     - 1.546 ns
+     - 1.756 ns
+     - 0.393 ns
    * - fast_1p32V_m40C
-     - 1.045 ns
-     - 1.165 ns
-     - 1.257 ns
-     - 0.212 ns
+     - 0.583 ns
+     - 0.659 ns
+     - 0.754 ns
+     - 0.171 ns
+
+The views leave out the constraints' sg13g2_buf_8 on core_clk, because the
+chip gives the pin its own driver. The clock-tree report of the same run
+(make check-clock-tree) reads the constraints with that driver, so its
+arrivals are 0.097 ns later at the slow corner and 0.025 ns later at the fast
+corner with the same spread. Its means of 1.643 and 0.684 ns are those of
+sign-off's report. The 160 port registers spread by 0.172 ns at the slow
+corner and 0.106 ns at the fast corner in that report.
 
 The chip's tree must deliver core_clk to the block pin early by the mean
 insertion delay relative to the chip's registers that talk to the block, or
@@ -172,9 +183,10 @@ interface specification.
 ======
 
 Every flip-flop of the block is a scan flip-flop, in eight chains from
-scan_in[i] to scan_out[i]. Table 7 gives the chains of the release run.
+scan_in[i] to scan_out[i]. Table 7 gives the chains of the release 1.1 run,
+which are those of release 1.0.
 
-.. list-table:: Table 7. Scan chains (release run)
+.. list-table:: Table 7. Scan chains (release 1.1 run)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -201,9 +213,9 @@ nothing on TopMetal2.
 The block assumes that the chip feeds these stripes from horizontal TopMetal2
 straps 200 um apart, with a via stack at every crossing of a strap with a
 stripe of its net. That pattern is an assumption of the block and must be
-confirmed by the chip. Sign-off's static IR analysis of the release run took exactly
-those crossings as ideal sources and measured 0.26% (3.1 mV) of drop inside
-the block.
+confirmed by the chip. Sign-off's static IR analysis of the release 1.1 run
+took exactly those crossings as ideal sources and measured 0.16% (1.9 mV) of
+drop inside the block.
 
 The specification allows 3% of static drop on each rail. The block's share of
 that limit is the drop inside the block, and the chip's own drop from the pads
@@ -282,17 +294,18 @@ the port nets, which the model holds as one capacitance and the block as its
 extracted RC tree. The check fails when any compared slack differs by more
 than 0.010 ns, and a model whose setup arc on s_axis_tdata[0] is 0.05 ns late
 (made from the slow view by tests/cases/bad_views_model_shift.awk) is shown to
-fail on every run. Table 10 gives the largest difference at each corner,
-from make views on the database and extraction of the release run.
+fail on every run. Table 10 gives the largest difference at each corner for
+the views handed off with release 1.0 and for those of the release 1.1 run,
+each from make views on the database and extraction of its own release run.
 
-.. list-table:: Table 10. Largest difference between model and block (release run)
+.. list-table:: Table 10. Largest difference between model and block
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Corner
      - Views of release 1.0
-     - Current views
-     - Path
+     - Views of release 1.1
+     - Path (release 1.1)
    * - slow_1p08V_125C
      - 0.023 ns
      - 0.003 ns
@@ -304,32 +317,38 @@ from make views on the database and extraction of the release run.
 
 The views of release 1.0 differed for two reasons, both in the way the views
 were written. The block's port timing was taken with the constraints read
-before the extraction, so its budgets counted from a register 22 ps before
-the mean arrival at both corners. The models' clock-to-output arcs counted the
+before the extraction, so its budgets counted from a register 22 ps before the
+mean arrival at both corners. The models' clock-to-output arcs counted the
 constraints' 10 fF output load twice, because the delay calculator keeps the
-load with which it reduced a net's parasitics. The views are now written with
-the extraction read first and without the constraints' port loads. The
-clock-to-output arcs of the release 1.0 models are 23 to 46 ps later than the
-block at the slow corner and 10 to 21 ps later at the fast corner (at the
-smallest load of their tables), which makes chip-level hold checks on the
-outputs optimistic by as much. Their setup, hold and clock-tree arcs are
-unchanged.
+load with which it reduced a net's parasitics. The views of release 1.1 were
+written with the extraction read first and without the constraints' port
+loads. The clock-to-output arcs of the release 1.0 models are 23 to 46 ps
+later than the block at the slow corner and 10 to 21 ps later at the fast
+corner (at the smallest load of their tables), which makes chip-level hold
+checks on the outputs optimistic by as much. Their setup, hold and clock-tree
+arcs were not affected.
 
 10 Open items
 =============
 
-The block passed the whole sign-off run of the release run (SIGNOFF PASS at
-level pts). The items below are open at this release; none of them is a check
-of that run.
+The sign-off run of release 1.1 gave SIGNOFF PASS at level pts, with a worst
+setup slack of +0.069 ns at the slow corner and a worst hold slack of +0.024
+ns at the fast corner. The project's clock-tree check of the same run failed
+on the first two items below, which stand as pending items of sign-off. The
+other items lie outside the checks of that run.
 
+* The clock skew budget of the plan (section 5.4) is not met. Register
+  arrivals spread by 0.393 ns at the slow corner and 0.171 ns at the fast
+  corner, against 0.30 and 0.15 ns. Setup and hold are met at every corner
+  with this spread, and the chip sees only the insertion delay of section 4.
+* The macro of u_peak_list_b is clocked 0.410 ns ahead of its registers at the
+  slow corner, outside the plan's window of 0.20 to 0.40 ns (section 5.3).
+  The other seven macros lie from 0.294 to 0.398 ns.
 * The owner of the range-FFT block has not accepted the pin order.
-* The clock skew budget of the plan (section 5.4) is not met: register arrivals
-  spread by 0.505 ns at the slow corner and 0.212 ns at the fast corner,
-  against 0.30 and 0.15 ns. Setup and hold are met at every corner with this
-  spread; the chip sees only the insertion delay of section 4.
 * The timing models handed off with release 1.0 have clock-to-output arcs up
-  to 46 ps late (section 9). Models written by make views from the same
-  database now agree with the block within 0.003 ns.
+  to 46 ps late, which makes chip-level hold checks on the outputs optimistic
+  (section 9). The models of release 1.1 agree with the block within
+  0.003 ns and replace them.
 * The models carry no derates. At the chip level the 5% derates act on the
   models' delay arcs but not on their setup and hold arcs, which the block's
   own timing derates.
