@@ -73,7 +73,7 @@ The goals check passed on all five goals, clock_power_mw (21.9 against 40)
 and power_mw (85.0 against 105) among them. runs/release_1.1/signoff_record_run.txt
 holds the run's lines. The record was committed as 46bf9c2, the clone was
 brought to that commit, and ``signoff run signoff/pts.toml --release`` on
-the same build gave the verdict of section 6.
+the same build gave SIGNOFF PASS with 30 checks passed (section 6).
 
 make signoff then ran the project's checks and the views. The floorplan
 check, the reset simulation on RTL and on the routed netlist, the scan shift
@@ -242,10 +242,29 @@ the ECO stage's figures (eco_figures.txt) and the claim-loop report
 6 Release run
 =============
 
-RELEASE_SECTION
+With the record committed (46bf9c2), the clone was brought to that commit
+and the release bars were run on the same build::
+
+    signoff run signoff/pts.toml --release --out build/signoff/release -j 14
+
+It gave::
+
+    SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check passing on 16 of 16 figures and the goals check on 5
+of 5. Its drc left out the kit's extra rules, as the command does for a
+release of over 10,000 cells, and checked no density; the run of section 2
+ran the extra rules with no marker. runs/release_1.1/signoff_release_run.txt
+holds its lines. The tag v1.1 is on the commit that gives this verdict in
+the README.
 
 7 Not checked
 =============
+
+The capture registers of the macro reads were not moved beside their DOUT
+pins. Read from the release database, their mean distance from the pin is
+51 um, and 86 of the 1,029 capture endpoints lie beyond 100 um (worst
+617 um, u_spectrum_b_down/read_data[38]), as in release 1.0.
 
 The drc check did not check metal density. The macros are black boxes to
 LVS and drc. Power rests on typical-corner models only. The flow's own

@@ -10,108 +10,119 @@ holds all three claims. It is one flat block in IHP SG13G2, clocked by
 core_clk at 133 MHz (7.5 ns), with eight RM_IHPSG13_1P_256x64_c2_bm_bist
 macros (six spectrum buffers and two peak lists).
 
-<img src="runs/routed.png" alt="Routed PTS block, release run" width="640">
+<img src="runs/routed.png" alt="Routed PTS block, release 1.1 run" width="640">
 
-The picture shows the routed block of the release run (`make routed-picture`;
-run T11 gave the same picture, byte for byte):
-spectrum buffers in two columns against the west and east edges (pins south),
-peak-list macros at the south edge (pins north), the logic in the spine
-between the columns and below them, and the stream pins above the spine.
-Metal2 is orange, Metal3 green, Metal4 violet, Metal5 blue and TopMetal1 red.
-Over the macros only the macro straps (Metal5), the supply stripes and the
-few nets that cross a column upright (TopMetal1) run.
+The picture shows the routed block of the release 1.1 run
+(`make routed-picture`): spectrum buffers in two columns against the west
+and east edges (pins south), peak-list macros at the south edge (pins
+north), the logic in the spine between the columns and below them, and the
+stream pins above the spine. Metal2 is orange, Metal3 green, Metal4 violet,
+Metal5 blue and TopMetal1 red. Over the macros only the macro straps
+(Metal5), the supply stripes and the few nets that cross a column upright
+(TopMetal1) run.
 
 ## Status
 
-**Signed off, release 1.0 (tag v1.0).** `make signoff` from a clean clone of
-commit 1509962 rebuilt the block from an empty build folder and gave
-`SIGNOFF PASS pts: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record` (that run wrote runs/signoff.csv, so its record check had nothing to
-compare), and every project check in the same run passed and failed on its
-bad input. With that record committed (e230b4f), `signoff run
-signoff/pts.toml --release` on the same build gave `SIGNOFF PASS pts: 30
-passed; not applicable: frozen, rebuilt, levels, faults`. The drc check of
-the release run left out the kit's extra rules for a design of over 10,000
-cells (the first run ran them with no marker), and neither run checked metal
-density. The targets under Open lie outside the sign-off command's checks.
+**Signed off, release 1.1 (tag v1.1).** Release 1.1 rebuilds the clock tree
+of release 1.0 for power (doc/plan.rst, section 5.3) with the RTL frozen at
+commit 65aff37 and the outline, macros, pins, constraints and testbench of
+release 1.0. `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit 895fafe rebuilt the block from an empty build folder and gave
+`SIGNOFF PASS pts: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record` (that run wrote runs/signoff.csv). With that record
+committed (46bf9c2), `signoff run signoff/pts.toml --release` on the same
+build gave `SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with the record compared on 16 of 16 figures. The project's own checks passed and failed on
+their bad inputs, except the clock-tree check, which fails on the skew
+budget and on one macro offset (signoff/pending); runs/release_1.1.rst has
+the record. Commits after 895fafe change records, documents, report scripts
+and the order of the own checks in `make signoff`, and no file that a flow
+stage reads.
 
-The RTL is frozen at commit 65aff37. The figures below come from the
-release run: a clean clone of commit 1509962, built from an empty build
-folder by `make signoff` (runs/release_1.0.rst). They equal those of run
-T11, the closure run of the same flow in a working tree
-(runs/route_t11.rst). After the tag v1.0 the bench's backpressure case gained
-status bursts (a better test for a mutant); the RTL, the constraints and the
-flow are those of v1.0.
+The figures below come from the release 1.1 run: a clean clone of commit
+895fafe built by `make signoff` (runs/release_1.1.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cycles per pixel | 768 at most | 768 | bench, release run |
+| Cycles per pixel | 768 at most | 768 | bench, release 1.1 run |
 | Latency, last beat to last word | 720 cycles at most | 522 | same |
-| Setup at 7.5 ns, modes func and shift | slack of 0 or more at every corner | +0.052 ns slow, +2.238 ns typical, +2.743 ns fast (func) | sign-off, release run |
-| Hold, modes func and shift | slack of 0 or more at every corner | +0.068 / +0.053 / +0.001 ns (func), +0.068 / +0.053 / +0.018 ns (shift), slow / typical / fast | sign-off, release run |
-| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.415 ns slow, +4.737 ns fast (down table; up +0.585 / +4.770, const +0.628 / +4.792), with sign-off's extraction; no exception on the loop | make check-claim-loop, release run |
-| Flow against sign-off | within a few ps | setup +0.052 against +0.0522 ns, hold +0.001 against +0.0015 ns | release run (runs/release_1.0/eco_figures.txt), run T11 (runs/route_t11.rst, Table 3) |
-| Clock pin slew, typical corner | 150 ps at most | 84.8 ps (sign-off's clock slew figure) | sign-off, release run |
-| Fanout, slew, capacitance, port buffers | no miss | none | sign-off, release run |
-| Clock skew budget (doc/plan.rst, section 5.4) | 0.30 ns slow, 0.15 ns fast | 0.505 ns slow, 0.212 ns fast (not met) | make views, release run |
-| Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | sign-off, release run |
-| Static IR drop | 3% per rail | 0.26% (3.1 mV), estimate with ideal sources at assumed TopMetal2 straps | sign-off, release run |
-| RTL equal to netlist (rtl check) | proved | 7 of 7 items, 103 of 36,025 compare points on random cycles only | sign-off, release run |
-| Die area | 4,029,329 um2 at most | 4,019,560 um2 (2368.32 x 1697.22 um) | sign-off, release run |
-| Starting utilisation, aspect | 52%, 1.4 | 52.00%, 1.402; 58.6% after routing | check-floorplan, sign-off |
-| Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, release run |
-| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, release run |
-| Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off, release run |
-| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 | sign-off, release run |
-| Power, typical corner, workload | reported | 134.8 mW (estimate from a typical-only model, clock 71.0 mW) | sign-off, release run |
+| Setup at 7.5 ns, modes func and shift | slack of 0 or more at every corner | +0.069 ns slow, +2.278 ns typical, +3.006 ns fast (func) | sign-off, release 1.1 run |
+| Hold, modes func and shift | slack of 0 or more at every corner | +0.095 / +0.060 / +0.024 ns (func), +0.223 / +0.125 / +0.061 ns (shift), slow / typical / fast | same |
+| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.332 ns slow, +4.748 ns fast (down table; up +0.533 / +4.782, const +0.630 / +4.842), with sign-off's extraction; no exception on the loop | make check-claim-loop, release 1.1 run |
+| Clock power, workload, typical corner | 40 mW at most | 21.9 mW (release 1.0: 71.0 mW), estimate from a typical-only model | sign-off, release 1.1 run |
+| Power, workload, typical corner | 105 mW at most | 85.0 mW (release 1.0: 134.8 mW), estimate from a typical-only model | same |
+| Clock skew budget (doc/plan.rst, section 5.4) | 0.30 ns slow, 0.15 ns fast | 0.393 ns slow, 0.171 ns fast (not met; release 1.0: 0.505 and 0.212); port registers 0.172 and 0.106 ns | make check-clock-tree, release 1.1 run |
+| Clock insertion delay, slow | 2.0 ns at most | 1.643 ns (release 1.0: 2.685 ns) | same |
+| Macro clock offset, slow | 0.2 to 0.4 ns early | 0.294 to 0.410 ns (u_peak_list_b 0.410 ns, not met) | same |
+| Dummy loads in the clock tree | none | none (release 1.0: 950) | same |
+| Clock pin slew, typical corner | 150 ps at most | 137.1 ps (sign-off's clock slew figure) | sign-off, release 1.1 run |
+| Fanout, slew, capacitance, port buffers | no miss | none | same |
+| Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | same |
+| Static IR drop | 3% per rail | 0.16% (1.9 mV), estimate with ideal sources at assumed TopMetal2 straps | same |
+| Die area | 4,029,329 um2 at most | 4,019,560 um2 (2368.32 x 1697.22 um) | same |
+| Cell area, utilisation | reported | 1,422,444 um2 (release 1.0: 1,556,997), 55.1% | same |
+| Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, release 1.1 run |
+| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, release 1.1 run |
+| Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | same |
+| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 | same |
 
 Closed: the specification and interface documents with their reviews, the
 reference model and its cases, the RTL of every unit (frozen), the testbench
-with twelve runs at full coverage and directed claim contests for every
-entry and bit, the peak-list check of every entry written into the
-peak-list macros (SNR included), the constraints of modes func and shift,
-synthesis that keeps the RTL's register names and bits, the floorplan with
-the stream pins above the spine and Metal4 and Metal5 blocked over the
-macros, a clock tree within the fanout and slew limits with balanced gated
-subtrees and its cells on their registers' side of each macro, a detailed
-route to zero markers, the ECO stage on the routed database with sign-off's
-parasitics, the claim-loop report from sign-off's extraction, hand-off views
-with read-back checks (`make views`), the integration datasheet
-(doc/integration.rst), and the project's own checks, each shown failing on a
-bad input.
+with twelve runs at full coverage, the peak-list check, the constraints of
+modes func and shift, synthesis that keeps the RTL's register names and
+bits, the floorplan with the stream pins above the spine and Metal4 and
+Metal5 blocked over the macros, the clock tree of sized buffers by level
+with no dummy load and the macros clocked early, a detailed route to zero
+markers, the ECO stage on the routed database with sign-off's parasitics,
+the claim-loop report and the clock-tree report from sign-off's extraction,
+hand-off views whose timing models agree with the block within 0.003 ns,
+the integration datasheet (doc/integration.rst), and the project's own
+checks, each shown failing on a bad input.
 
 Open:
 
 - The clock skew budget of doc/plan.rst (section 5.4) is not met: the
-  register arrivals spread by 0.505 ns at the slow corner and 0.212 ns at
-  the fast corner (budget 0.30 and 0.15 ns). The ungated registers' own
-  subtree spreads by 0.415 ns and the CFAR's by 0.468 ns after the tree; the
-  tree balances the groups' means, not the registers within a group. Setup
-  and hold are met at every corner with this spread. A trial with a delay
-  buffer ahead of every early leaf (run T12, runs/skew_t12.rst) brought the
-  tree stage's slow spread from 0.432 to 0.368 ns only, and was not taken.
-- The Liberty models of `make views` agree with the block's own port timing
-  within 0.023 ns nominal (slow) and 0.022 ns (fast), not within the 0.010 ns
-  that make check-views asks: the model has one insertion delay for all
-  registers, while each port path has its own register's clock arrival. The
-  models carry no derates.
+  register arrivals spread by 0.393 ns at the slow corner and 0.171 ns at
+  the fast corner (budget 0.30 and 0.15 ns). The tree is balanced by
+  resizing its buffers on placement estimates, which know no detour of a
+  clock net round a macro, and most clock wire runs on Metal2 and Metal3.
+  Three attempts are recorded in runs/tree_k.rst (K2 and K4 resizing, K5
+  buffers in the middle of their loads) with two more at global route:
+  clock nets on Metal4 and Metal5 (K8: 0.362 / 0.220 ns at global route,
+  routed to zero markers) and resizing on the global routes (K9, stopped by
+  EST-0104 in the hold repair that follows). Setup and hold are met at every
+  corner with this spread.
+- u_peak_list_b's clock is 0.410 ns early at the slow corner, 0.010 ns over
+  the window of 0.2 to 0.4 ns; the other macros lie within it.
+- The resizing that balances the tree made 71 inner buffers
+  sg13g2_buf_16, where the plan keeps that size for the trunk.
+- The capture registers of the macro reads are not placed beside their
+  DOUT pins, as doc/plan.rst (section 7.1) asks: the placement is that of
+  release 1.0, with a mean distance of 51 um from pin to capture flip-flop
+  and 86 of 1,029 capture endpoints beyond 100 um (worst 617 um, on
+  u_spectrum_b_down's read_data[38]). Setup is met on every read path; the
+  largest load on a DOUT net is 17.1 fF.
+- The Liberty views handed off with release 1.0 counted the output load
+  twice in their clock-to-output arcs and took the input budgets from a
+  reference register picked before the parasitics were read, so their hold
+  at the chip's side of the outputs is up to 46 ps optimistic at the slow
+  corner (doc/integration.rst, section 9). The views of release 1.1 are
+  written correctly; a chip that used the 1.0 views should take the new
+  ones.
 - The pin order has to be accepted by the owner of the range-FFT block to the
   north. That acceptance cannot be given in this repository and has not been
   given.
 - The power sources assume chip TopMetal2 straps 200 um apart, which the chip
   has to confirm.
 - The flow's own count after the ECO stage keeps 2 fanout misses (9 loads
-  against 8) that sign-off's electrical check passes. Both nets were read in
-  the release run's database: their loads include antenna diodes that the
-  ECO stage's antenna rounds added after the design repair (7 logic pins and
-  2 diodes on the scan-enable branch to the clock gates, 5 buffers and 4
-  diodes on its parent), and the flow's count takes the diodes as loads.
+  against 8) that sign-off's electrical check passes: their loads include
+  antenna diodes, which the flow counts as loads.
 - The synthesised logic is about twice the 33,000-cell estimate
-  (runs/synth_first.rst). D is 24, the nearest legal value.
+  (runs/synth_first.rst). D is 24, the nearest legal value. The 12,875 tie
+  cells (one for each tied pin) are left for a later area job.
 - Three mutants of the default draw and five of the draw with seed 2
   survive, and no legal input can show any of them (PTS design review,
-  section 5). The sixth survivor of the seed-2 draw is caught by the status
-  bursts of the backpressure case.
+  section 5).
 - The peak-list check runs on the RTL only. SNR reaches no output word, so
   the bench and the mutation check cannot see it.
 - The four-state reset simulation on RTL passes a lane gate enable without its
@@ -122,6 +133,10 @@ Open:
   scan_en by case analysis.
 - m_axis_tready drives the output port registers' load enable without a pin
   register, as a stream handshake needs; its budget is in doc/interface.rst.
+- The drc check leaves out the kit's extra rules for a design of over 10,000
+  cells in some runs, and metal density is not checked (runs/release_1.1.rst).
+
+Release 1.0 stays buildable from its tag v1.0 (runs/release_1.0.rst).
 
 ## Layout of the repository
 
@@ -154,6 +169,6 @@ signed off.
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement, the GDS and the hand-off views |
 | `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes two to three hours |
-| `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks, each with its bad input |
+| `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks (reset simulation, scan shift, claim loop, current density, peak lists, clock tree), each with its bad input |
 
 `NUM_CORES` (default 8) pins the thread count of every tool run.
