@@ -32,12 +32,13 @@ commit 895fafe rebuilt the block from an empty build folder and gave
 faults, record` (that run wrote runs/signoff.csv). With that record
 committed (46bf9c2), `signoff run signoff/pts.toml --release` on the same
 build gave `SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`, with the record compared on 16 of 16 figures. The project's own checks passed and failed on
-their bad inputs, except the clock-tree check, which fails on the skew
-budget and on one macro offset (signoff/pending); runs/release_1.1.rst has
-the record. Commits after 895fafe change records, documents, report scripts
-and the order of the own checks in `make signoff`, and no file that a flow
-stage reads.
+levels, faults`, with the record compared on 16 of 16 figures. The
+project's own checks passed and failed on their bad inputs, except the
+clock-tree check, which fails on the skew budget and on one macro offset
+(signoff/pending); runs/release_1.1.rst has the record. Commits after
+895fafe change records, documents, the clock report, comments of the
+settings and the order of the own checks in `make signoff`, and no setting
+or script of a flow stage.
 
 The figures below come from the release 1.1 run: a clean clone of commit
 895fafe built by `make signoff` (runs/release_1.1.rst).
