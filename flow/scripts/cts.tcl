@@ -230,12 +230,13 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Built from the leaves up (doc/plan.rst, section 5.3). Every level groups its
 # loads by location into clusters of at most CTS_CLUSTER_SIZE, the kit's
-# fanout limit, and puts a buffer at each cluster's centroid. A gated subtree
-# ends in a buffer after its gate, whose own output cannot drive the subtree
-# within the slew limit. The macro's clock pin is taken from that buffer's
-# net, CTS_MACRO_LEVELS levels above its registers, so that it is clocked
-# early. The subtrees then join the trunk at the depth that balances them, and
-# the trunk runs from the root to the clock port through repeaters.
+# fanout limit, and puts a buffer in the middle of each cluster's extent. A
+# gated subtree ends in a buffer after its gate, whose own output cannot
+# drive the subtree within the slew limit. The macro's clock pin is taken
+# from that buffer's net, two levels above its registers, so that it is
+# clocked early. The subtrees then join the trunk at the depth that balances
+# them, and the trunk runs from the root to the clock port through
+# repeaters.
 source flow/scripts/clock_tree.tcl
 
 set cluster_size        $::env(CTS_CLUSTER_SIZE)
