@@ -362,3 +362,13 @@ the runs.
      - 
      - 
      - tree_k.rst
+   * - K10
+     - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
+     - global route
+     - -0.426 (+0.236 after the tree's repair)
+     - -5.1
+     - +0.052 / +0.034
+     - 0
+     - not run
+     - 
+     - tree_k.rst

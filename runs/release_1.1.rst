@@ -223,8 +223,9 @@ on Metal2 and Metal3. The CFAR registers are the late end at the slow
 corner and the spectrum buffers of the west column at the fast corner. The
 trials K8 (clock nets on Metal4 and Metal5) and K9 (resizing on the global
 routes) address those causes and are not in this release. The 71 inner
-sg13g2_buf_16 come from the same resizing (CTS_INNER_SIZES), and limiting
-it to sg13g2_buf_8 was not tried.
+sg13g2_buf_16 come from the same resizing (CTS_INNER_SIZES). Run K10, after
+this release, limited it to sg13g2_buf_8 and spread by 0.644 ns at the
+slow corner at global route, against 0.377 ns with them.
 
 5 Worst paths
 =============

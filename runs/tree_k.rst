@@ -1,6 +1,6 @@
-============================================
-Runs K1 to K9: the clock tree of release 1.1
-============================================
+=============================================
+Runs K1 to K10: the clock tree of release 1.1
+=============================================
 
 1 Starting point
 ================
@@ -227,6 +227,17 @@ repair (75 in the release run). Neither trial meets the skew budget. The
 release run of K5's flow (runs/release_1.1.rst) measured 0.393 ns slow and
 0.171 ns fast on sign-off's extraction, against 0.377 and 0.176 ns at K5's
 global route.
+
+K10, run after the release from commit 4f8c246, kept the resizing of
+inner buffers to sg13g2_buf_4 and sg13g2_buf_8 (CTS_INNER_SIZES), so that
+sg13g2_buf_16 stays on the trunk as the plan asks. At global route it had
+6 sg13g2_buf_16 in place of 77, and its slow spread was 0.644 ns against
+K5's 0.377 ns (fast 0.229 against 0.176 ns, insertion 1.824 ns, setup
+-0.426 ns, hold +0.052 / +0.034 ns), with three macro offsets over 0.40 ns.
+The late end is again the CFAR's south tail (u_cfar/peak_entry[20]), which
+K5 pulls in with sg13g2_buf_16 on its upper levels. The rule of no
+sg13g2_buf_16 below the trunk and the skew budget cannot both be had with
+this tree, so the release keeps the stronger sizes.
 
 The next step on the skew budget is the resizing on the routes (K9) in a
 stage of its own, between global route and its hold repair, so that the

@@ -96,7 +96,9 @@ Open:
 - u_peak_list_b's clock is 0.410 ns early at the slow corner, 0.010 ns over
   the window of 0.2 to 0.4 ns; the other macros lie within it.
 - The resizing that balances the tree made 71 inner buffers
-  sg13g2_buf_16, where the plan keeps that size for the trunk.
+  sg13g2_buf_16, where the plan keeps that size for the trunk. Without
+  them (run K10) the slow spread at global route grew from 0.377 to
+  0.644 ns.
 - The capture registers of the macro reads are not placed beside their
   DOUT pins, as doc/plan.rst (section 7.1) asks: the placement is that of
   release 1.0, with a mean distance of 51 um from pin to capture flip-flop
