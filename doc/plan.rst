@@ -607,6 +607,20 @@ early and late. The tree stage reports the arrivals of each group
 (build/pts/reports/cts_clock.txt) and the buffers resized at each level
 (build/pts/reports/cts_balance.txt).
 
+The placement estimates price every clock wire at the platform's clock RC and
+know no detour of a clock net round a macro. The balance stage that follows
+the tree stage therefore routes the block globally and resizes the tree once
+more on the routes' parasitics, level by level in three rounds. There the
+target at each corner is the middle of the range of arrivals, not their mean:
+the latest registers, the CFAR's south tail, already sit below sg13g2_buf_16
+and cannot be made earlier, so the other registers are brought later, towards
+them. Each level's resizing is routed again incrementally before the next
+level is timed, and the routes are saved with the database, so that the
+global-route stage restores them for its hold repair and does not route the
+clock nets again. The stage reports the arrivals before and after the
+resizing (balance_clock_before.txt and balance_clock_after.txt) and the
+buffers resized at each level (balance.txt).
+
 The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
 its capture clock do not share. Registers under one depth-2 buffer pay about
 0.02 ns for the leaf stage that they do not share (Table 8, estimate). The
@@ -623,6 +637,12 @@ against the earlier of two mean arrivals, that of the macro's capture registers
 and that of the registers that drive its inputs. Both groups are leaves of the
 same subtree, so their means differ only by the spread of the leaves.
 Balancing resizes buffers for their registers alone and can move the offset.
+After the balancing on the routes, a macro whose offset at the slow corner
+lies outside 0.22 to 0.38 ns, the window less 0.02 ns at each end for the step
+to sign-off's extraction, takes its A_CLK one tree level further down, from
+the output of the level-1 buffer nearest its pin that has a free load, or one
+level up, from the gate's own output. One level moves the offset by 0.1 to
+0.2 ns at the slow corner.
 The offset adds to the DOUT budget of section 7.1 and is taken off the hold
 repair of section 7.2. The clock report (build/pts/reports/clock_tree.txt)
 gives it against both groups at the slow and fast corners.
@@ -877,9 +897,11 @@ The capture register loads DOUT while capture_pending is set and zero otherwise,
 so that read_data is zero outside its valid cycle. Each DOUT bit therefore
 passes one AND with capture_pending before its flip-flop (an sg13g2_nand2_1 and
 an sg13g2_inv_1 in release 1.0). The AND and the flip-flop stand beside the DOUT
-pin, whose limit is 64 fF, and the capture register is behind the same clock
-gate as its macro. In release 1.0 the worst setup path at the slow corner was
-such a read (+0.052 ns). A_DOUT[16] carried 7.7 fF, the nand2_1 that it drives
+pin, whose limit is 64 fF: after global placement each cell of the chain from
+the pin to its register, followed while each cell has one load, is moved to
+the rows straight across from the pin, one row further out for each cell.
+The capture register is behind the same clock gate as its macro. In release
+1.0 the worst setup path at the slow corner was such a read (+0.052 ns). A_DOUT[16] carried 7.7 fF, the nand2_1 that it drives
 carried 107.5 fF, nearly all of it wire, to a capture flip-flop that did not
 stand beside the pin, and the macro's clock came 0.27 ns after the capture
 register's. With the offset estimated in section 5.3 (about 0.41 ns at the slow

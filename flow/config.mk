@@ -117,7 +117,14 @@ export CTS_INNER_CELL          = sg13g2_buf_8
 export CTS_GATE_BUFFER         = sg13g2_buf_8
 export CTS_TRUNK_CELL          = sg13g2_buf_16
 export CTS_INNER_LEVELS        = 2
-export CTS_LEVEL_SPANS         = 200
+# Largest span (half perimeter, um) of a cluster at levels 0, 1 and 2 of a
+# gated subtree, and of the ungated registers. Without the 400 and 800 um
+# bounds the CFAR's level-1 and level-2 nets spanned 984 and 1,619 um, and its
+# south tail arrived last at both corners (runs K17 and K19). Bounded in the
+# ungated tree as well, they left short branches that no resizing could slow
+# enough (run K18).
+export CTS_LEVEL_SPANS         = 200 400 800
+export CTS_UNGATED_SPANS       = 200
 export CTS_GATE_LEVELS         = 1
 export CTS_UNGATED_LEVELS      = 3
 export CTS_TRUNK_SPACING       = 800
@@ -133,6 +140,15 @@ export CTS_SKEW_FAST           = 0.15
 export CTS_BALANCE_THRESHOLD   = 0.17
 export CTS_WEAKER_SPAN         = 300
 export HOLD_SLACK_MARGIN       = 0.03
+
+# The same resizing runs again on global routes in rounds, towards the middle
+# of the arrival range (midrange) or their mean. A macro whose slow-corner
+# offset lies outside the window (ns) takes its clock one tree level further
+# down or up. One level moves it by about 0.19 ns, so a macro between 0.38 and
+# 0.40 ns stays, and the window's low end is 0.02 ns inside the bound below.
+export BALANCE_ROUNDS          = 3
+export BALANCE_TARGET          = midrange
+export BALANCE_MACRO_OFFSET    = 0.22 0.40
 
 # Setup is repaired after the tree with a margin, because global route read
 # 0.3 ns worse than the tree's estimate on the claim loop (runs T2 and T3),

@@ -3,6 +3,157 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Clock network queries
+# ------------------------------------------------------------------------------
+# The RTL's clock gates are the pts_clock_gate wrappers around sg13g2_slgcp_1.
+proc clock_gates {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[string match */u_clock_gate/u_gate [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_clock_repeater {inst} {
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Clock pins of the registers and macros below a net, through the tree's
+# buffers and inverters but not through another clock gate.
+proc clock_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_repeater $inst]} {
+            set below [output_net $inst]
+            if {$below ne "NULL"} {
+                lappend found {*}[clock_sinks $below]
+            }
+        } elseif {![string match */u_clock_gate/u_gate [$inst getName]]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc sta_pin {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# Arrival of the rising clock edge at a pin in one scene, midway between its
+# early and late values, in ns.
+proc clock_arrival {iterm scene} {
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[lindex [split [$path tag]] 1] eq $scene} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "no clock arrival at [$iterm getName] in scene $scene"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# {name pins} for the ungated registers and for each gate's subtree
+proc clock_groups {} {
+    # arrivals are searched only on demand
+    sta::worst_slack -max
+    set groups [list ungated [clock_sinks [[block] findNet core_clk]]]
+    foreach gate [clock_gates] {
+        lappend groups [string map {/u_clock_gate/u_gate ""} [$gate getName]] \
+            [clock_sinks [[$gate findITerm GCLK] getNet]]
+    }
+    return $groups
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals by group
+# ------------------------------------------------------------------------------
+# Port registers are those on a path from or to a stream, reset or scan port.
+proc port_cells {} {
+    set found {}
+    set inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready core_rst_n scan_in[*]}]
+    set outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid scan_out[*]}]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+        dict set found [sta::sta_to_db_inst $cell] 1
+    }
+    return $found
+}
+
+proc report_arrivals {stream scene label pins} {
+    set times [lmap pin $pins {clock_arrival $pin $scene}]
+    set low   [tcl::mathfunc::min {*}$times]
+    set high  [tcl::mathfunc::max {*}$times]
+    puts $stream [format "  %-6s %-28s %6d  %6.3f  %6.3f  %6.3f  %6.3f" \
+        $scene $label [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+}
+
+# Arrivals of the registers by clock gate, of all registers, of the port
+# registers and of the macros, at each corner, with the parasitics as they
+# stand
+proc report_clock_arrivals {file} {
+    set port_cells [port_cells]
+    set stream [open $file w]
+    puts $stream [format "  %-6s %-28s %6s  %6s  %6s  %6s  %6s" scene group sinks min mean max spread]
+    foreach scene $::env(CORNERS) {
+        set registers {}
+        set ports     {}
+        set macro_pins {}
+        foreach {name pins} [clock_groups] {
+            set group_registers {}
+            foreach pin $pins {
+                if {[[[$pin getInst] getMaster] isBlock]} {
+                    lappend macro_pins $pin
+                } else {
+                    lappend group_registers $pin
+                    if {[dict exists $port_cells [$pin getInst]]} {
+                        lappend ports $pin
+                    }
+                }
+            }
+            lappend registers {*}$group_registers
+            report_arrivals $stream $scene $name $group_registers
+        }
+        report_arrivals $stream $scene "all registers"  $registers
+        report_arrivals $stream $scene "port registers" $ports
+        report_arrivals $stream $scene "macros"         $macro_pins
+        puts $stream [format "  %-6s mean clock arrival %6.3f ns" $scene [mean_clock_arrival core_clk $scene]]
+    }
+    close $stream
+}
+
+# ------------------------------------------------------------------------------
 # Clusters
 # ------------------------------------------------------------------------------
 # Items are {x y payload}. The set is cut across its longer side into halves
@@ -89,9 +240,12 @@ proc tree_level {loads cell size {max_span 0}} {
 
 # Levels from the registers up, until levels are built or, with levels 0, at
 # most size loads are left. A cluster of level i spans at most the i-th of
-# CTS_LEVEL_SPANS in um, so that scattered loads get their own branch.
-proc tree_levels {loads size {levels 0}} {
-    set spans $::env(CTS_LEVEL_SPANS)
+# spans in um (CTS_LEVEL_SPANS unless given), so that scattered loads get
+# their own branch.
+proc tree_levels {loads size {levels 0} {spans {}}} {
+    if {![llength $spans]} {
+        set spans $::env(CTS_LEVEL_SPANS)
+    }
     set level 0
     while {$levels > 0 ? $level < $levels : ($level == 0 || [llength $loads] > $size)} {
         set span [expr {$level < [llength $spans] ? [dbu [lindex $spans $level]] : 0}]
@@ -146,7 +300,11 @@ proc trunk_repeaters {root cell spacing} {
 # registers arrive late on average is made one size stronger, and one whose
 # registers arrive early one size weaker, while the slew allows. A change
 # higher up moves many registers and is made first, so the leaves only take
-# up what is left.
+# up what is left. At the tree stage each level is timed on new placement
+# estimates. On global routes (estimate global_routing) the resizing of each
+# level is routed again incrementally before the next level is timed. A
+# master swapped in the database alone drops the parasitics of its nets, and
+# their registers then seem early (0.3 ns at the slow corner in run K11).
 proc tree_loads {inst} {
     set found {}
     foreach iterm [[output_net $inst] getITerms] {
@@ -197,7 +355,11 @@ proc size_steps {inst} {
     return [list $sizes [lsearch -exact $sizes $cell]]
 }
 
-proc balance_by_sizing {roots threshold max_span} {
+proc resize_clock_cell {inst cell} {
+    replace_cell [$inst getName] $cell
+}
+
+proc balance_by_sizing {roots threshold max_span {estimate placement} {target mean}} {
     tree_heights $roots
     set buffers {}
     dict for {name height} $::tree_height {
@@ -209,19 +371,26 @@ proc balance_by_sizing {roots threshold max_span} {
     set registers [dict get $::tree_registers [[lindex $roots 0] getName]]
     set report {}
     foreach height [lsort -integer -decreasing [dict keys $buffers]] {
-        estimate_parasitics -placement
+        estimate_parasitics -$estimate
         sta::worst_slack -max
         set offset {}
         foreach scene {slow fast} {
             set times  [lmap iterm $registers {clock_arrival $iterm $scene}]
-            set target [mean $times]
+            if {$target eq "midrange"} {
+                set centre [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+            } else {
+                set centre [mean $times]
+            }
             set budget [dict get $::skew_budget $scene]
             foreach iterm $registers time $times {
-                dict set offset [$iterm getInst] $scene [expr {($time - $target) / $budget}]
+                dict set offset [$iterm getInst] $scene [expr {($time - $centre) / $budget}]
             }
         }
         set faster 0
         set slower 0
+        if {$estimate eq "global_routing"} {
+            global_route -start_incremental
+        }
         foreach inst [dict get $buffers $height] {
             set below [dict get $::tree_registers [$inst getName]]
             if {![llength $below]} {
@@ -235,14 +404,129 @@ proc balance_by_sizing {roots threshold max_span} {
             set box  [[output_net $inst] getTermBBox]
             set span [microns [expr {[$box dx] + [$box dy]}]]
             if {$late > $threshold && $index < [llength $sizes] - 1} {
-                replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+                resize_clock_cell $inst [lindex $sizes [expr {$index + 1}]]
                 incr faster
             } elseif {$late < -$threshold && $index > 0 && $span <= $max_span} {
-                replace_cell [$inst getName] [lindex $sizes [expr {$index - 1}]]
+                resize_clock_cell $inst [lindex $sizes [expr {$index - 1}]]
                 incr slower
             }
+        }
+        if {$estimate eq "global_routing"} {
+            global_route -end_incremental
         }
         lappend report [format "level %d  %4d stronger  %4d weaker" $height $faster $slower]
     }
     return $report
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock offsets
+# ------------------------------------------------------------------------------
+# A macro's offset is the earlier of two means, that of its capture registers
+# (reached from A_DOUT) and that of the registers that drive its other inputs,
+# less the arrival at its clock pin (doc/plan.rst, section 5.3). Registers are
+# given as a dict of instance and clock pin.
+proc macro_clock_pin {macro} {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "no clock pin on [$macro getName]"
+}
+
+proc macro_offset {macro registers scene} {
+    set outputs {}
+    set inputs  {}
+    set clock   [macro_clock_pin $macro]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isOutputSignal] && [string match A_DOUT* [[$iterm getMTerm] getName]]} {
+            lappend outputs [sta_pin $iterm]
+        } elseif {[$iterm isInputSignal]} {
+            lappend inputs [sta_pin $iterm]
+        }
+    }
+    set means {}
+    foreach ends [list [get_fanout -from $outputs -endpoints_only -flat -trace_arcs all] \
+                       [get_fanin -to $inputs -startpoints_only -flat -trace_arcs all]] {
+        set found {}
+        foreach pin $ends {
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            if {[dict exists $registers $inst]} {
+                dict set found $inst [dict get $registers $inst]
+            }
+        }
+        if {[dict size $found]} {
+            lappend means [mean [lmap iterm [dict values $found] {clock_arrival $iterm $scene}]]
+        }
+    }
+    if {![llength $means]} {
+        error "no registers around [$macro getName]"
+    }
+    return [expr {[tcl::mathfunc::min {*}$means] - [clock_arrival $clock $scene]}]
+}
+
+proc tree_registers {} {
+    set registers {}
+    foreach {name pins} [clock_groups] {
+        foreach pin $pins {
+            if {![[[$pin getInst] getMaster] isBlock]} {
+                dict set registers [$pin getInst] $pin
+            }
+        }
+    }
+    return $registers
+}
+
+# A macro clocked too early takes its clock from the nearest buffer one level
+# further down that has a free load, one clocked too late from the net one
+# level up, ahead of its gate's buffer. Returns one line per macro.
+proc set_macro_offsets {low high scene} {
+    set registers [tree_registers]
+    set lines {}
+    foreach macro [macros] {
+        set offset [macro_offset $macro $registers $scene]
+        set clock  [macro_clock_pin $macro]
+        set net    [$clock getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set action "kept"
+        if {$offset > $high} {
+            lassign [pin_location $clock] pin_x pin_y
+            set best ""
+            foreach iterm [tree_loads $driver] {
+                set load [$iterm getInst]
+                if {![is_clock_repeater $load] || [llength [tree_loads $load]] >= $::env(CTS_CLUSTER_SIZE)} {
+                    continue
+                }
+                lassign [$load getLocation] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $load
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                $clock disconnect
+                $clock connect [output_net $best]
+                set action "moved below [$best getName]"
+            } else {
+                set action "kept, no buffer below with a free load"
+            }
+        } elseif {$offset < $low && [is_clock_repeater $driver]} {
+            set above [[input_pin $driver] getNet]
+            $clock disconnect
+            $clock connect $above
+            set action "moved above [$driver getName]"
+        }
+        lappend lines [format "%-34s offset %6.3f ns  %s" [$macro getName] $offset $action]
+    }
+    return $lines
 }

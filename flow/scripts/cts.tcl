@@ -3,105 +3,12 @@
 # ==============================================================================
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
 
 open_stage 3_place
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Clock network queries
-# ------------------------------------------------------------------------------
-# The RTL's clock gates are the pts_clock_gate wrappers around sg13g2_slgcp_1.
-proc clock_gates {} {
-    set found {}
-    foreach inst [[block] getInsts] {
-        if {[string match */u_clock_gate/u_gate [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
-
-proc is_clock_repeater {inst} {
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-# Clock pins of the registers and macros below a net, through the tree's
-# buffers and inverters but not through another clock gate.
-proc clock_sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_clock_repeater $inst]} {
-            set below [output_net $inst]
-            if {$below ne "NULL"} {
-                lappend found {*}[clock_sinks $below]
-            }
-        } elseif {![string match */u_clock_gate/u_gate [$inst getName]]} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
-proc sta_pin {iterm} {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "NULL"} {
-        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return $pin
-}
-
-# Arrival of the rising clock edge at a pin in one scene, midway between its
-# early and late values, in ns.
-proc clock_arrival {iterm scene} {
-    set vertex [lindex [[sta_pin $iterm] vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[lindex [split [$path tag]] 1] eq $scene} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        error "no clock arrival at [$iterm getName] in scene $scene"
-    }
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e9}]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# {name pins} for the ungated registers and for each gate's subtree
-proc clock_groups {} {
-    # arrivals are searched only on demand
-    sta::worst_slack -max
-    set groups [list ungated [clock_sinks [[block] findNet core_clk]]]
-    foreach gate [clock_gates] {
-        lappend groups [string map {/u_clock_gate/u_gate ""} [$gate getName]] \
-            [clock_sinks [[$gate findITerm GCLK] getNet]]
-    }
-    return $groups
-}
 
 # ------------------------------------------------------------------------------
 # Clock cells on their loads' side of a macro
@@ -237,8 +144,6 @@ estimate_parasitics -placement
 # clocked early. The subtrees then join the trunk at the depth that balances
 # them, and the trunk runs from the root to the clock port through
 # repeaters.
-source flow/scripts/clock_tree.tcl
-
 set cluster_size        $::env(CTS_CLUSTER_SIZE)
 set leaf_cell           $::env(CTS_LEAF_CELL)
 set inner_cell          $::env(CTS_INNER_CELL)
@@ -281,7 +186,7 @@ foreach iterm [[[block] findNet core_clk] getITerms] {
         lappend registers $iterm
     }
 }
-lassign [tree_levels $registers $cluster_size $::env(CTS_UNGATED_LEVELS)] levels top
+lassign [tree_levels $registers $cluster_size $::env(CTS_UNGATED_LEVELS) $::env(CTS_UNGATED_SPANS)] levels top
 dict lappend roots $levels {*}$top
 
 # Trunk levels. The loads of each depth are grouped, and the next depth's
@@ -339,50 +244,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # The spread of the register arrivals is measured directly, because
 # report_clock_skew counts the uncertainty and derates of the worst pair.
-# Port registers are those on a path from or to a stream, reset or scan port.
-set port_cells {}
-set inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready core_rst_n scan_in[*]}]
-set outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid scan_out[*]}]
-foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-                     [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
-    dict set port_cells [sta::sta_to_db_inst $cell] 1
-}
-
-proc report_arrivals {stream scene label pins} {
-    set times [lmap pin $pins {clock_arrival $pin $scene}]
-    set low   [tcl::mathfunc::min {*}$times]
-    set high  [tcl::mathfunc::max {*}$times]
-    puts $stream [format "  %-6s %-28s %6d  %6.3f  %6.3f  %6.3f  %6.3f" \
-        $scene $label [llength $times] $low [mean $times] $high [expr {$high - $low}]]
-}
-
-set stream [open $reports_dir/cts_clock.txt w]
-puts $stream [format "  %-6s %-28s %6s  %6s  %6s  %6s  %6s" scene group sinks min mean max spread]
-foreach scene $::env(CORNERS) {
-    set registers {}
-    set ports     {}
-    set macro_pins {}
-    foreach {name pins} [clock_groups] {
-        set group_registers {}
-        foreach pin $pins {
-            if {[[[$pin getInst] getMaster] isBlock]} {
-                lappend macro_pins $pin
-            } else {
-                lappend group_registers $pin
-                if {[dict exists $port_cells [$pin getInst]]} {
-                    lappend ports $pin
-                }
-            }
-        }
-        lappend registers {*}$group_registers
-        report_arrivals $stream $scene $name $group_registers
-    }
-    report_arrivals $stream $scene "all registers"  $registers
-    report_arrivals $stream $scene "port registers" $ports
-    report_arrivals $stream $scene "macros"         $macro_pins
-    puts $stream [format "  %-6s mean clock arrival %6.3f ns" $scene [mean_clock_arrival core_clk $scene]]
-}
-close $stream
+report_clock_arrivals $reports_dir/cts_clock.txt
 puts [exec cat $reports_dir/cts_clock.txt]
 
 proc report_slack {file title} {

@@ -78,27 +78,37 @@ foreach macro [macros] {
         $inst setLocation [dbu $x] [dbu $y]
         incr moved
 
-        # the capture register behind a gate on A_DOUT goes one row further
+        # The capture register behind the gates on A_DOUT follows them, one
+        # row further out for each cell of the chain. A chain is followed
+        # while each cell has one load; synthesis made the AND with
+        # capture_pending a nand2 and an inv on some bits, and in the release 1.1 run
+        # the register behind two gates stood up to 618 um from its pin.
         if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential]} {
             continue
         }
-        set loads {}
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                foreach load [[$output getNet] getITerms] {
-                    if {[$load isInputSignal]} {
-                        lappend loads [$load getInst]
+        for {set step 0} {$step < 3} {incr step} {
+            set loads {}
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal]} {
+                            lappend loads [$load getInst]
+                        }
                     }
                 }
             }
-        }
-        set register [lindex $loads 0]
-        if {[llength $loads] == 1 && [[$register getMaster] isSequential] && ![$register isFixed] &&
-            [$register getGroup] eq "NULL"} {
+            set next [lindex $loads 0]
+            if {[llength $loads] != 1 || [$next isFixed] || [$next getGroup] ne "NULL" || [[$next getMaster] isBlock]} {
+                break
+            }
             set y [expr {$facing eq "south" ? $y - $row_height : $y + $row_height}]
-            set x [expr {[microns $pin_x] - [microns [[$register getMaster] getWidth]] / 2}]
-            $register setLocation [dbu $x] [dbu $y]
+            set x [expr {[microns $pin_x] - [microns [[$next getMaster] getWidth]] / 2}]
+            $next setLocation [dbu $x] [dbu $y]
             incr moved
+            if {[[$next getMaster] isSequential]} {
+                break
+            }
+            set inst $next
         }
     }
 }

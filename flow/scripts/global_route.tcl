@@ -1,84 +1,15 @@
 # ==============================================================================
-# global_route.tcl  Macro antenna diodes, global route and antenna repair
+# global_route.tcl  Global route, hold repair and antenna repair
 # ==============================================================================
 
 source flow/scripts/common.tcl
 
 set ::clock_tree_built 1
-open_stage 4_1_cts
+open_stage 4_2_balance
 set_corner_rc
 
 # ------------------------------------------------------------------------------
-# Diodes at the macros
-# ------------------------------------------------------------------------------
-# check_antennas judges a macro pin only by what its LEF states, so a diode is
-# placed beside every macro input that logic drives and beside every cell
-# input that a macro output drives. Tied inputs get none, because their tie
-# cell stands beside the pin and its diffusion already protects the gate. The
-# clock pins get none either, to keep the tree's loads as built.
-set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
-set tie_masters  [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set halo         [dbu $::env(MACRO_HALO)]
-set row_height   [[[lindex [[block] getRows] 0] getSite] getHeight]
-set diodes       0
-
-proc add_diode {net x y} {
-    global diode_master diodes
-    set inst [odb::dbInst_create [block] $diode_master macro_antenna_$diodes]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr diodes
-}
-
-proc net_driver_master {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getMaster]
-        }
-    }
-    return NULL
-}
-
-foreach macro [macros] {
-    set box [$macro getBBox]
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {[$iterm isInputSignal]} {
-            set driver [net_driver_master $net]
-            if {$driver eq "NULL" || [$driver getName] in $tie_masters} {
-                continue
-            }
-            # just outside the halo on the pin edge
-            if {$y - [$box yMin] < [$box yMax] - $y} {
-                set y [expr {[$box yMin] - $halo - $row_height}]
-            } else {
-                set y [expr {[$box yMax] + $halo}]
-            }
-            add_diode $net $x $y
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
-                    lassign [$inst getLocation] x y
-                    add_diode $net $x $y
-                }
-            }
-        }
-    }
-}
-puts "macro antenna diodes: $diodes"
-
-global_connect
-detailed_placement
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Global route
+# Routing settings
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -89,8 +20,10 @@ set_global_routing_layer_adjustment Metal4    $::env(GRT_ADJUSTMENT_UPPER)
 set_global_routing_layer_adjustment Metal5    $::env(GRT_ADJUSTMENT_UPPER)
 set_global_routing_layer_adjustment TopMetal1 $::env(GRT_ADJUSTMENT_UPPER)
 
-pin_access
-global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
+# The routes of the balance stage are saved with its database, and the
+# incremental route of the hold repair below restores them, so that the
+# clock nets keep the routes on which the tree was balanced. The first
+# route's congestion is in balance_congestion.rpt.
 
 # ------------------------------------------------------------------------------
 # Hold
