@@ -563,10 +563,11 @@ on the south edge. Table 9 gives the cells by depth.
      - Up to 8 registers of one domain, within 200 um of half perimeter
    * - 2
      - sg13g2_buf_8
-     - Up to 8 leaves
+     - Up to 8 leaves, within 400 um of half perimeter in a gated subtree
    * - 3
-     - sg13g2_buf_8, 15 ungated and 4 in the CFAR datapath
-     - Up to 8 depth-2 buffers
+     - sg13g2_buf_8, 15 ungated and 4 or more in the CFAR datapath
+     - Up to 8 depth-2 buffers, within 800 um of half perimeter in a gated
+       subtree
    * - 3
      - sg13g2_slgcp_1 and its sg13g2_buf_8, 12 gates of the lanes, spectrum
        buffers and peak-list buffers
@@ -589,6 +590,16 @@ register's seven, since a gate and its buffer are two cells at one depth. In
 the tree trials (runs K1 to K9, runs/tree_k.rst) the tree came to 7 levels from
 the port and held 1,458 sg13g2_buf_4, 225 sg13g2_buf_8 and 6 sg13g2_buf_16 as
 built.
+
+Clustered by count alone, the CFAR's depth-2 and depth-3 nets spanned up to
+984 and 1,619 um, because a group that takes in the sparse south tail of its
+registers reaches across the spine, and that tail arrived last at both
+corners. In a gated subtree a depth-2 cluster is therefore cut again above
+400 um and a depth-3 cluster above 800 um. The ungated registers keep only
+the leaf bound: with the same bounds their short branches came early and no
+resizing could slow them enough (runs K18 and K19, runs/tree_k11.rst). Built
+so in run K19, the tree held 1,443 sg13g2_buf_4, 234 sg13g2_buf_8 and 6
+sg13g2_buf_16.
 
 Equal depth does not give equal delay, because the wire spans of the nets differ
 from cluster to cluster. After the tree is built, the constraints are read again

@@ -362,6 +362,96 @@ the runs.
      - 
      - 
      - tree_k.rst
+   * - K11
+     - working tree after 9be4049: balance stage on global routes, mean target
+     - balance stage (global-route stage stopped)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K12
+     - K11 with the capture chains beside their DOUT pins
+     - global route
+     - -0.395
+     - -8.4
+     - +0.092 / +0.030
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K13
+     - K11 with clusters within 400 and 800 um at levels 1 and 2
+     - balance stage
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - tree_k11.rst
+   * - K14
+     - K11 with the middle of the arrival range as target
+     - global route
+     - -0.404
+     - -4.7
+     - +0.057 / +0.030
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K15
+     - K13 with the trunk's clusters within 800 um
+     - stopped in the tree stage (top level never merged)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tree_k11.rst
+   * - K16
+     - K12 with diodes and pin access in the balance stage, three rounds
+     - balance stage (global-route stage stopped)
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K17
+     - K16 with the balance stage's routes kept for the global-route stage
+     - global route
+     - -0.418
+     - -3.9
+     - +0.087 / +0.040
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K18
+     - K17 with clusters within 400 and 800 um at levels 1 and 2 everywhere
+     - global route
+     - -0.403
+     - -3.9
+     - +0.073 / +0.015
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
+   * - K19
+     - K18 with the bounds in the gated subtrees only (flow of 4c6be6a)
+     - global route
+     - -0.379
+     - -3.6
+     - +0.148 / +0.034
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
    * - K10
      - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
      - global route
