@@ -452,6 +452,16 @@ the runs.
      - not run
      - 
      - tree_k11.rst
+   * - K20
+     - 4c6be6a with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
+     - global route
+     - -0.427
+     - -5.2
+     - +0.062 / +0.022
+     - 0
+     - not run
+     - 
+     - tree_k11.rst
    * - K10
      - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
      - global route

@@ -152,6 +152,15 @@ with an error (GRT-0118) when overflow is left and -allow_congestion is not
 given, so the overflow of Table 1 of runs/README.rst is 0 from that, not
 from a table.
 
+K20 is K19 with the inner sizes limited to sg13g2_buf_4 and sg13g2_buf_8
+(CTS_INNER_SIZES), so that sg13g2_buf_16 stays on the trunk (6 of them). At
+global route the spread was 0.492 / 0.194 ns, the CFAR's datapath registers
+came last at both corners (u_cfar/measure_product_high[0][7] at 2.166 ns
+slow), u_peak_list_a's offset was 0.182 ns, and setup -0.427 ns, hold
++0.062 / +0.022 ns. With K10 this is the second trial without the stronger
+size below the trunk, and both miss the skew budget by far more than the
+trees with it.
+
 6 Decision
 ==========
 
