@@ -503,6 +503,9 @@ review with the runs that cover each.
        route and at sign-off (0.294 to 0.410 ns slow and 0.120 to 0.159 ns
        fast at sign-off, u_peak_list_b 0.010 ns over the window), and 571
        delay cells stand on the macro inputs, against 1,151 in release 1.0.
+       Run K19 (flow of commit 4c6be6a, runs/tree_k11.rst) moves a macro
+       clock pin one tree level outside 0.22 to 0.40 ns: 0.296 to
+       0.394 ns slow at global route, 564 delay cells, not signed off.
    * - C2
      - The architecture plan's account of the release 1.0 worst path (DOUT
        driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67

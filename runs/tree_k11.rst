@@ -165,11 +165,19 @@ trees with it.
 ==========
 
 K19 meets the skew budget at global route at both corners, with every macro
-offset inside its window, and its flow is commit 4c6be6a, from which the
-release run of runs/release_1.1.1.rst was made. Its margins are small: 0.013
-ns slow and 0.014 ns fast, against a step of +0.016 ns slow from global route
-to sign-off's extraction in release 1.1. The tree holds more sg13g2_buf_16
+offset inside its window, and its flow is commit 4c6be6a. Its margins are
+small: 0.013 ns slow and 0.014 ns fast, against a step of +0.016 ns slow from
+global route to sign-off's extraction in release 1.1. The clean-clone run of
+4c6be6a (run R1.1.1, runs/release_1.1.1_attempt.rst) reproduced K19 through
+global route and was stopped in detailed route, which converged far more
+slowly than release 1.1's, so none of these figures is signed off. The tree holds more sg13g2_buf_16
 below the trunk than release 1.1 (86 in all at global route, 6 of them on
 the trunk as built), because the balancing makes the upper levels of the
 late subtrees strong; K10 showed that without them the CFAR's tail is late,
 so that item stays open.
+
+runs/tree_k11/ holds the balance stage's reports of K19 (k19_balance*.txt),
+the clock reports of K19 and K20 on the global-route estimate
+(k19_grt_clock_slow.txt, k19_grt_clock_fast.txt, k20_grt_clock_slow.txt),
+the placed picture of run R1.1.1 (r111_place.png) and an excerpt of its
+router markers after pass 5 (r111_drt_pass5_excerpt.txt).
