@@ -16,7 +16,9 @@ count and the kit's deck count. The floorplan trials (T) give the slack after
 global route with the flow's estimate (nominal RC for T2 and T3, sign-off's
 per-corner RC from T4 on), with 4 to 6 threads. The clock-tree trials (K)
 of release 1.1 start from the release run's placement and give the same
-figures at the tree stage or at global route, with 6 threads. Table 1 lists
+figures at the tree stage or at global route, with 6 threads; K11 to K20 use
+3 to 12 threads and, from K12 on, the placement with the capture chains
+moved (runs/tree_k11.rst). Table 1 lists
 the runs.
 
 .. list-table:: Table 1. Runs
@@ -462,6 +464,16 @@ the runs.
      - not run
      - 
      - tree_k11.rst
+   * - R1.1.1
+     - 4c6be6a, clean clone
+     - GDS; sign-off stopped part-way (electrical failed 2 of 19 items)
+     - -0.379 at global route
+     - -3.6 at global route
+     - +0.148 / +0.034 at global route
+     - 0
+     - 0 markers after 30 passes (9,708 s), deck not run
+     - 
+     - release_1.1.1_attempt.rst
    * - K10
      - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
      - global route

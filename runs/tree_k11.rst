@@ -169,8 +169,9 @@ offset inside its window, and its flow is commit 4c6be6a. Its margins are
 small: 0.013 ns slow and 0.014 ns fast, against a step of +0.016 ns slow from
 global route to sign-off's extraction in release 1.1. The clean-clone run of
 4c6be6a (run R1.1.1, runs/release_1.1.1_attempt.rst) reproduced K19 through
-global route and was stopped in detailed route, which converged far more
-slowly than release 1.1's, so none of these figures is signed off. The tree holds more sg13g2_buf_16
+global route; its detailed route reached 0 markers in 30 passes, far more
+slowly than release 1.1's, and its sign-off run was stopped part-way with
+electrical failing on 2 items, so none of these figures is signed off. The tree holds more sg13g2_buf_16
 below the trunk than release 1.1 (86 in all at global route, 6 of them on
 the trunk as built), because the balancing makes the upper levels of the
 late subtrees strong; K10 showed that without them the CFAR's tail is late,

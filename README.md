@@ -35,10 +35,26 @@ build gave `SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt,
 levels, faults`, with the record compared on 16 of 16 figures. The
 project's own checks passed and failed on their bad inputs, except the
 clock-tree check, which fails on the skew budget and on one macro offset
-(signoff/pending); runs/release_1.1.rst has the record. Commits after
-895fafe change records, documents, the clock report, comments of the
-settings and the order of the own checks in `make signoff`, and no setting
-or script of a flow stage.
+(signoff/pending); runs/release_1.1.rst has the record. Commits from
+895fafe to 9be4049 change records, documents, the clock report, comments of
+the settings and the order of the own checks in `make signoff`, and no
+setting or script of a flow stage; commit 4c6be6a changes the flow, as the
+next paragraph says.
+
+**After release 1.1, not signed off.** From commit 4c6be6a the flow balances
+the tree a second time on global routes in a stage of its own, bounds the
+clusters of the gated subtrees, moves a macro's clock pin one tree level when
+its offset leaves the window, and places the capture chains beside their
+DOUT pins (doc/plan.rst, sections 5.3 and 7.1; runs K11 to K20 in
+runs/tree_k11.rst). Its clean-clone run R1.1.1 reproduced run K19 through
+global route, where the skew budget, the macro window and the capture
+placement are met (0.287 ns slow and 0.136 ns fast, offsets 0.296 to
+0.394 ns, every capture register within 39 um of its pin). Its detailed
+route reached 0 markers only after 30 passes (9,708 s, markers at the
+channel mouths), and its sign-off run was stopped part-way with electrical
+failing on 2 unread items (runs/release_1.1.1_attempt.rst).
+No sign-off verdict, power figure or extracted clock figure of this flow
+exists yet, so the table below and the signed-off state are release 1.1's.
 
 The figures below come from the release 1.1 run: a clean clone of commit
 895fafe built by `make signoff` (runs/release_1.1.rst).
@@ -82,29 +98,34 @@ checks, each shown failing on a bad input.
 
 Open:
 
-- The clock skew budget of doc/plan.rst (section 5.4) is not met: the
-  register arrivals spread by 0.393 ns at the slow corner and 0.171 ns at
-  the fast corner (budget 0.30 and 0.15 ns). The tree is balanced by
-  resizing its buffers on placement estimates, which know no detour of a
-  clock net round a macro, and most clock wire runs on Metal2 and Metal3.
-  Three attempts are recorded in runs/tree_k.rst (K2 and K4 resizing, K5
-  buffers in the middle of their loads) with two more at global route:
-  clock nets on Metal4 and Metal5 (K8: 0.362 / 0.220 ns at global route,
-  routed to zero markers) and resizing on the global routes (K9, stopped by
-  EST-0104 in the hold repair that follows). Setup and hold are met at every
-  corner with this spread.
-- u_peak_list_b's clock is 0.410 ns early at the slow corner, 0.010 ns over
-  the window of 0.2 to 0.4 ns; the other macros lie within it.
-- The resizing that balances the tree made 71 inner buffers
-  sg13g2_buf_16, where the plan keeps that size for the trunk. Without
-  them (run K10) the slow spread at global route grew from 0.377 to
-  0.644 ns.
-- The capture registers of the macro reads are not placed beside their
-  DOUT pins, as doc/plan.rst (section 7.1) asks: the placement is that of
-  release 1.0, with a mean distance of 51 um from pin to capture flip-flop
-  and 86 of 1,029 capture endpoints beyond 100 um (worst 617 um, on
-  u_spectrum_b_down's read_data[38]). Setup is met on every read path; the
-  largest load on a DOUT net is 17.1 fF.
+- The clock skew budget of doc/plan.rst (section 5.4) is not met in a
+  signed-off run: in release 1.1 the register arrivals spread by 0.393 ns at
+  the slow corner and 0.171 ns at the fast corner (budget 0.30 and
+  0.15 ns). That tree is balanced by resizing on placement estimates, which
+  know no detour of a clock net round a macro, and the CFAR's south tail
+  sat behind level-1 and level-2 nets of up to 984 and 1,619 um. Runs K2
+  to K9 (runs/tree_k.rst) and K11 to K19 (runs/tree_k11.rst) tried the
+  causes in turn; K19, the flow of 4c6be6a, meets the budget at global
+  route with 0.013 and 0.014 ns to spare, which is less than the 0.016 ns
+  by which release 1.1's slow spread grew from global route to sign-off.
+- u_peak_list_b's clock is 0.410 ns early at the slow corner in release
+  1.1, 0.010 ns over the window of 0.2 to 0.4 ns. The flow of 4c6be6a moves
+  such a macro's clock pin one tree level; in K19 every offset lies from
+  0.296 to 0.394 ns at global route. Not yet signed off.
+- The resizing that balances the tree makes inner buffers sg13g2_buf_16
+  (71 in release 1.1, 86 at global route in K19), where the plan keeps that
+  size for the trunk. Two trials without them failed: K10 (0.644 ns slow at
+  global route) and K20, K19 without them (0.492 / 0.194 ns, and one macro
+  offset at 0.182 ns). A third, with repeaters on the long inner nets in
+  place of the stronger size, is not written.
+- The capture registers of release 1.1 are not placed beside their DOUT
+  pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um on
+  u_spectrum_b_down's read_data[38]); synthesis had made the AND of 81 bits
+  two cells, which the placement did not follow. The flow of 4c6be6a follows
+  the chain (all 512 within 39 um), and its read-data nets then crowd the
+  channel mouths in detailed route (runs/release_1.1.1_attempt.rst).
+- The flow of 4c6be6a has no sign-off verdict: run R1.1.1 was stopped in
+  sign-off, with electrical failing on 2 items that were not read.
 - The Liberty views handed off with release 1.0 counted the output load
   twice in their clock-to-output arcs and took the input budgets from a
   reference register picked before the parasitics were read, so their hold
@@ -170,7 +191,7 @@ signed off.
 |---|---|
 | `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on three bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
-| `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement, the GDS and the hand-off views |
+| `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement (from 4c6be6a the tree stage is followed by the balance stage, build/pts/4_2_balance.odb), the GDS and the hand-off views |
 | `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes two to three hours |
 | `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks (reset simulation, scan shift, claim loop, current density, peak lists, clock tree), each with its bad input |
 
