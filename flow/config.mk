@@ -207,3 +207,7 @@ export ECO_SETUP_MARGIN        = 0.02
 export ECO_HOLD_MARGIN         = 0.02
 export ECO_DRT_END_ITERATION   = 10
 export ECO_ANTENNA_ROUNDS      = 3
+# A net that the extraction finds over its slew or capacitance limit and that
+# repair_design leaves alone (its Steiner tree is short, its route detours)
+# gets this buffer beside its driver.
+export ECO_DETOUR_BUFFER       = sg13g2_buf_4

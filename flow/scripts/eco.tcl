@@ -168,6 +168,71 @@ proc open_figures {} {
           [llength [unbuffered_ports]] + [check_antennas] > 0}
 }
 
+# The signal nets that the extraction finds over a slew or capacitance limit,
+# each with its pins. repair_design sees Steiner trees in place of the routed
+# wires, so a net whose route detours far beyond its Steiner tree looks clean
+# to it: on run R1.1.1 an sg13g2_o21ai_1 drove 0.173 pF of routed wire over a
+# 325 um span and stayed 0.10 ns over the slow slew limit for two rounds.
+proc drv_violator_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            puts "eco: $name is a port, left to the port buffers"
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return $nets
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    return [lsort $pins]
+}
+
+# A buffer beside the driver takes over the routed wire: the driver moves to a
+# new net that reaches only the buffer's input, and the buffer drives every
+# load of the old net. Only nets whose pins repair_design left as they were
+# are buffered.
+proc buffer_detours {nets round} {
+    set count 0
+    dict for {name pins} $nets {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [net_pins $net] ne $pins} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "eco: $name has no cell driver, not buffered"
+            continue
+        }
+        set buffer_name eco_detour_buffer_${round}_$count
+        set inner  [odb::dbNet_create [block] ${buffer_name}_net]
+        $driver disconnect
+        $driver connect $inner
+        set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(ECO_DETOUR_BUFFER)] $buffer_name]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "eco: $buffer_name drives $name for [[$driver getInst] getName]"
+        incr count
+    }
+    puts "eco: $count detour buffers"
+}
+
 # Each net is signed by its pins, their cells and places, so that a net whose
 # pins changed or moved is found by comparing two signatures.
 proc net_signatures {} {
@@ -291,6 +356,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     if {$round > $::env(ECO_ROUNDS) || ![open_figures]} {
         break
     }
+    set drv_nets [drv_violator_nets]
 
     remove_fillers
 
@@ -326,6 +392,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # Slew, capacitance and fanout
     timed $round "repair_design" {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    }
+    timed $round "detour buffers" {
+        buffer_detours $drv_nets $round
     }
 
     # Setup, then hold at both corners
