@@ -150,11 +150,11 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb FORCE
 
 BALANCE_SETTINGS   = GRT_ADJUSTMENT_METAL2 GRT_ADJUSTMENT_METAL3 GRT_ADJUSTMENT_UPPER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      CTS_CLUSTER_SIZE CTS_LEAF_SIZES CTS_INNER_SIZES CTS_SKEW_SLOW CTS_SKEW_FAST CTS_BALANCE_THRESHOLD \
-                     CTS_WEAKER_SPAN BALANCE_ROUNDS BALANCE_TARGET BALANCE_MACRO_OFFSET ANTENNA_CELL MACRO_HALO
+                     CTS_WEAKER_SPAN BALANCE_ROUNDS BALANCE_TARGET BALANCE_MACRO_OFFSET ANTENNA_CELL MACRO_HALO BALANCE_RC_FILE
 
 $(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb FORCE
 	@$(STAGE) $@ $(LOGS)/4_2_balance.log \
-	    "$< flow/scripts/clock_balance.tcl flow/scripts/clock_tree.tcl $(COMMON_INPUTS)" \
+	    "$< flow/scripts/clock_balance.tcl flow/scripts/clock_tree.tcl $(BALANCE_RC_FILE) $(COMMON_INPUTS)" \
 	    "$(call settings,$(COMMON_SETTINGS) $(BALANCE_SETTINGS))" \
 	    $(TIMED) $(OPENROAD) flow/scripts/clock_balance.tcl
 
@@ -392,3 +392,21 @@ signoff: $(BUILD)/6_final.gds
 	done; \
 	$(MAKE) views VIEW_INPUTS= || status=1; \
 	exit $$status
+
+# ==============================================================================
+# Clock-net layer RC
+# ==============================================================================
+# flow/clock_rc.tcl from a routed run: the detailed-route lengths of its clock
+# nets by layer, fitted to the nominal extraction of the ECO stage's last
+# round. FIT_RC_RUN names the run in the file's header.
+FIT_RC_ODB     ?= $(BUILD)/5_4_eco.odb
+FIT_RC_SPEF    ?= $(lastword $(sort $(wildcard $(BUILD)/eco/round_[0-9].spef)))
+FIT_RC_LENGTHS  = $(BUILD)/reports/clock_wire_lengths.txt
+FIT_RC_RUN     ?= unnamed
+
+.PHONY: fit-clock-rc
+fit-clock-rc:
+	@test -n "$(FIT_RC_SPEF)" || { echo "fit-clock-rc: no ECO extraction in $(BUILD)/eco"; exit 1; }
+	@mkdir -p $(dir $(FIT_RC_LENGTHS))
+	FIT_RC_ODB=$(FIT_RC_ODB) FIT_RC_LENGTHS=$(FIT_RC_LENGTHS) $(OPENROAD) flow/scripts/clock_wire_lengths.tcl
+	python3 flow/scripts/fit_clock_rc.py $(FIT_RC_LENGTHS) $(FIT_RC_SPEF) "$(FIT_RC_RUN)" flow/clock_rc.tcl

@@ -137,7 +137,8 @@ check-claim-loop:
 # names sign-off's extraction, with CORNER standing for sign-off's corner
 # name. Empty, it makes the script estimate parasitics from placement, or from
 # global route with CLOCK_TREE_ESTIMATE=global_routing, as after the tree and
-# after global route. The bounds are the CLOCK_TREE settings of
+# after global route; CLOCK_TREE_RC_FILE=flow/clock_rc.tcl then lays the
+# clock nets' fitted layer RC over the platform's. The bounds are the CLOCK_TREE settings of
 # flow/config.mk. Each corner is timed in a session of its own, and the two
 # reports are joined in clock_tree.txt.
 CLOCK_TREE_SPEF    ?= $(SIGNOFF_PARASITICS)/CORNER.spef

@@ -5,6 +5,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/signoff_parasitics.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/clock_tree.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -25,6 +26,7 @@ set sdc      [setting CLOCK_TREE_SDC flow/constraints/pts_func.sdc]
 set spef     [setting CLOCK_TREE_SPEF ""]
 set estimate [setting CLOCK_TREE_ESTIMATE placement]
 set case     [setting CLOCK_TREE_CASE ""]
+set rc_file  [setting CLOCK_TREE_RC_FILE ""]
 set report   [setting CLOCK_TREE_REPORT $reports_dir/clock_tree_$corner.txt]
 foreach file [list $odb $sdc] {
     if {![file exists $file]} {
@@ -54,8 +56,14 @@ if {$spef ne ""} {
 } else {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_corner_rc $corner
+    if {$rc_file ne ""} {
+        set_clock_rc $rc_file $corner
+    }
     estimate_parasitics -$estimate
     set parasitics "[string map {_ " "} $estimate] estimate, RC scaled as sign-off extracts it"
+    if {$rc_file ne ""} {
+        append parasitics ", layer RC of $rc_file"
+    }
     set routed 0
 }
 

@@ -18,6 +18,7 @@ source flow/scripts/clock_tree.tcl
 set ::clock_tree_built 1
 open_stage 4_1_cts
 set_corner_rc
+set_clock_rc $::env(BALANCE_RC_FILE)
 
 # ------------------------------------------------------------------------------
 # Diodes at the macros

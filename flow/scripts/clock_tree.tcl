@@ -3,6 +3,56 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Wire RC of the clock nets
+# ------------------------------------------------------------------------------
+# The platform's per-layer values come from a correlation on other designs,
+# and price Metal2 at 5.8 and Metal3 at 3.5 times the resistance that
+# sign-off's extraction gives this block's clock nets; Metal2 capacitance is
+# 1.36 times too high. On run R1.1.1 the global-route estimate put the
+# register arrivals 0.287 ns apart where sign-off's extraction found 0.532 ns.
+# set_clock_rc lays the values of FILE (flow/clock_rc.tcl, fitted by
+# flow/scripts/fit_clock_rc.py to a routed run) over the platform's, scaled
+# to each corner (or to those of CORNERS) by the factors of set_corner_rc.
+proc set_clock_rc {file {corners {}}} {
+    if {![file exists $file]} {
+        error "clock RC file $file not found"
+    }
+    set lines [split [exec cat $file] "\n"]
+    set applied 0
+    set count 0
+    foreach {corner factors} $::rc_corner_factors {
+        if {[llength $corners] && $corner ni $corners} {
+            continue
+        }
+        incr count
+        foreach line $lines {
+            if {[regexp {^\s*(#.*)?$} $line]} {
+                continue
+            }
+            if {![regexp {^\s*set_layer_rc\s+(.*)$} $line -> arguments]} {
+                error "$file: unparsed line: $line"
+            }
+            set scaled {}
+            foreach word $arguments {
+                if {[info exists quantity]} {
+                    set word [expr {$word * [dict get $factors $quantity]}]
+                    unset quantity
+                } elseif {$word in {-resistance -capacitance}} {
+                    set quantity [string range $word 1 end]
+                }
+                lappend scaled $word
+            }
+            set_layer_rc {*}$scaled -corner $corner
+            incr applied
+        }
+    }
+    if {!$applied} {
+        error "$file sets no layer"
+    }
+    puts "clock RC: [expr {$applied / $count}] values from $file at $count corners"
+}
+
+# ------------------------------------------------------------------------------
 # Clock network queries
 # ------------------------------------------------------------------------------
 # The RTL's clock gates are the pts_clock_gate wrappers around sg13g2_slgcp_1.
