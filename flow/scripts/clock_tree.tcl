@@ -421,7 +421,11 @@ proc balance_by_sizing {roots threshold max_span {estimate placement} {target me
     set registers [dict get $::tree_registers [[lindex $roots 0] getName]]
     set report {}
     foreach height [lsort -integer -decreasing [dict keys $buffers]] {
-        estimate_parasitics -$estimate
+        # "extracted" keeps the parasitics read from an extraction: a resized
+        # driver leaves its net's extracted wire as it was.
+        if {$estimate ne "extracted"} {
+            estimate_parasitics -$estimate
+        }
         sta::worst_slack -max
         set offset {}
         foreach scene {slow fast} {

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/scripts/common.tcl
+source flow/scripts/clock_tree.tcl
 
 set ::clock_tree_built 1
 open_stage 5_3_drt
@@ -15,6 +16,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set eco_dir $build_dir/eco
+set ::skew_budget [dict create slow $::env(CTS_SKEW_SLOW) fast $::env(CTS_SKEW_FAST)]
 file mkdir $eco_dir
 set steps_file   $reports_dir/eco_steps.txt
 set figures_file $reports_dir/eco_figures.txt
@@ -165,7 +167,7 @@ proc open_figures {} {
         }
     }
     expr {[violation_count max_slew] + [violation_count max_capacitance] +
-          [llength [unbuffered_ports]] + [check_antennas] > 0}
+          [llength [unbuffered_ports]] + [check_antennas] + [clock_over_budget] > 0}
 }
 
 # The signal nets that the extraction finds over a slew or capacitance limit,
@@ -231,6 +233,57 @@ proc buffer_detours {nets round} {
         incr count
     }
     puts "eco: $count detour buffers"
+}
+
+# The balance stage sizes the tree on global-route estimates, and the routed
+# wires time it differently: on run R1.1.1 the register arrivals spread by
+# 0.287 ns slow on the estimate and by 0.532 ns on sign-off's extraction. Each
+# round sizes the tree's buffers once more on the extraction, level by level
+# from the root towards the middle of the arrival range, as the balance stage
+# does (clock_tree.tcl, balance_by_sizing), and moves the clock pin of a macro
+# whose offset has left its window. A resized buffer keeps its net's
+# extracted wire until the round's route builds it again.
+proc clock_registers {} {
+    set root [list [[lindex [[[block] findNet core_clk] getITerms] 0] getInst]]
+    tree_heights $root
+    return [list $root [dict get $::tree_registers [[lindex $root 0] getName]]]
+}
+
+proc clock_spreads {registers} {
+    sta::worst_slack -max
+    set spreads {}
+    foreach scene {slow fast} {
+        set times [lmap iterm $registers {clock_arrival $iterm $scene}]
+        dict set spreads $scene [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    }
+    return $spreads
+}
+
+proc clock_over_budget {} {
+    lassign [clock_registers] root registers
+    dict for {scene spread} [clock_spreads $registers] {
+        if {$spread > [dict get $::skew_budget $scene]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc balance_on_extraction {round} {
+    lassign [clock_registers] root registers
+    set before [clock_spreads $registers]
+    set lines [balance_by_sizing $root $::env(CTS_BALANCE_THRESHOLD) $::env(CTS_WEAKER_SPAN) \
+                   extracted $::env(BALANCE_TARGET)]
+    set after [clock_spreads $registers]
+    lappend lines {*}[set_macro_offsets {*}$::env(BALANCE_MACRO_OFFSET) slow]
+    set stream [open $::figures_file a]
+    puts $stream "round $round, clock tree sized on the extraction"
+    puts $stream [format "  spread slow %.3f -> %.3f ns, fast %.3f -> %.3f ns (before the round's route)" \
+        [dict get $before slow] [dict get $after slow] [dict get $before fast] [dict get $after fast]]
+    foreach line $lines {
+        puts $stream "  $line"
+    }
+    close $stream
 }
 
 # Each net is signed by its pins, their cells and places, so that a net whose
@@ -387,6 +440,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # remove them again.
     if {[llength $port_buffers]} {
         set_dont_touch [get_cells $port_buffers]
+    }
+
+    # Clock tree on the extraction, ahead of the repairs that time through it.
+    # The last round only repairs, so that its hold repair sees the tree that
+    # the last extraction timed.
+    if {$round < $::env(ECO_ROUNDS)} {
+        timed $round "clock balance" {
+            balance_on_extraction $round
+        }
     }
 
     # Slew, capacitance and fanout
