@@ -9,8 +9,8 @@
 # on the routes, and resizes the tree's buffers again level by level, in
 # rounds, towards the middle of the arrival range (plan section 5.3). It then
 # moves the clock pin of a macro whose offset lies outside the window by one
-# tree level. Each change is routed again incrementally, and the routes are
-# saved with the database for the global-route stage.
+# tree level. Each change is routed again incrementally before the next level
+# is timed. The global-route stage routes the block afresh (run D1).
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_tree.tcl
@@ -135,10 +135,8 @@ close $stream
 puts [exec cat $reports_dir/balance.txt]
 
 # Resized buffers may overlap their neighbours. Legalising them moves a few
-# cells, whose nets are routed again, so that the routes saved with the
-# database cover every pin: the global-route stage restores them instead of
-# routing the block again, which in runs K12 and K14 took one trunk net of
-# the east spectrum column 730 um further and made its registers 0.25 ns late.
+# cells, whose nets are routed again, so that the arrivals reported below are
+# those of routes that cover every pin.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/balance_congestion_legal.rpt

@@ -20,10 +20,19 @@ set_global_routing_layer_adjustment Metal4    $::env(GRT_ADJUSTMENT_UPPER)
 set_global_routing_layer_adjustment Metal5    $::env(GRT_ADJUSTMENT_UPPER)
 set_global_routing_layer_adjustment TopMetal1 $::env(GRT_ADJUSTMENT_UPPER)
 
-# The routes of the balance stage are saved with its database, and the
-# incremental route of the hold repair below restores them, so that the
-# clock nets keep the routes on which the tree was balanced. The first
-# route's congestion is in balance_congestion.rpt.
+# The block is routed afresh. The balance stage's saved routes had been
+# routed again incrementally 22 times round each other, and detailed route
+# on them needed 30 passes and 9,708 s (run R1.1.1, 1,788 markers after pass
+# 5); on a fresh route of the same placement and tree it had 40 markers
+# after pass 5 (run D1). A fresh route can move a clock net away from the
+# route that the tree was balanced on (runs K12 and K14); on run K21 it kept
+# the spread (0.296 against 0.304 ns slow, fitted clock RC), and the ECO
+# stage sizes the tree again on the extraction.
+foreach net [[block] getNets] {
+    $net clearGuides
+}
+grt::clear
+global_route -congestion_report_file $reports_dir/grt_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
 # Hold
