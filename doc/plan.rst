@@ -632,6 +632,23 @@ clock nets again. The stage reports the arrivals before and after the
 resizing (balance_clock_before.txt and balance_clock_after.txt) and the
 buffers resized at each level (balance.txt).
 
+The balance stage estimates the clock nets with per-layer wire RC fitted to
+sign-off's extraction of a routed run of this block (flow/clock_rc.tcl,
+written by flow/scripts/fit_clock_rc.py with make fit-clock-rc), laid over
+the platform's values and scaled to each corner as they are. The platform's
+values are a correlation on other designs and price Metal2 at 5.8 and Metal3
+at 3.5 times the resistance that the extraction gives this block's clock
+nets; balanced on them, run R1.1.1 spread by 0.287 ns slow at global route
+and by 0.532 ns on sign-off's extraction (runs/release_1.1.1_attempt.rst,
+section 6). The fit is redone from a routed run whenever the tree's wiring
+changes much.
+
+The ECO stage on the routed block sizes the tree once more on each round's
+extraction but the last, by the same rule and target, and moves a macro's
+clock pin that has left its window; the last round only repairs, so that its
+hold repair sees the tree that its extraction timed. A spread over the
+budget counts as open there, as a violation does.
+
 The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
 its capture clock do not share. Registers under one depth-2 buffer pay about
 0.02 ns for the leaf stage that they do not share (Table 8, estimate). The
@@ -649,8 +666,9 @@ and that of the registers that drive its inputs. Both groups are leaves of the
 same subtree, so their means differ only by the spread of the leaves.
 Balancing resizes buffers for their registers alone and can move the offset.
 After the balancing on the routes, a macro whose offset at the slow corner
-lies outside 0.22 to 0.38 ns, the window less 0.02 ns at each end for the step
-to sign-off's extraction, takes its A_CLK one tree level further down, from
+lies outside 0.22 to 0.40 ns (the window's low end 0.02 ns inside its bound;
+a macro between 0.38 and 0.40 ns stays, since one level moves it by about
+0.19 ns and would take it below the window) takes its A_CLK one tree level further down, from
 the output of the level-1 buffer nearest its pin that has a free load, or one
 level up, from the gate's own output. One level moves the offset by 0.1 to
 0.2 ns at the slow corner.

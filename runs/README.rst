@@ -18,8 +18,8 @@ per-corner RC from T4 on), with 4 to 6 threads. The clock-tree trials (K)
 of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
-moved (runs/tree_k11.rst). Table 1 lists
-the runs.
+moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
+(runs/clock_rc.rst). Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -466,14 +466,46 @@ the runs.
      - tree_k11.rst
    * - R1.1.1
      - 4c6be6a, clean clone
-     - GDS; sign-off stopped part-way (electrical failed 2 of 19 items)
+     - GDS; sign-off stopped part-way, the rest run on the kept build:
+       electrical failed 2 of 19 items (one net over the slow slew limit),
+       slack passed 30 of 30, clock-tree check 0.532 / 0.241 ns
      - -0.379 at global route
      - -3.6 at global route
      - +0.148 / +0.034 at global route
      - 0
-     - 0 markers after 30 passes (9,708 s), deck not run
+     - 0 markers after 30 passes (9,708 s); deck passed
      - 
      - release_1.1.1_attempt.rst
+   * - K21
+     - 2492c97 with b6b28df (fitted clock RC in the balance stage)
+     - global route (clock report with fitted RC: 0.304 / 0.172 ns)
+     - -0.379
+     - -15.2
+     - +0.063 / +0.007
+     - 0
+     - not run
+     - 
+     - clock_rc.rst
+   * - D1
+     - K21's filled database, routed globally afresh
+     - detailed route, pass 5 (diagnostic)
+     - 
+     - 
+     - 
+     - 0
+     - 40 markers after pass 5 (1,788 in R1.1.1)
+     - 
+     - clock_rc.rst
+   * - E1
+     - eec8ee1, ECO stage on R1.1.1's routed database
+     - ECO round 1, stopped
+     - -0.253 before the edits
+     - -1.6 before the edits
+     - -0.022 / -0.043 before the edits
+     - 
+     - not run
+     - 
+     - clock_rc.rst
    * - K10
      - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
      - global route
