@@ -506,6 +506,10 @@ review with the runs that cover each.
        Run K19 (flow of commit 4c6be6a, runs/tree_k11.rst) moves a macro
        clock pin one tree level outside 0.22 to 0.40 ns: 0.296 to
        0.394 ns slow at global route, 564 delay cells, not signed off.
+       Run R1.1.2 (commit 3577157, runs/release_1.1.2_attempt.rst), on
+       sign-off's extraction: 0.199 to 0.353 ns slow, u_peak_list_b 0.001 ns
+       under the window after the ECO stage moved its clock pin up and back
+       down; 614 delay cells; not a release.
    * - C2
      - The architecture plan's account of the release 1.0 worst path (DOUT
        driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67

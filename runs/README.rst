@@ -476,6 +476,17 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - 0 markers after 30 passes (9,708 s); deck passed
      - 
      - release_1.1.1_attempt.rst
+   * - R1.1.2
+     - 3577157, clean clone (K21's stages before the tree carried over)
+     - sign-off: SIGNOFF PASS, 29 passed; clock-tree check failed (0.360 /
+       0.210 ns, one macro offset 0.199 ns)
+     - +0.218
+     - 0
+     - +0.036 / +0.020
+     - 0
+     - 0 markers after 12 passes (1,586 s); deck passed
+     - 
+     - release_1.1.2_attempt.rst
    * - K21
      - 2492c97 with b6b28df (fitted clock RC in the balance stage)
      - global route (clock report with fitted RC: 0.304 / 0.172 ns)

@@ -29,7 +29,7 @@ commit 65aff37 and the outline, macros, pins, constraints and testbench of
 release 1.0. `make signoff SIGNOFF_ARGS=--record` from a clean clone of
 commit 895fafe rebuilt the block from an empty build folder and gave
 `SIGNOFF PASS pts: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record` (that run wrote runs/signoff.csv). With that record
+faults, record` (that run wrote the runs/signoff.csv of tag v1.1). With that record
 committed (46bf9c2), `signoff run signoff/pts.toml --release` on the same
 build gave `SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt,
 levels, faults`, with the record compared on 16 of 16 figures. The
@@ -46,15 +46,28 @@ the tree a second time on global routes in a stage of its own, bounds the
 clusters of the gated subtrees, moves a macro's clock pin one tree level when
 its offset leaves the window, and places the capture chains beside their
 DOUT pins (doc/plan.rst, sections 5.3 and 7.1; runs K11 to K20 in
-runs/tree_k11.rst). Its clean-clone run R1.1.1 reproduced run K19 through
-global route, where the skew budget, the macro window and the capture
-placement are met (0.287 ns slow and 0.136 ns fast, offsets 0.296 to
-0.394 ns, every capture register within 39 um of its pin). Its detailed
-route reached 0 markers only after 30 passes (9,708 s, markers at the
-channel mouths), and its sign-off run was stopped part-way with electrical
-failing on 2 unread items (runs/release_1.1.1_attempt.rst).
-No sign-off verdict, power figure or extracted clock figure of this flow
-exists yet, so the table below and the signed-off state are release 1.1's.
+runs/tree_k11.rst). Its clean-clone run R1.1.1 met the skew budget at global
+route (0.287 ns slow, 0.136 ns fast) but spread by 0.532 and 0.241 ns on
+sign-off's extraction: the platform's per-layer RC prices this block's clock
+wire on Metal2 and Metal3 at 3.5 to 5.8 times the extracted resistance, so
+the tree was balanced on wrong figures. Its detailed route took 30 passes,
+and its sign-off failed on one detoured net over the slow slew limit
+(runs/release_1.1.1_attempt.rst). Commits 2492c97 to 3577157 buffer such a
+net in the ECO stage, balance the tree on clock RC fitted to the extraction
+(flow/clock_rc.tcl), size it again on the ECO stage's extractions, and route
+the block afresh in the global-route stage, which brought detailed route
+back to 12 passes (runs K21, D1 and E1 in runs/clock_rc.rst).
+Run R1.1.2, a clean clone of 3577157 built with `make signoff
+SIGNOFF_ARGS=--record` in a build folder holding a copy of run K21's
+stages (a stage is skipped only on equal input sums), gave `SIGNOFF PASS pts: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` (setup +0.218 ns slow, hold
++0.020 ns fast, power 84.42 mW and clock power 21.49 mW at the typical
+corner, estimates from a typical-only model; its record is runs/signoff.csv),
+but the project's clock-tree check failed: the registers spread by 0.360 ns
+slow and 0.210 ns fast, and u_peak_list_b is clocked 0.199 ns early, 0.001
+ns under its window (runs/release_1.1.2_attempt.rst). R1.1.2 is therefore
+not a release; no --release run or tag was made.
+The signed-off state and the table below are release 1.1's.
 
 The figures below come from the release 1.1 run: a clean clone of commit
 895fafe built by `make signoff` (runs/release_1.1.rst).
@@ -101,31 +114,35 @@ Open:
 - The clock skew budget of doc/plan.rst (section 5.4) is not met in a
   signed-off run: in release 1.1 the register arrivals spread by 0.393 ns at
   the slow corner and 0.171 ns at the fast corner (budget 0.30 and
-  0.15 ns). That tree is balanced by resizing on placement estimates, which
-  know no detour of a clock net round a macro, and the CFAR's south tail
-  sat behind level-1 and level-2 nets of up to 984 and 1,619 um. Runs K2
-  to K9 (runs/tree_k.rst) and K11 to K19 (runs/tree_k11.rst) tried the
-  causes in turn; K19, the flow of 4c6be6a, meets the budget at global
-  route with 0.013 and 0.014 ns to spare, which is less than the 0.016 ns
-  by which release 1.1's slow spread grew from global route to sign-off.
-- u_peak_list_b's clock is 0.410 ns early at the slow corner in release
-  1.1, 0.010 ns over the window of 0.2 to 0.4 ns. The flow of 4c6be6a moves
-  such a macro's clock pin one tree level; in K19 every offset lies from
-  0.296 to 0.394 ns at global route. Not yet signed off.
+  0.15 ns). In run R1.1.2, the flow of 3577157, they spread by 0.360 and
+  0.210 ns on sign-off's extraction (port registers 0.131 and 0.128 ns).
+  Sizing has reached its limit there: the latest registers are the CFAR's,
+  below leaves that are already sg13g2_buf_8 and a gate-level net of
+  1,853 um, the earliest lies below a one-register sg13g2_buf_2 leaf, and
+  the ECO stage's sizing on the extraction moved the spread by less than
+  0.01 ns (runs/release_1.1.2_attempt.rst). Bounding the CFAR's top net as
+  the lower levels are bounded is the next step, not yet tried.
+- Macro clock offset: u_peak_list_b was clocked 0.410 ns early at the slow
+  corner in release 1.1, over the window of 0.2 to 0.4 ns. The flow moves
+  such a macro's clock pin one tree level; in R1.1.2 the ECO stage moved it
+  up and back down, and it ended at 0.199 ns, 0.001 ns under the window
+  (the other seven lie from 0.236 to 0.353 ns).
 - The resizing that balances the tree makes inner buffers sg13g2_buf_16
-  (71 in release 1.1, 86 at global route in K19), where the plan keeps that
-  size for the trunk. Two trials without them failed: K10 (0.644 ns slow at
-  global route) and K20, K19 without them (0.492 / 0.194 ns, and one macro
-  offset at 0.182 ns). A third, with repeaters on the long inner nets in
-  place of the stronger size, is not written.
+  (71 in release 1.1, 74 in R1.1.2), where the plan keeps that size for the
+  trunk. Two trials without them failed: K10 (0.644 ns slow at global
+  route) and K20 (0.492 / 0.194 ns). A third, with repeaters on the long
+  inner nets in place of the stronger size, is not written.
 - The capture registers of release 1.1 are not placed beside their DOUT
   pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um on
-  u_spectrum_b_down's read_data[38]); synthesis had made the AND of 81 bits
-  two cells, which the placement did not follow. The flow of 4c6be6a follows
-  the chain (all 512 within 39 um), and its read-data nets then crowd the
-  channel mouths in detailed route (runs/release_1.1.1_attempt.rst).
-- The flow of 4c6be6a has no sign-off verdict: run R1.1.1 was stopped in
-  sign-off, with electrical failing on 2 items that were not read.
+  u_spectrum_b_down's read_data[38]). The flow from 4c6be6a follows the
+  chain (all 512 within 39 um), in R1.1.1 and R1.1.2 alike; not in a
+  release yet.
+- Run R1.1.2 (flow of 3577157) has SIGNOFF PASS but is not a release: its
+  clock-tree check fails as the items above say, and its fast-corner
+  spread is worse than release 1.1's. Its ECO stage moved u_peak_list_b's
+  clock pin one level up and back down, since one level moves the offset
+  by about 0.25 ns, more than the window between the flow's bounds; that
+  rule needs a fix.
 - The Liberty views handed off with release 1.0 counted the output load
   twice in their clock-to-output arcs and took the input budgets from a
   reference register picked before the parasitics were read, so their hold
