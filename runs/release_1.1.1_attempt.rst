@@ -139,7 +139,7 @@ repository and is not committed.
 5 The rest of sign-off, on the kept build
 =========================================
 
-The build folder outlived the session, so the groups and checks that the stop
+The build folder was kept, so the groups and checks that the stop
 had cut off were run on it afterwards from the same clone, with the routed
 block unchanged: ``signoff run signoff/pts.toml --only
 lock,rebuilt,frozen,drc,goals`` and the eight own checks of ``make signoff``
