@@ -474,6 +474,50 @@ proc balance_by_sizing {roots threshold max_span {estimate placement} {target me
 }
 
 # ------------------------------------------------------------------------------
+# Gated subtrees against the ungated registers
+# ------------------------------------------------------------------------------
+# A gated subtree joins the trunk at the depth of its levels, which counts
+# buffers, not wire. The CFAR's registers spread over most of the spine's
+# height, so the net after its gate spans 1,850 um, and their mean arrival lay
+# 0.11 to 0.19 ns after the ungated registers' at the tree stage, at global
+# route and on sign-off's extraction of run R1.1.2, beyond what resizing could
+# take back. A gate whose registers' mean lies later than the ungated mean by
+# more than half the step to the trunk net one level up takes its clock from
+# that net. Returns one line per gate.
+proc raise_late_subtrees {scene} {
+    set groups [clock_groups]
+    set ungated [lmap iterm [dict get $groups ungated] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        clock_arrival $iterm $scene
+    }]
+    set reference [mean $ungated]
+    set lines {}
+    foreach gate [clock_gates] {
+        set times [lmap iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            clock_arrival $iterm $scene
+        }]
+        set late   [expr {[mean $times] - $reference}]
+        set clock  [$gate findITerm CLK]
+        set driver [[[$clock getNet] getFirstOutput] getInst]
+        set action "kept"
+        set step   0
+        if {[is_clock_repeater $driver]} {
+            set step [expr {[clock_arrival $clock $scene] - [clock_arrival [input_pin $driver] $scene]}]
+            if {$late > $step / 2} {
+                set above [[input_pin $driver] getNet]
+                $clock disconnect
+                $clock connect $above
+                set action "moved above [$driver getName]"
+            }
+        }
+        lappend lines [format "%-34s mean %6.3f ns after the ungated registers, step %6.3f ns  %s" \
+            [$gate getName] $late $step $action]
+    }
+    return $lines
+}
+
+# ------------------------------------------------------------------------------
 # Macro clock offsets
 # ------------------------------------------------------------------------------
 # A macro's offset is the earlier of two means, that of its capture registers
@@ -540,19 +584,103 @@ proc tree_registers {} {
     return $registers
 }
 
-# A macro clocked too early takes its clock from the nearest buffer one level
-# further down that has a free load, one clocked too late from the net one
-# level up, ahead of its gate's buffer. Returns one line per macro.
+# A macro whose offset leaves the window moves by the step that is predicted
+# to bring it nearest the window's middle, from the arrivals as timed:
+# - clocked too late, it takes its clock from the net one level up, ahead of
+#   its driver;
+# - clocked too early, from the nearest buffer one level further down that
+#   has a free load.
+# One level moves the offset by about 0.25 ns at the slow corner, more than
+# the window, so a move that would overshoot is made through a buffer of its
+# own (CTS_LEAF_CELL) beside the clock pin, whose delay takes back part of the
+# step: fed from the net one level up for a late macro, from its own net for
+# an early one. A macro that has such a buffer moves by resizing it within
+# CTS_LEAF_SIZES, and, where no size is left, by moving the buffer's input.
+# Without this, the rule moved u_peak_list_b one level up and back down in run
+# R1.1.2 and left it 0.001 ns under the window. Returns one line per macro.
+proc macro_clock_buffer_name {macro} {
+    return [string map {/u_sram/u_sram "" / _} [$macro getName]]_macro_clock_buffer
+}
+
+proc macro_clock_buffer {macro clock feed} {
+    set name [macro_clock_buffer_name $macro]
+    set halo [dbu $::env(MACRO_HALO)]
+    set box  [$macro getBBox]
+    lassign [pin_location $clock] x y
+    # just outside the halo on the pin's edge
+    set edges [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] \
+                    [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    switch $edge {
+        0 { set y [expr {[$box yMin] - $halo - [dbu 4]}] }
+        1 { set y [expr {[$box yMax] + $halo + [dbu 1]}] }
+        2 { set x [expr {[$box xMin] - $halo - [dbu 8]}] }
+        3 { set x [expr {[$box xMax] + $halo + [dbu 1]}] }
+    }
+    # Made in the database, since insert_buffer on a macro's clock pin stopped
+    # with a floating-point exception.
+    set master [[ord::get_db] findMaster $::env(CTS_LEAF_CELL)]
+    set buffer [odb::dbInst_create [block] $master $name]
+    set net    [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $clock disconnect
+    $clock connect $net
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    [input_pin $buffer] connect $feed
+    dict incr ::clock_tree_masters $::env(CTS_LEAF_CELL)
+    return $buffer
+}
+
 proc set_macro_offsets {low high scene} {
     set registers [tree_registers]
     set lines {}
     foreach macro [macros] {
-        set offset [macro_offset $macro $registers $scene]
-        set clock  [macro_clock_pin $macro]
-        set net    [$clock getNet]
-        set driver [[$net getFirstOutput] getInst]
-        set action "kept"
-        if {$offset > $high} {
+        set offset  [macro_offset $macro $registers $scene]
+        set clock   [macro_clock_pin $macro]
+        set net     [$clock getNet]
+        set driver  [[$net getFirstOutput] getInst]
+        set arrival [clock_arrival $clock $scene]
+        set own     [expr {[$driver getName] eq [macro_clock_buffer_name $macro]}]
+        set action  "kept"
+        if {$offset >= $low && $offset <= $high} {
+            # inside the window
+        } elseif {$own} {
+            set sizes [split $::env(CTS_LEAF_SIZES)]
+            set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+            set step  [expr {$offset > $high ? -1 : 1}]
+            set next  [expr {$index + $step}]
+            set input [input_pin $driver]
+            set feed_driver [[[$input getNet] getFirstOutput] getInst]
+            if {$index >= 0 && $next >= 0 && $next < [llength $sizes]} {
+                resize_clock_cell $driver [lindex $sizes $next]
+                set action "own buffer resized to [lindex $sizes $next]"
+            } elseif {$offset < $low && [is_clock_repeater $feed_driver]} {
+                set above [[input_pin $feed_driver] getNet]
+                $input disconnect
+                $input connect $above
+                set action "own buffer moved above [$feed_driver getName]"
+            } else {
+                set action "kept, own buffer has no step left"
+            }
+        } elseif {$offset < $low && [is_clock_repeater $driver]} {
+            set above     [[input_pin $driver] getNet]
+            set predicted [expr {$offset + $arrival - [clock_arrival [input_pin $driver] $scene]}]
+            if {$predicted <= $high} {
+                $clock disconnect
+                $clock connect $above
+                set action [format "moved above %s (predicted %.3f ns)" [$driver getName] $predicted]
+            } else {
+                set buffer [macro_clock_buffer $macro $clock $above]
+                set action [format "own buffer %s fed above %s (one level up predicted %.3f ns)" \
+                    [[$buffer getMaster] getName] [$driver getName] $predicted]
+            }
+        } elseif {$offset > $high} {
             lassign [pin_location $clock] pin_x pin_y
             set best ""
             foreach iterm [tree_loads $driver] {
@@ -567,20 +695,31 @@ proc set_macro_offsets {low high scene} {
                     set best_distance $distance
                 }
             }
+            set predicted ""
             if {$best ne ""} {
+                set below [lmap iterm [tree_loads $best] {clock_arrival $iterm $scene}]
+                set predicted [expr {$offset - ([mean $below] - $arrival)}]
+            }
+            if {$predicted ne "" && $predicted >= $low} {
                 $clock disconnect
                 $clock connect [output_net $best]
-                set action "moved below [$best getName]"
+                set action [format "moved below %s (predicted %.3f ns)" [$best getName] $predicted]
             } else {
-                set action "kept, no buffer below with a free load"
+                set buffer [macro_clock_buffer $macro $clock $net]
+                set action [format "own buffer %s on its net (one level down predicted %s)" \
+                    [[$buffer getMaster] getName] [expr {$predicted eq "" ? "none" : [format %.3f $predicted]}]]
             }
-        } elseif {$offset < $low && [is_clock_repeater $driver]} {
-            set above [[input_pin $driver] getNet]
-            $clock disconnect
-            $clock connect $above
-            set action "moved above [$driver getName]"
         }
         lappend lines [format "%-34s offset %6.3f ns  %s" [$macro getName] $offset $action]
+    }
+    if {[llength $lines]} {
+        # offsets after the moves, as timed before the nets are routed again
+        sta::worst_slack -max
+        set registers [tree_registers]
+        foreach macro [macros] {
+            lappend lines [format "%-34s offset %6.3f ns after the moves" [$macro getName] \
+                [macro_offset $macro $registers $scene]]
+        }
     }
     return $lines
 }

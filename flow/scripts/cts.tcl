@@ -227,6 +227,17 @@ set_corner_rc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Gated subtrees raised where their registers are late
+# ------------------------------------------------------------------------------
+set raise_log $reports_dir/cts_raise.txt
+set stream [open $raise_log w]
+puts $stream "gated subtrees against the ungated registers, slow corner, placement estimate"
+puts $stream [join [raise_late_subtrees slow] "\n"]
+close $stream
+puts [exec cat $raise_log]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Subtrees balanced by sizing
 # ------------------------------------------------------------------------------
 set balance_log $reports_dir/cts_balance.txt
