@@ -585,6 +585,17 @@ on the south edge. Table 9 gives the cells by depth.
      - sg13g2_buf_16, one in the trials
      - The next repeater or the root
 
+Depth counts buffers, not wire. The CFAR's registers spread over most of the
+spine's height, so the net after its gate spans about 1,850 um, and their mean
+arrival lay 0.11 to 0.19 ns after the ungated registers' at the tree stage, at
+global route and on sign-off's extraction of run R1.1.2, beyond what resizing
+took back. Once the tree is built and timed, a gate whose registers' mean
+arrival lies later than the ungated registers' mean by more than half the step
+to the trunk net one level up takes its clock from that net (the tree stage's
+cts_raise.txt). In run K22 this raised the CFAR gate, 0.34 ns late with a step
+of 0.30 ns on the tree stage's estimate, to the output of the first repeater
+after the root (runs/tree_k22.rst).
+
 From the core_clk pin an ungated register's clock passes six cells and a gated
 register's seven, since a gate and its buffer are two cells at one depth. In
 the tree trials (runs K1 to K9, runs/tree_k.rst) the tree came to 7 levels from
@@ -626,9 +637,10 @@ target at each corner is the middle of the range of arrivals, not their mean:
 the latest registers, the CFAR's south tail, already sit below sg13g2_buf_16
 and cannot be made earlier, so the other registers are brought later, towards
 them. Each level's resizing is routed again incrementally before the next
-level is timed, and the routes are saved with the database, so that the
-global-route stage restores them for its hold repair and does not route the
-clock nets again. The stage reports the arrivals before and after the
+level is timed. The global-route stage then routes the whole block afresh for
+its hold repair: restoring the balance stage's incrementally rerouted routes
+left detailed route with 1,788 markers after pass 5 where a fresh route left 40
+(run D1, runs/clock_rc.rst). The stage reports the arrivals before and after the
 resizing (balance_clock_before.txt and balance_clock_after.txt) and the
 buffers resized at each level (balance.txt).
 
@@ -666,12 +678,25 @@ and that of the registers that drive its inputs. Both groups are leaves of the
 same subtree, so their means differ only by the spread of the leaves.
 Balancing resizes buffers for their registers alone and can move the offset.
 After the balancing on the routes, a macro whose offset at the slow corner
-lies outside 0.22 to 0.40 ns (the window's low end 0.02 ns inside its bound;
-a macro between 0.38 and 0.40 ns stays, since one level moves it by about
-0.19 ns and would take it below the window) takes its A_CLK one tree level further down, from
-the output of the level-1 buffer nearest its pin that has a free load, or one
-level up, from the gate's own output. One level moves the offset by 0.1 to
-0.2 ns at the slow corner.
+lies outside 0.22 to 0.40 ns (the window's low end 0.02 ns inside its bound)
+moves by the step that the arrivals as timed predict nearest the window. A
+macro clocked too late takes its A_CLK from the net one level up, ahead of its
+driver; one clocked too early, from the nearest buffer one level further down
+that has a free load. One level moves the offset by about 0.19 to 0.25 ns at
+the slow corner, more than the window, and in run R1.1.2 the rule moved
+u_peak_list_b up and back down and left it at 0.199 ns. Where a level would
+overshoot, the macro gets a buffer of its own (sg13g2_buf_4) just outside its
+halo beside the clock pin, fed from the net one level up (late macro) or from
+its own net (early macro), whose delay takes back part of the step. On run
+K22's global routes, a probe with the window narrowed to 0.32 to 0.36 ns gave
+each of the eight macros, at 0.29 to 0.30 ns, such a buffer fed one level up,
+where one level alone was predicted at 0.48 to 0.50 ns; routed again, they
+read 0.30 to 0.32 ns. A macro that has a buffer of its own moves by resizing
+it one step (sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8), weaker when it is
+clocked too early, and, with no size left, by moving the buffer's input one
+level up. In the same probe the step from sg13g2_buf_4 to sg13g2_buf_2 moved
+the offsets the wrong way, by +0.02 ns: at the light load of one clock pin
+the smaller cell is the faster, so this step is not to be relied on.
 The offset adds to the DOUT budget of section 7.1 and is taken off the hold
 repair of section 7.2. The clock report (build/pts/reports/clock_tree.txt)
 gives it against both groups at the slow and fast corners.

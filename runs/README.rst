@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst). Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8 and K23 4 (runs/tree_k22.rst). Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -517,6 +517,27 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - not run
      - 
      - clock_rc.rst
+   * - K22
+     - be0a03b (CFAR subtree raised one trunk level; macro clock moves by
+       prediction)
+     - global route (clock report with fitted RC: 0.271 / 0.145 ns)
+     - -0.510
+     - -7.5
+     - +0.150 / +0.031
+     - 0
+     - not run
+     - 
+     - tree_k22.rst
+   * - K23
+     - be0a03b with a buffer of its own ahead of a late gate (not on main)
+     - balance stage, stopped (the trial misread arrivals on edited nets)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - tree_k22.rst
    * - K10
      - 4f8c246 with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
      - global route
