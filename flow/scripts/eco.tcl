@@ -243,6 +243,27 @@ proc buffer_detours {nets round} {
 # does (clock_tree.tcl, balance_by_sizing), and moves the clock pin of a macro
 # whose offset has left its window. A resized buffer keeps its net's
 # extracted wire until the round's route builds it again.
+# Antenna diodes that the routed stages put on clock nets are loads of the
+# tree, and tree_height (clock_tree.tcl) takes every load that is not a
+# buffer, a gate or a macro for a register. The diode's pin has no clock
+# arrival of its own kind: in run R1.1.3 two diodes on clock nets made the
+# spread read 0.889 ns slow and 0.423 ns fast where the registers spread by
+# 0.267 and 0.157 ns, and the first round's sizing made 618 leaves stronger.
+# The tree stage and the balance stage see no diode on a clock net, so the
+# filter stands here, over the registers that tree_heights collects.
+rename tree_heights clock_tree_heights
+proc tree_heights {roots} {
+    clock_tree_heights $roots
+    dict for {name pins} $::tree_registers {
+        dict set ::tree_registers $name [lmap iterm $pins {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            set iterm
+        }]
+    }
+}
+
 proc clock_registers {} {
     set root [list [[lindex [[[block] findNet core_clk] getITerms] 0] getInst]]
     tree_heights $root
