@@ -659,7 +659,10 @@ The ECO stage on the routed block sizes the tree once more on each round's
 extraction but the last, by the same rule and target, and moves a macro's
 clock pin that has left its window; the last round only repairs, so that its
 hold repair sees the tree that its extraction timed. A spread over the
-budget counts as open there, as a violation does.
+budget counts as open there, as a violation does. The antenna diodes that the
+routed stages put on clock nets are left out of the registers there: taken
+for registers, two of them made run R1.1.3's first round read 0.889 ns where
+the registers spread by 0.267 ns.
 
 The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
 its capture clock do not share. Registers under one depth-2 buffer pay about

@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst), K22 8 and K23 4 (runs/tree_k22.rst). Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst). Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -535,6 +535,16 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - 
      - 
      - 
+     - not run
+     - 
+     - tree_k22.rst
+   * - K25
+     - be0a03b with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8
+     - global route (clock report with fitted RC: 0.299 / 0.157 ns)
+     - -0.421
+     - -7.3
+     - +0.202 / +0.030
+     - 0
      - not run
      - 
      - tree_k22.rst

@@ -156,10 +156,39 @@ registers are late by less than half a step, and the resizing of a macro's
 own buffer by timing each size. The first trial misread the arrivals right
 after the buffer was made in the database (u_peak_list_a's registers read
 0.546 ns early, and the gates timed after it about 0.3 ns early), so the
-buffer was removed again and the tree came out as K22's. K23 was stopped in
-its balance stage; the change is not on main.
+buffer was removed again and the tree came out as K22's: nets edited in the
+database lose their estimated parasitics, so the trunk net that fed the trial
+buffer read about 0.3 ns fast. A second trial re-estimated the parasitics
+after each edit. The buffer ahead of u_peak_list_a then took its registers'
+mean from 0.192 to 0.187 ns late only: the buffer stands at the gate, far
+from the driver of the trunk net above, and the wire it adds to that net
+slowed the net's other loads, so that three spectrum gates on it read 0.24 to
+0.29 ns late and were raised in turn (tree stage's cts_raise.txt of the
+trial, not kept). Both trials were stopped in their balance stage; the change
+is not on main.
 
-6 Next
+6 Run K25: no sg13g2_buf_16 below the trunk
+===========================================
+
+The plan keeps sg13g2_buf_16 for the trunk, and the balancing made 74 of
+them below it in R1.1.2 and 154 in K22. Two earlier trials without them
+failed on the spread at global route: K10 (0.644 ns slow, platform RC in the
+balance stage) and K20 (0.492 / 0.194 ns). K25 is the third: commit be0a03b
+with CTS_INNER_SIZES of sg13g2_buf_4 and sg13g2_buf_8 only, given on make's
+command line, run as K22 with 4 threads (tree stage 5 min, balance 11 min,
+global route 3 min). The tree holds 6 sg13g2_buf_16 (the trunk), 913
+sg13g2_buf_8, 397 sg13g2_buf_4 and 367 sg13g2_buf_2. With the fitted clock
+RC at global route (tree_k22/k25_grt_fitted_rc_clock_*.txt) its registers
+spread by 0.299 ns slow and 0.157 ns fast (port registers 0.182 and 0.107 ns),
+insertion 1.666 ns, macro offsets 0.359 to 0.396 ns, setup -0.421 ns slow,
+hold +0.202 / +0.030 ns. Both extremes at the slow corner are the CFAR's own
+(peak_entry[74] at 1.504 ns, measure_product_high[0][7] at 1.802 ns), so the
+CFAR alone spans the budget; at the fast corner the latest register is
+u_spectrum_a_down's. K25 is 0.028 and 0.012 ns behind K22 and leaves the
+budget no margin for the step to the extraction, which added 0.056 and
+0.038 ns between K21 and R1.1.2; it was not carried further.
+
+7 Next
 ======
 
 Run R1.1.3 builds commit be0a03b from a clean clone through sign-off
