@@ -620,7 +620,18 @@ from the mean arrival of all registers, taken at the slow and fast corners, each
 in parts of its corner's skew budget (0.30 and 0.15 ns, Table 11), and averaged
 over the two. A buffer later than 0.17 of the budget (0.05 ns at the slow
 corner) is made one size stronger, and one earlier than that one size weaker,
-but only where its net spans at most 300 um. A leaf may be sg13g2_buf_2,
+but only where its net spans at most 300 um. On the ECO stage's extractions
+(below) the step is timed instead: the expected step is tried first and
+stays only where the buffer's registers' mean moves the wanted way, the
+other step is tried the same way otherwise, and the size is put back where
+neither helps. A stronger cell is not the earlier at a light load: behind a
+one-load level-1 buffer, a one-register CFAR leaf came 0.010 ns later at the
+fast corner as sg13g2_buf_4 than as sg13g2_buf_2 on the routed database of
+run R1.1.3, so the untimed rule had made the earliest registers earlier
+still. Timed on that extraction, one pass took the spread from 0.267 / 0.157
+ns to 0.247 / 0.147 ns before rerouting; timed under the global-route
+estimates (run K26) the balance stage did worse than untimed
+(runs/release_1.1.3_attempt.rst, section 5). A leaf may be sg13g2_buf_2,
 sg13g2_buf_4 or sg13g2_buf_8, and any other buffer sg13g2_buf_4, sg13g2_buf_8
 or sg13g2_buf_16. A change higher up moves many registers and is made first, so
 the leaves take up only what is left. The arrivals come from placement

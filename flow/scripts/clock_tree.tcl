@@ -409,6 +409,18 @@ proc resize_clock_cell {inst cell} {
     replace_cell [$inst getName] $cell
 }
 
+# Mean clock arrival of registers over the slow and fast corners, each in
+# parts of its skew budget, as timed now.
+proc below_mean {registers} {
+    sta::worst_slack -max
+    set sum 0.0
+    foreach scene {slow fast} {
+        set budget [dict get $::skew_budget $scene]
+        set sum [expr {$sum + [mean [lmap iterm $registers {clock_arrival $iterm $scene}]] / $budget}]
+    }
+    return [expr {$sum / 2}]
+}
+
 proc balance_by_sizing {roots threshold max_span {estimate placement} {target mean}} {
     tree_heights $roots
     set buffers {}
@@ -442,6 +454,7 @@ proc balance_by_sizing {roots threshold max_span {estimate placement} {target me
         }
         set faster 0
         set slower 0
+        set unchanged 0
         if {$estimate eq "global_routing"} {
             global_route -start_incremental
         }
@@ -457,18 +470,70 @@ proc balance_by_sizing {roots threshold max_span {estimate placement} {target me
             lassign [size_steps $inst] sizes index
             set box  [[output_net $inst] getTermBBox]
             set span [microns [expr {[$box dx] + [$box dy]}]]
-            if {$late > $threshold && $index < [llength $sizes] - 1} {
-                resize_clock_cell $inst [lindex $sizes [expr {$index + 1}]]
+            if {$estimate ne "extracted"} {
+                # Untimed step under estimates (see below)
+                if {$late > $threshold && $index < [llength $sizes] - 1} {
+                    resize_clock_cell $inst [lindex $sizes [expr {$index + 1}]]
+                    incr faster
+                } elseif {$late < -$threshold && $index > 0 && $span <= $max_span} {
+                    resize_clock_cell $inst [lindex $sizes [expr {$index - 1}]]
+                    incr slower
+                }
+                continue
+            }
+            if {$late > $threshold} {
+                set wanted -1
+            } elseif {$late < -$threshold} {
+                set wanted 1
+            } else {
+                continue
+            }
+            # On an extraction each step is timed. A stronger buffer is
+            # usually the earlier, but not at a light load: behind a
+            # one-load sg13g2_buf_4, a one-register leaf came 0.010 ns later
+            # at the fast corner as sg13g2_buf_4 than as sg13g2_buf_2 (run
+            # R1.1.3's routed database). The step that the rule expects is
+            # tried first and kept only where its registers' mean arrival
+            # moves the wanted way; otherwise the other step is tried the
+            # same way, and the size is put back if neither helps. A weaker
+            # step stays bounded by the net's span. Under the placement and
+            # global-route estimates the steps stay untimed: timed there in
+            # run K26, the balance stage left 0.345 / 0.170 ns against
+            # 0.271 / 0.145 ns untimed (run K22).
+            set steps [expr {$wanted < 0 ? {1 -1} : {-1 1}}]
+            set cell  [lindex $sizes $index]
+            set start [below_mean $below]
+            set kept  ""
+            foreach step $steps {
+                set next [expr {$index + $step}]
+                if {$next < 0 || $next >= [llength $sizes] || ($step < 0 && $span > $max_span)} {
+                    continue
+                }
+                resize_clock_cell $inst [lindex $sizes $next]
+                if {($wanted < 0 && [below_mean $below] < $start) ||
+                    ($wanted > 0 && [below_mean $below] > $start)} {
+                    set kept $step
+                    break
+                }
+                resize_clock_cell $inst $cell
+            }
+            if {$kept eq ""} {
+                incr unchanged
+            } elseif {$wanted < 0} {
                 incr faster
-            } elseif {$late < -$threshold && $index > 0 && $span <= $max_span} {
-                resize_clock_cell $inst [lindex $sizes [expr {$index - 1}]]
+            } else {
                 incr slower
             }
         }
         if {$estimate eq "global_routing"} {
             global_route -end_incremental
         }
-        lappend report [format "level %d  %4d stronger  %4d weaker" $height $faster $slower]
+        if {$estimate eq "extracted"} {
+            lappend report [format "level %d  %4d earlier  %4d later  %4d left, no timed step moved them the wanted way" \
+                $height $faster $slower $unchanged]
+        } else {
+            lappend report [format "level %d  %4d stronger  %4d weaker" $height $faster $slower]
+        }
     }
     return $report
 }
