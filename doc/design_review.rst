@@ -509,7 +509,12 @@ review with the runs that cover each.
        Run R1.1.2 (commit 3577157, runs/release_1.1.2_attempt.rst), on
        sign-off's extraction: 0.199 to 0.353 ns slow, u_peak_list_b 0.001 ns
        under the window after the ECO stage moved its clock pin up and back
-       down; 614 delay cells; not a release.
+       down; 614 delay cells; not a release. From commit be0a03b a move is
+       predicted and made through a buffer of the macro's own where one
+       level would overshoot (runs/tree_k22.rst): run K22 read 0.289 to
+       0.313 ns slow at global route, and run R1.1.3 0.290 to 0.298 ns on
+       its first extraction after detailed route, stopped before sign-off
+       (runs/release_1.1.3_attempt.rst).
    * - C2
      - The architecture plan's account of the release 1.0 worst path (DOUT
        driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67

@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst). Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14. Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -517,6 +517,28 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - not run
      - 
      - clock_rc.rst
+   * - R1.1.3
+     - be0a03b, then 69521dc for the ECO stage, clean clone (R1.1.2's stages
+       before the tree carried over)
+     - ECO stage, round 1, stopped (first attempt stopped as well: antenna
+       diodes read as registers)
+     - -0.701 at the ECO stage's first extraction
+     - -4.7
+     - -0.018 / -0.041 at the same point
+     - 0
+     - 0 markers after 14 passes (2,524 s); deck not run
+     - 
+     - release_1.1.3_attempt.rst
+   * - K26
+     - 737a6db's timed sizing steps in the tree and balance stages as well
+     - global route (clock report with fitted RC: 0.345 / 0.170 ns)
+     - -0.469
+     - -7.9
+     - +0.149 / +0.031
+     - 0
+     - not run
+     - 
+     - release_1.1.3_attempt.rst
    * - K22
      - be0a03b (CFAR subtree raised one trunk level; macro clock moves by
        prediction)

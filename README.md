@@ -67,6 +67,29 @@ but the project's clock-tree check failed: the registers spread by 0.360 ns
 slow and 0.210 ns fast, and u_peak_list_b is clocked 0.199 ns early, 0.001
 ns under its window (runs/release_1.1.2_attempt.rst). R1.1.2 is therefore
 not a release; no --release run or tag was made.
+Commit be0a03b raises a gated subtree one trunk level where its registers'
+mean arrival lies more than half that step after the ungated registers'
+(the CFAR), and moves a macro's clock pin by the step predicted nearest its
+window, through a buffer of its own where one tree level would overshoot.
+On R1.1.2's placement (run K22) the registers then spread by 0.271 ns slow
+and 0.145 ns fast at global route with the fitted clock RC, against 0.304
+and 0.172 ns, with all eight macro offsets from 0.289 to 0.313 ns; the tree
+holds 154 sg13g2_buf_16 below the trunk (runs/tree_k22.rst). Run R1.1.3, a
+clean clone of that flow, reached the ECO stage: on the detailed-route
+database with the ECO stage's first extraction its registers spread by
+0.267 ns slow and 0.157 ns fast (R1.1.2 at that point: 0.354 and 0.207 ns),
+and its macro offsets lay from 0.290 to 0.298 ns. Its first attempt found
+the ECO stage taking antenna diodes on clock nets for registers (0.889 ns
+read for 0.267 ns; fixed in 69521dc), and its ECO stage's antenna rounds
+took 17 and 40 minutes, so the run was stopped before sign-off
+(runs/release_1.1.3_attempt.rst). R1.1.3 has no sign-off figure.
+On R1.1.3's routed database a probe found that a stronger cell is not the
+earlier at a light load, so the balancing had made the earliest CFAR
+registers earlier still; commit 737a6db times each sizing step of the ECO stage and
+keeps it only where it moves the registers the wanted way, which took the
+same extraction to 0.247 ns slow and 0.147 ns fast, inside the budget,
+before rerouting (runs/release_1.1.3_attempt.rst, section 5). No sign-off
+run of that flow exists yet.
 The signed-off state and the table below are release 1.1's.
 
 The figures below come from the release 1.1 run: a clean clone of commit
@@ -120,18 +143,27 @@ Open:
   below leaves that are already sg13g2_buf_8 and a gate-level net of
   1,853 um, the earliest lies below a one-register sg13g2_buf_2 leaf, and
   the ECO stage's sizing on the extraction moved the spread by less than
-  0.01 ns (runs/release_1.1.2_attempt.rst). Bounding the CFAR's top net as
-  the lower levels are bounded is the next step, not yet tried.
+  0.01 ns (runs/release_1.1.2_attempt.rst). The flow of be0a03b raises the
+  CFAR subtree instead, and run R1.1.3 read 0.267 and 0.157 ns on its first
+  extraction after detailed route, with no sign-off run; the timed sizing of
+  737a6db read 0.247 and 0.147 ns on the same extraction before
+  rerouting. The budget stays open until a sign-off run meets it.
 - Macro clock offset: u_peak_list_b was clocked 0.410 ns early at the slow
   corner in release 1.1, over the window of 0.2 to 0.4 ns. The flow moves
   such a macro's clock pin one tree level; in R1.1.2 the ECO stage moved it
   up and back down, and it ended at 0.199 ns, 0.001 ns under the window
-  (the other seven lie from 0.236 to 0.353 ns).
+  (the other seven lie from 0.236 to 0.353 ns). From be0a03b a move is
+  predicted and made through a buffer of the macro's own where one level
+  would overshoot; in R1.1.3 all eight lay from 0.290 to 0.298 ns before
+  its stop, so no move was needed. A probe found that the rule's later
+  step, resizing that buffer one size weaker, moves the offset the wrong way
+  at the load of one clock pin (runs/tree_k22.rst, section 4).
 - The resizing that balances the tree makes inner buffers sg13g2_buf_16
   (71 in release 1.1, 74 in R1.1.2), where the plan keeps that size for the
-  trunk. Two trials without them failed: K10 (0.644 ns slow at global
-  route) and K20 (0.492 / 0.194 ns). A third, with repeaters on the long
-  inner nets in place of the stronger size, is not written.
+  trunk, and 154 in K22 and R1.1.3. Three trials without them missed the
+  budget at global route: K10 (0.644 ns slow), K20 (0.492 / 0.194 ns) and
+  K25, on the flow of be0a03b (0.299 / 0.157 ns with the fitted clock RC,
+  the CFAR alone spanning the slow budget; runs/tree_k22.rst).
 - The capture registers of release 1.1 are not placed beside their DOUT
   pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um on
   u_spectrum_b_down's read_data[38]). The flow from 4c6be6a follows the
@@ -141,8 +173,8 @@ Open:
   clock-tree check fails as the items above say, and its fast-corner
   spread is worse than release 1.1's. Its ECO stage moved u_peak_list_b's
   clock pin one level up and back down, since one level moves the offset
-  by about 0.25 ns, more than the window between the flow's bounds; that
-  rule needs a fix.
+  by about 0.25 ns, more than the window between the flow's bounds (fixed
+  from be0a03b, as above).
 - The Liberty views handed off with release 1.0 counted the output load
   twice in their clock-to-output arcs and took the input budgets from a
   reference register picked before the parasitics were read, so their hold
