@@ -115,6 +115,10 @@ The second attempt was stopped in its ECO stage, in the third antenna round
 of round 1, after 76 minutes: its first antenna round took 1,022 s and its
 second 2,374 s for 34 and 5 nets (the stage log,
 release_1.1.3/eco_steps_log.txt), while probes ran on the same cores.
+In the first antenna round the router's fifth pass (4th guides-tiles
+iteration) took 7 min 57 s of elapsed time at 8 min 5 s of CPU time, one
+worker alone on one TopMetal1 short, of the 13 min 55 s that the route took
+in all (stage log); the cause of the second round's 2,374 s was not read.
 It had no chance to reach sign-off in the session, and the machine's cores
 went to run K26. R1.1.3 has no sign-off figure, no record and no routed
 picture.
