@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14. Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 and K27 6 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14. Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -536,6 +536,17 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - -7.9
      - +0.149 / +0.031
      - 0
+     - not run
+     - 
+     - release_1.1.3_attempt.rst
+   * - K27
+     - 737a6db, ECO stage on a copy of R1.1.3's routed database
+     - ECO round 1, stopped in its first antenna route (timed sizing: 0.267
+       / 0.157 to 0.247 / 0.147 ns before rerouting)
+     - -0.701 before the edits
+     - -4.7 before the edits
+     - -0.018 / -0.041 before the edits
+     - 
      - not run
      - 
      - release_1.1.3_attempt.rst

@@ -108,6 +108,15 @@ once a level, was not established. The flow therefore times the steps on an
 extraction only, that is in the ECO stage, and keeps the untimed steps in
 the tree and balance stages (commit 737a6db).
 
+Run K27 ran the ECO stage of commit 737a6db with 6 threads on a copy of
+R1.1.3's detailed-route database. Its first round's timed sizing read 0.267
+/ 0.157 ns before and 0.247 / 0.147 ns after (6 level-1 buffers and 13
+leaves made earlier, 21 leaves later), as the probe did, and all eight macro
+offsets stayed in the window. Its detailed route took 2,132 s; it was
+stopped in its first antenna round, after 95 minutes, before the second
+extraction that would give the spread once the resized nets are routed
+again. That figure is not known.
+
 6 State at the stop
 ===================
 
