@@ -30,7 +30,7 @@ COMMON_SETTINGS    = CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDIT
 
 SYNTH_SETTINGS     = PEAK_DEPTH VERILOG_FILES LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
                      SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_CANONICALIZE_TCL
-FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT CORE_MARGIN \
+FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS DIE_AREA CORE_AREA \
                      PLACE_SITE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 MACRO_SETTINGS     = MACRO_MASTER MACRO_HALO MACRO_CHANNEL NORTH_BAND
 PIN_SETTINGS       = PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
@@ -318,11 +318,18 @@ check-floorplan: $(BUILD)/3_place.odb
 	        > $(LOGS)/check_floorplan_columns.log 2>&1; then \
 	    echo "check-floorplan passed pins above the macro columns"; exit 1; \
 	 else grep "FAIL north span" $(LOGS)/check_floorplan_columns.log; fi
-	@echo "check-floorplan: settings with the wrong aspect must fail"
-	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_aspect.mk $(CHECK_FLOORPLAN) \
-	        > $(LOGS)/check_floorplan_aspect.log 2>&1; then \
-	    echo "check-floorplan passed a wrong aspect"; exit 1; \
-	 else grep "FAIL" $(LOGS)/check_floorplan_aspect.log; fi
+	@echo "check-floorplan: settings with another outline must fail"
+	@if CHECK_SETTINGS=tests/cases/floorplan_wrong_outline.mk $(CHECK_FLOORPLAN) \
+	        > $(LOGS)/check_floorplan_outline.log 2>&1; then \
+	    echo "check-floorplan passed another outline in the settings"; exit 1; \
+	 else grep "FAIL setting" $(LOGS)/check_floorplan_outline.log; fi
+	@echo "check-floorplan: a database with its die one site wider must fail"
+	@CHECK_ODB=$(BUILD)/3_place.odb MOVED_ODB=$(LOGS)/outline_moved.odb \
+	    $(OPENROAD) flow/scripts/move_outline.tcl > $(LOGS)/outline_moved.log 2>&1 || { cat $(LOGS)/outline_moved.log; exit 1; }
+	@if CHECK_ODB=$(LOGS)/outline_moved.odb $(CHECK_FLOORPLAN) \
+	        > $(LOGS)/check_floorplan_moved.log 2>&1; then \
+	    echo "check-floorplan passed a moved die"; exit 1; \
+	 else grep "FAIL frozen die" $(LOGS)/check_floorplan_moved.log; fi
 
 ci-flow: synth place check-floorplan
 

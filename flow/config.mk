@@ -70,10 +70,14 @@ export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_names.tcl
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# starting utilisation with scan flip-flops, tie cells and macros
-export CORE_UTILIZATION        = 52
-export CORE_WIDTH_TO_HEIGHT    = 1.4
-export CORE_MARGIN             = 10
+# The outline fixed at RTL freeze (doc/plan.rst, Table 17), in um: die and
+# core as x0 y0 x1 y1. The core holds 4,893 sites of 0.48 um and 444 rows of
+# 3.78 um, a 1.4:1 rectangle with the long side north, at 52% starting
+# utilisation of the frozen netlist with scan flip-flops, tie cells and
+# macros. The margin is 21 sites and 3 rows. Nothing here is worked out from
+# the netlist; check-floorplan fails on any other die or core.
+export DIE_AREA                = 0 0 2368.80 1701.00
+export CORE_AREA               = 10.08 11.34 2358.72 1689.66
 export PLACE_SITE              = CoreSite
 
 export MACRO_HALO              = 10

@@ -295,7 +295,7 @@ module pts_ingest (
         if (abort && (32'(active_half) == half)) begin
           pixel_aborted[half] <= 1'b1;
         end
-        if (segment_done) begin
+        if (segment_done && (32'(active_half) == half)) begin
           segment_full[3*half +: 3] <= segment_full[3*half +: 3] | write_select[3*half +: 3];
         end
       end

@@ -28,9 +28,12 @@ module pts_reset (
     port_reset <= port_stage;
   end
 
-  // The stream handshakes close from the second stage, one cycle ahead of the
-  // unit copies, so that no beat or word is taken while a unit is in reset.
-  assign rst_port = port_reset;
+  // The stream handshakes close at the first edge that samples core_rst_n
+  // low, as AXI4-Stream drives TVALID low during reset, and open again with
+  // the second stage, one cycle ahead of the unit copies, so that no beat or
+  // word is taken while a unit is in reset. core_rst_n is synchronous to
+  // core_clk and reaches these few port registers directly.
+  assign rst_port = ~core_rst_n | port_stage | port_reset;
 
   // ==========================================================================
   // Unit copies

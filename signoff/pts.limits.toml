@@ -90,7 +90,9 @@ max    = 768
 figure = "bench_latency_cycles"
 max    = 720
 
-# outline of the frozen RTL at 52% starting utilization, 1.4:1, long side north
+# outline fixed at RTL freeze: 2,368.80 x 1,701.00 um (52% starting
+# utilization, 1.4:1, long side north)
 [[goal]]
 figure = "die_area_um2"
+min    = 4029328
 max    = 4029329

@@ -10,6 +10,7 @@ module pts_tb;
   // ==========================================================================
   localparam int RESET_CYCLES      = 16;
   localparam int RESET_SETTLE      = 3;
+  localparam int VALID_SETTLE      = 1;
   localparam int READY_AFTER_RESET = 10;
   localparam int LATENCY_LIMIT     = 720;
   localparam int WATCHDOG_CYCLES   = 20000;
@@ -295,8 +296,11 @@ module pts_tb;
     else reset_low_cycles = 0;
 
     // quiet ports in reset
-    // The ports must be low after the third edge that samples reset, so the check starts at the fourth.
-    if (!core_rst_n && reset_low_cycles > RESET_SETTLE && (s_axis_tready || m_axis_tvalid))
+    // AXI4-Stream drives TVALID low during reset, so m_axis_tvalid must be low after the first edge
+    // that samples reset and its check starts at the second. s_axis_tready must be low after the
+    // third, so its check starts at the fourth.
+    if (!core_rst_n && ((reset_low_cycles > RESET_SETTLE && s_axis_tready)
+                        || (reset_low_cycles > VALID_SETTLE && m_axis_tvalid)))
       report_error($sformatf("s_axis_tready %0d m_axis_tvalid %0d at reset edge %0d",
                              s_axis_tready, m_axis_tvalid, reset_low_cycles));
     if (!core_rst_n && reset_low_cycles > RESET_SETTLE) output_cleared = 1'b1;

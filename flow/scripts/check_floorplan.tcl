@@ -18,6 +18,8 @@ set pins_file     [setting CHECK_PINS_ORDER flow/pins.order]
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
+set frozen_die          {0 0 2368.80 1701.00}
+set frozen_core         {10.08 11.34 2358.72 1689.66}
 set target_utilization  52.0
 set utilization_margin  0.5
 set target_aspect       1.4
@@ -59,12 +61,26 @@ proc value {name} {
     return [dict get $::settings $name]
 }
 
-set utilization_setting [value CORE_UTILIZATION]
-verdict "setting CORE_UTILIZATION" [expr {[string is double -strict $utilization_setting] && \
-    abs($utilization_setting - $target_utilization) < 1e-6}] "$utilization_setting in $settings_file"
-set aspect_setting [value CORE_WIDTH_TO_HEIGHT]
-verdict "setting CORE_WIDTH_TO_HEIGHT" [expr {[string is double -strict $aspect_setting] && \
-    abs($aspect_setting - $target_aspect) < 1e-6}] "$aspect_setting in $settings_file"
+# The outline fixed at RTL freeze (doc/plan.rst, Table 17), die and core as
+# x0 y0 x1 y1 in um. The settings must give it as numbers, and the database
+# must hold it to the database unit.
+proc same_outline {a b} {
+    if {[llength $a] != 4 || [llength $b] != 4} {
+        return 0
+    }
+    foreach x $a y $b {
+        if {![string is double -strict $x] || ![string is double -strict $y] || abs($x - $y) > 1e-6} {
+            return 0
+        }
+    }
+    return 1
+}
+set die_setting [value DIE_AREA]
+verdict "setting DIE_AREA" [same_outline $die_setting $frozen_die] \
+    "$die_setting in $settings_file (frozen $frozen_die)"
+set core_setting [value CORE_AREA]
+verdict "setting CORE_AREA" [same_outline $core_setting $frozen_core] \
+    "$core_setting in $settings_file (frozen $frozen_core)"
 set chains_setting [value SCAN_CHAINS]
 verdict "setting SCAN_CHAINS" [expr {$chains_setting eq $target_chains}] "$chains_setting in $settings_file"
 set top_layer [value MAX_ROUTING_LAYER]
@@ -87,6 +103,17 @@ proc microns {dbu} {
 # Outline and utilisation
 # ------------------------------------------------------------------------------
 set core        [$block getCoreArea]
+set die_box     [$block getDieArea]
+foreach {name box frozen} [list die $die_box $frozen_die core $core $frozen_core] {
+    set held [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set exact 1
+    foreach x $held y $frozen {
+        if {round($x * [$block getDbUnitsPerMicron]) != round($y * [$block getDbUnitsPerMicron])} {
+            set exact 0
+        }
+    }
+    verdict "frozen $name" $exact "[format {%.2f %.2f %.2f %.2f} {*}$held] um (frozen $frozen)"
+}
 set core_width  [microns [$core dx]]
 set core_height [microns [$core dy]]
 set aspect      [expr {$core_width / $core_height}]

@@ -40,34 +40,16 @@ set counts [cell_counts]
 report_cell_counts $counts $reports_dir/floorplan_cells.txt \
     "Netlist before placement: scan flip-flops and tie cells included"
 
-foreach library [[ord::get_db] getLibs] {
-    set site [$library findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width  [microns [$site getWidth]]
-set row_height  [microns [$site getHeight]]
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_WIDTH_TO_HEIGHT)
-
-# The margin is rounded up to whole sites and rows, so that the rows fill the
-# core exactly.
-set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
-set margin_y    [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
-
-set core_area   [expr {([dict get $counts cell_area] + [dict get $counts macro_area]) / $utilization}]
-set rows        [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+# The outline fixed at RTL freeze comes from the settings as numbers
+# (flow/config.mk, DIE_AREA and CORE_AREA), so that no later netlist moves
+# the outline, the pins or the supply stripes.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
 
 initialize_floorplan \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
+    -die_area  $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA) \
     -site      $::env(PLACE_SITE)
 
 # ------------------------------------------------------------------------------
