@@ -122,10 +122,12 @@ TopMetal2.
 2.1 Pin order
 -------------
 
-The stream pins are on the north edge, spread evenly along it. Their order is
-the order of the neighbouring range-FFT block. Each bus is bit-ascending from west
-to east, the input stream takes the west half of the edge and the output stream
-the east half. Table 2 gives the order, position 0 being the westernmost pin.
+The stream pins are on the north edge in two spans, counted from the west end
+of the edge. The input stream takes 0.37 to 0.49 of the edge and the output
+stream 0.51 to 0.63, and the pins of each stream are spread evenly over its own
+span. Their order is the order of the neighbouring range-FFT block, and each bus
+is bit-ascending from west to east. Table 2 gives the order, position 0 being
+the westernmost pin.
 
 .. list-table:: Table 2. North edge, west to east
    :header-rows: 1
