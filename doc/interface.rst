@@ -259,7 +259,7 @@ block must hold input back. Those beats are accepted into the input registers
 and wait there, in order, until they can be handled. Wherever this
 specification says that a beat waits with s_axis_tready low, the wait can thus
 begin in the input registers, and s_axis_tready falls at the latest after the
-third such beat.
+third such beat, the waiting beat included.
 
 4.3 Packets between pixels
 --------------------------
