@@ -515,8 +515,9 @@ With m_axis_tready held high, the block accepts one beat in every cycle, which i
 one pixel every 768 cycles, for as long as pixels arrive.
 
 The trailer of a complete pixel is transferred at most 720 cycles after the
-pixel's last beat is accepted, for every D from 24 to 40, while m_axis_tready is
-high.
+pixel's last beat is accepted, for every D from 24 to 40. The block meets this
+limit whenever m_axis_tready has been high since the first beat of the pixel two
+places earlier was accepted.
 
 While m_axis_tready is low, no word is lost, repeated or reordered. The block
 goes on accepting input until it holds two pixels, and then holds the first beat
