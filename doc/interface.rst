@@ -535,14 +535,17 @@ Reset clears every pixel in flight, the status queue, the counters, the pixel
 number and the configuration registers (to the values of Table 7). None of the
 remaining words of the pixels in flight is sent.
 
-core_rst_n passes two port stages. s_axis_tready and m_axis_tvalid are cleared
-from the second stage, so both are low from the third rising edge at which
-core_rst_n is sampled low, the same edge at which the reset reaches the units. No
-beat or word is therefore taken by logic in reset. A beat accepted at or before
-that edge is lost with the pixel it belongs to. A word on m_axis that has not been
-transferred by that edge is withdrawn. m_axis_tuser and m_axis_tlast read 0 from
-then until the first word after reset, and m_axis_tdata has no meaning while
-m_axis_tvalid is low.
+The stream port registers take core_rst_n itself into their reset, so
+s_axis_tready, m_axis_tvalid, m_axis_tuser and m_axis_tlast are low from the
+first rising edge at which core_rst_n is sampled low, as the AMBA 4 AXI4-Stream
+Protocol Specification requires of TVALID (section Reset). The rest of the block
+sees the reset from the third such edge, through two port stages and a copy for
+each unit. The ports thus close before the logic behind them enters reset and
+open only after it has left reset, so no beat or word is taken by logic in
+reset. A beat accepted at or before the first edge is lost with the pixel it
+belongs to. A word on m_axis that has not been transferred by that edge is
+withdrawn. m_axis_tuser and m_axis_tlast read 0 from then until the first word
+after reset, and m_axis_tdata has no meaning while m_axis_tvalid is low.
 
 After core_rst_n returns high, s_axis_tready rises no later than the eighth rising
 edge after the first edge at which core_rst_n is sampled high. A beat presented
@@ -597,8 +600,10 @@ says where the order is free.
        within three beats (section 4.2). The cycle in which a place frees is
        free. No request is lost.
    * - Reset during an input transfer
-     - The pixel in flight is lost. The rest of the packet is read as a new
-       packet (section 8).
+     - s_axis_tready is low from the first edge that samples core_rst_n low.
+       The pixel in flight is lost, and the rest of the packet is read as a new
+       packet after reset (section 8).
    * - Reset during an output transfer
-     - The word on offer is withdrawn and no further word of the pixels in flight
-       is sent.
+     - m_axis_tvalid is low from the first edge that samples core_rst_n low, so
+       a word not transferred by that edge is withdrawn. No further word of the
+       pixels in flight is sent.
