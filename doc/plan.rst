@@ -317,12 +317,15 @@ the trailer flags it.
 core_rst_n is synchronous and active low. pts_reset registers it in two port
 stages and then in one copy flip-flop for each unit (ingest, configuration,
 buffers, CFAR, writer, association, output, status), active high, so a unit sees
-the reset three cycles after the pin. s_axis_tready and m_axis_tvalid are cleared
-from the second port stage, so both are low from the third rising edge at which
-core_rst_n is sampled low, the same edge at which the unit copies assert. No
-transfer is therefore made while a unit is in reset. Each unit ORs its reset copy
-into every clock-gate enable that it owns, because a synchronous reset cannot
-clear flip-flops behind a closed gate.
+the reset three cycles after the pin. The stream port registers (s_axis_tready,
+m_axis_tvalid, m_axis_tuser, m_axis_tlast and the output skid flags) take
+core_rst_n itself into their reset, ORed with both port stages, because
+AXI4-Stream requires TVALID to be low during reset. They are low from the first
+rising edge at which core_rst_n is sampled low. Their port reset ends one cycle
+ahead of the unit copies, which reset them as well, so no transfer is made while
+a unit is in reset. Each unit ORs its reset copy into every clock-gate enable
+that it owns, because a synchronous reset cannot clear flip-flops behind a
+closed gate.
 
 The minimum reset length of 16 cycles is the sum of the two port stages, the unit
 copy, one cycle for a clock gate to open, and the 12 stages of the scoring
