@@ -174,10 +174,13 @@ insertion delay in their arcs.
 =======
 
 core_rst_n is sampled on the rising edge of core_clk and must stay low for at
-least 16 consecutive rising edges. It passes two port stages in the block, so
-the chip needs no synchroniser of its own for it, only the budget of Table 5.
-The behaviour during and after reset is specified in section 8 of the
-interface specification.
+least 16 consecutive rising edges. It resets the stream port registers directly,
+so that s_axis_tready and m_axis_tvalid are low from the first edge that samples
+it low, and reaches the rest of the block through two port stages. The chip must
+therefore drive core_rst_n synchronously to core_clk within the budget of
+Table 5, from its own reset synchroniser where the chip reset is asynchronous.
+The behaviour during and after reset is specified in section 8 of the interface
+specification.
 
 6 Scan
 ======
