@@ -13,9 +13,7 @@ specified in the PTS interface specification, and the floorplan and clocking in
 the PTS plan. This sheet gives what the chip needs to place, supply, time and
 verify the block.
 
-Table 1 summarises the block as hardened in release 1.1. The outline is fixed
-from the RTL freeze on, and the abstract of release 1.1 is identical to that of
-release 1.0.
+Table 1 summarises the block. The outline is fixed from the RTL freeze on.
 
 .. list-table:: Table 1. Block summary
    :header-rows: 1
@@ -24,7 +22,9 @@ release 1.0.
    * - Item
      - Value
    * - Die
-     - 2,368.32 x 1,697.22 um, long side north
+     - 2,368.80 x 1,701.00 um (4,029,328.8 um2), long side north
+   * - Core
+     - 2,348.64 x 1,678.32 um
    * - Clock
      - core_clk, 7.5 ns in functional mode, 40 ns in scan shift
    * - Reset
