@@ -1108,12 +1108,11 @@ flip-flop is tied high, and the macros add about 1,650 tied pins (A_BM, the BIST
 inputs and A_DLY, 206 on each macro). Each tied pin gets its own tie cell before
 placement. Tie cells are counted apart from the 33,000 but take area.
 
-The floorplan stage derives the outline at D = 24 from the cell area before
-placement, with the scan flip-flops and tie cells that the flow adds, at 52%
-starting utilisation and an aspect ratio of 1.4 to 1. Table 17 gives the result
-for the frozen RTL (commit 65aff37, 68,251 logic cells), taken from the
-floorplan report of run P8 (commit 3ce72dd). The macro size comes from the
-kit's datasheet, 784.48 by 118.78 um each.
+The outline comes from the cell area of the frozen RTL (commit 65aff37, 68,251
+logic cells) at D = 24 before placement, with the scan flip-flops and tie cells
+that the flow adds, at 52% starting utilisation and an aspect ratio of 1.4 to 1.
+Table 17 gives it, from the floorplan report of run P8 (commit 3ce72dd). The
+macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
 
 .. list-table:: Table 17. Area and outline of the frozen RTL at D = 24
    :header-rows: 1
@@ -1132,11 +1131,15 @@ kit's datasheet, 784.48 by 118.78 um each.
    * - Starting utilisation
      - 52.00%
 
-The core is rounded to whole rows and sites, and the die adds a margin of about
-10 um on each side. This outline replaces the estimate of 2,050 by 1,465 um made
-before synthesis, which assumed 0.8 mm2 of cells, and the outline of 2,327.52 by
-1,663.20 um of the RTL before the timing changes (run P3). It is fixed from the
-RTL freeze on.
+The core is rounded to whole rows and sites, 4,893 sites of 0.48 um by 444 rows
+of 3.78 um. The die adds a margin of 21 sites (10.08 um) on the west and east
+and three rows (11.34 um) on the south and north. This outline replaces the
+estimate of 2,050 by 1,465 um made before synthesis, which assumed 0.8 mm2 of
+cells, and the outline of 2,327.52 by 1,663.20 um of the RTL before the timing
+changes (run P3). It is fixed from the RTL freeze on. The floorplan stage takes
+die and core as numbers from the flow settings (DIE_AREA and CORE_AREA) and
+works nothing out from the netlist, and the floorplan check fails on any other
+die or core.
 
 9 Floorplan
 ===========
