@@ -257,7 +257,7 @@ proc clock_tree::registers_of {pins direction registers} {
         set ends [get_fanin -to $pins -startpoints_only -flat -trace_arcs all]
     }
     foreach pin $ends {
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        if {[$pin is_top_level_port] || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
             continue
         }
         set inst [sta::sta_to_db_inst $cell]

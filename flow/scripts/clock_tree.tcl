@@ -619,7 +619,7 @@ proc macro_offset {macro registers scene} {
                        [get_fanin -to $inputs -startpoints_only -flat -trace_arcs all]] {
         set found {}
         foreach pin $ends {
-            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            if {[$pin is_top_level_port] || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
                 continue
             }
             set inst [sta::sta_to_db_inst $cell]
