@@ -1237,6 +1237,119 @@ def case_gate_ties(depth):
 
 
 # ------------------------------------------------------------------------------
+# Case: half_release
+# ------------------------------------------------------------------------------
+
+# The centre values were found at D = 24 by simulating a sweep of each against
+# an ingest that keeps a released half's segment flags, which hangs at exactly
+# one value.
+RELEASE_UP_FILLER    = 91
+RELEASE_DOWN_BURST   = 8
+RELEASE_ABORT_BEATS  = 29
+RELEASE_SWEEP        = 3
+RELEASE_ABORT_SPACER = 256
+RELEASE_SCALE        = 0x18
+RELEASE_DRAIN        = 600
+RELEASE_HOLD         = 700
+
+
+def spaced_triplet_pixel(rng, depth, count, config):
+    # triplet k is (k, k, k)
+    up = [16 * (60 + 90 * k) + rng.randint(-3, 3) for k in range(count)]
+    const = [16 * (30 + 12 * k) + rng.randint(-3, 3) for k in range(count)]
+    down = [a + 2 * c for a, c in zip(up, const)]
+    amplitude = [rng.randint(9000, 20000) for _ in range(count)]
+    spectra = exact_pixel(rng, list(zip(up, amplitude)),
+                          [(d, a + rng.randint(-300, 300)) for d, a in zip(down, amplitude)],
+                          [(c, a + rng.randint(-300, 300)) for c, a in zip(const, amplitude)], config)
+    accepted = [(t.up, t.down, t.const) for t in model.process_pixel(spectra, config, depth).accepted]
+    if accepted != [(k, k, k) for k in range(count)]:
+        raise AssertionError("spaced triplet pixel: accepted %s" % accepted)
+    return spectra
+
+
+def full_up_burst_pixel(rng, depth, burst_peaks):
+    # four triplets, D - 4 up peaks above every down peak, constant burst at the end
+    config = model.RESET_CONFIG._replace(scale=RELEASE_SCALE)
+    spectra = spaced_triplet_pixel(rng, depth, 4, config)
+    spare = [(16 * (480 + 14 * k), rng.randint(6000, 12000)) for k in range(depth - 4)]
+    spectra[0] = place_peaks(spectra[0], spare)
+    if burst_peaks:
+        dense_burst(spectra[2], BINS - 2 * burst_peaks, burst_peaks, rng)
+    require_counts(spectra, config.scale, (depth, 4, 4 + burst_peaks))
+    return spectra
+
+
+def rewrite_packet(beats):
+    values = full_config_writes(model.RESET_CONFIG)
+    return config_packet([values[k % len(values)] for k in range(beats)])
+
+
+def withheld_reset():
+    # words held on m_axis when reset comes
+    return [Hold(RELEASE_HOLD), Gap(RELEASE_DRAIN), Reset()]
+
+
+def release_up_section(rng, depth):
+    entries = []
+    for offset in range(-RELEASE_SWEEP, RELEASE_SWEEP + 1):
+        entries += pixel_packets(retry(lambda: spaced_triplet_pixel(rng, depth, 6, model.RESET_CONFIG)))
+        entries += rewrite_packet(RELEASE_UP_FILLER + offset)
+    entries += pixel_packets(retry(lambda: spaced_triplet_pixel(rng, depth, 6, model.RESET_CONFIG)))
+    return entries
+
+
+def release_down_section(rng, depth):
+    entries = config_packet([(REGISTER_ADDRESS["scale"], RELEASE_SCALE)])
+    for offset in range(-RELEASE_SWEEP, RELEASE_SWEEP + 1):
+        burst_peaks = RELEASE_DOWN_BURST + 2 * offset
+        entries += pixel_packets(retry(lambda: full_up_burst_pixel(rng, depth, burst_peaks)))
+    return entries
+
+
+def release_abort_section(rng, depth):
+    # A configuration packet goes before every pair but the first, because the
+    # good pixel would otherwise wait for the half of the pixel before the
+    # aborted one and lose the timing of the sweep.
+    entries = []
+    for offset in range(-RELEASE_SWEEP, RELEASE_SWEEP + 1):
+        if offset > -RELEASE_SWEEP:
+            entries += rewrite_packet(RELEASE_ABORT_SPACER)
+        beats = RELEASE_ABORT_BEATS + offset
+        spectra = typical_scene(rng, 3)
+        entries += segment_packet(spectra[0], 0) + segment_packet(spectra[1], 1, beats=beats, last_at=beats)
+        entries += pixel_packets(typical_scene(rng, rng.randint(2, 4)))
+    return entries
+
+
+def case_half_release(depth):
+    """Ingest completes a segment of one half in the cycle in which the association releases the other
+    half, at full input rate with m_axis_tready high, and the released half must stay free. Three
+    sections each sweep seven timings, one cycle apart, around that cycle. In the first, pixels of six
+    triplets are separated by configuration packets of 88 to 94 beats that rewrite the reset values, so
+    the next pixel completes its up segment around the trailer. In the second, at CFAR scale 1.5, each
+    pixel has a full up list and ends its constant segment with 2 to 14 peaks on the even bins up to
+    1022, which delay its trailer a cycle for every two peaks, and the next pixel follows at once and
+    completes its down segment around that trailer. In the third, a pixel aborts on the early TLAST of a
+    down segment of 26 to 32 beats after a complete up segment, and the good pixel behind it completes
+    its up segment around the error trailer. Two good pixels follow each sweep. An opening pixel and
+    the first two sections end with the last pixel's words held on m_axis by an output hold when reset
+    comes, so a word is on offer in the first cycle of the reset and m_axis_tvalid must be low from the
+    second. Each section thus starts on an idle block. A status request ends the case."""
+    rng = random.Random(7007)
+
+    def good():
+        return pixel_packets(typical_scene(rng, rng.randint(2, 4)))
+
+    entries = good() + withheld_reset()
+    entries += release_up_section(rng, depth) + good() + good() + withheld_reset()
+    entries += release_down_section(rng, depth) + good() + good() + withheld_reset()
+    entries += release_abort_section(rng, depth) + good() + good()
+    entries += status_packet()
+    return entries
+
+
+# ------------------------------------------------------------------------------
 # Case: random
 # ------------------------------------------------------------------------------
 
@@ -1275,6 +1388,7 @@ CASES = [
     ("reset", case_reset),
     ("gate_ties", case_gate_ties),
     ("random", case_random),
+    ("half_release", case_half_release),
 ]
 
 
