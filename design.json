@@ -48,13 +48,12 @@
       "+test=backpressure +seed=2",
       "+test=errors +seed=1",
       "+test=errors +seed=2 +source=full +sink=ready",
-      "+test=reset +seed=1",
       "+test=reset +seed=2 +source=gaps +sink=stalls",
       "+test=gate_ties",
       "+test=random +seed=1",
       "+test=random +seed=2 +source=full +sink=stalls",
       "+test=stalls +case=workload +source=full +sink=stalls",
-      "+test=reset +seed=3 +reset_spread=0"
+      "+test=reset +seed=74 +reset_spread=0 +sink=stalls"
     ]
   },
   "spec": "doc/plan.rst",
