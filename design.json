@@ -53,7 +53,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +source=full +sink=stalls",
       "+test=stalls +case=workload +source=full +sink=stalls",
-      "+test=reset +seed=74 +reset_spread=0 +sink=stalls"
+      "+test=reset +seed=74 +reset_spread=0 +sink=stalls",
+      "+test=half_release +source=full +sink=ready"
     ]
   },
   "spec": "doc/plan.rst",
