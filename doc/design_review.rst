@@ -75,7 +75,7 @@ seed.
        The minimum reset length covers the port stages, the unit copy, the gate
        latch and the deepest cleared pipeline (PTS architecture plan,
        section 6).
-     - Bench runs test=reset seeds 1, 2 and 3, with reset asserted while peaks
+     - Bench runs test=reset seeds 2 and 74, with reset asserted while peaks
        and pairs are in flight, the four-state reset simulation and gate-level
        simulation from random starts.
    * - R6
@@ -89,7 +89,7 @@ seed.
        inside a pixel aborts it, releases its half, emits a flagged trailer and
        drops beats to the next TLAST (PTS architecture plan, section 4).
      - Bench runs test=errors seeds 1 and 2 (early and missing TLAST, segments
-       out of order, reserved types) and test=reset seeds 1, 2 and 3 (reset in
+       out of order, reserved types) and test=reset seeds 2 and 74 (reset in
        each segment), each followed by good pixels that must come out exactly.
    * - R7
      - With m_axis_tready low for about 900 cycles during acceptance of pixel p,
@@ -102,7 +102,9 @@ seed.
      - Bench runs test=backpressure seeds 1 and 2, with long output stalls and
        configuration packets between pixels, test=random seeds 1 and 2 and
        test=stalls on the workload case, every point compared with the model
-       under that pixel's configuration.
+       under that pixel's configuration. Bench run test=half_release releases
+       a half in the cycle in which the other half completes a segment, at full
+       rate.
    * - R8
      - Metal1 and Metal5 are both horizontal in the kit, so Metal5 straps every
        75.6 um reach only the rails beneath them, and nine VDD rails in ten have
