@@ -1332,7 +1332,7 @@ def case_half_release(depth):
     1022, which delay its trailer a cycle for every two peaks, and the next pixel follows at once and
     completes its down segment around that trailer. In the third, a pixel aborts on the early TLAST of a
     down segment of 26 to 32 beats after a complete up segment, and the good pixel behind it completes
-    its up segment around the error trailer. Two good pixels follow each sweep. An opening pixel and
+    its up segment around the error trailer. Three good pixels follow each sweep. An opening pixel and
     the first two sections end with the last pixel's words held on m_axis by an output hold when reset
     comes, so a word is on offer in the first cycle of the reset and m_axis_tvalid must be low from the
     second. Each section thus starts on an idle block. A status request ends the case."""
@@ -1341,10 +1341,13 @@ def case_half_release(depth):
     def good():
         return pixel_packets(typical_scene(rng, rng.randint(2, 4)))
 
+    # Three good pixels follow each sweep, because a hung block still takes
+    # two whole pixels, and the bench forgives words lost to the next reset
+    # unless the third pixel holds the input back before it.
     entries = good() + withheld_reset()
-    entries += release_up_section(rng, depth) + good() + good() + withheld_reset()
-    entries += release_down_section(rng, depth) + good() + good() + withheld_reset()
-    entries += release_abort_section(rng, depth) + good() + good()
+    entries += release_up_section(rng, depth) + good() + good() + good() + withheld_reset()
+    entries += release_down_section(rng, depth) + good() + good() + good() + withheld_reset()
+    entries += release_abort_section(rng, depth) + good() + good() + good()
     entries += status_packet()
     return entries
 
