@@ -533,7 +533,67 @@ review with the runs that cover each.
        u_spectrum_a_down (release 1.0: 31.8 fF, also on
        u_spectrum_a_down).
 
-7 Found sound
+7 Defects found after release 1.1
+=================================
+
+Two defects of the frozen RTL were found after release 1.1, and the outline
+was found to move with each netlist. Table 8 gives them with their fixes and
+the runs that cover each. Both defects are mended at their cause in the RTL,
+and the bench runs named fail on the RTL before the mend.
+
+.. list-table:: Table 8. Defects and findings after release 1.1
+   :header-rows: 1
+   :widths: 6 34 9 26 25
+
+   * - No.
+     - Case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - D1
+     - A segment of one half completes in the cycle in which the association
+       releases the other half. Ingest wrote the segment flags of both halves
+       on every segment completion, after the release clear, so the released
+       half kept its flags. The CFAR enters a half only once all its flags are
+       clear, and the block stopped for good. It needs no input gap: at full
+       rate a trailer 513 cycles after the pixel's last beat (D = 24) is
+       enough.
+     - Serious
+     - Ingest writes the segment flags only of the half being written. The
+       other registers that a per-half update writes beside a clear were read
+       in ingest (busy and aborted flags), the association (segment records
+       and constant list ownership) and the CFAR (release interlock), and
+       each is updated for its own half only. The other units were searched
+       for the pattern and show none.
+     - Bench run test=half_release (full rate, m_axis_tready high), which
+       sweeps seven timings around the release cycle for the up form, the
+       down form and the abort form. Before the mend it stops in its first
+       section (watchdog). Each section run alone stops the block before the
+       mend; the committed run shows only the first.
+   * - D2
+     - m_axis_tvalid stayed high after the first and second edges that sample
+       core_rst_n low, against the AXI4-Stream rule that TVALID is low during
+       reset (AMBA 4 AXI4-Stream Protocol Specification, section Reset).
+     - Minor
+     - The stream port registers take core_rst_n itself into their reset,
+       so s_axis_tready, m_axis_tvalid, m_axis_tuser and m_axis_tlast are low
+       from the first edge that samples it low (PTS interface specification,
+       section 8).
+     - Bench run test=reset seed 74 with output stalls, which holds a word on
+       m_axis at two of its resets, and test=half_release. The testbench
+       checks m_axis_tvalid from the second reset edge.
+   * - D3
+     - The floorplan stage worked the core out from each netlist's cell area,
+       so a resynthesis moved the outline, the pins and the supply stripes
+       without a check failing.
+     - Minor
+     - The outline fixed at RTL freeze is set as numbers (die 2,368.80 x
+       1,701.00 um, core 2,348.64 x 1,678.32 um), and the floorplan check
+       fails on any other die or core.
+     - make check-floorplan, shown failing on settings with the outline of
+       release 1.1 and on a database whose die is one site wider.
+
+8 Found sound
 =============
 
 The review also recomputed these points of the plan and found them sound: the
