@@ -36,7 +36,7 @@ Table 1 summarises the block. The outline is fixed from the RTL freeze on.
    * - Macros inside
      - eight RM_IHPSG13_1P_256x64_c2_bm_bist
    * - Sign-off state
-     - SIGNOFF PASS (release 1.1); the project's clock-tree check fails on the skew budget (section 10)
+     - SIGNOFF PASS for release 1.1, in the outline before the freeze; the project's clock-tree check fails on the skew budget (section 10). The mended RTL in the frozen outline has no sign-off run yet.
 
 2 Pins
 ======
@@ -47,8 +47,11 @@ pins in the middle of the south edge. The tables below are written by
 flow/scripts/write_pin_table.tcl (make integration-pins RUN=name) from the
 final routed database and name the run that they were written from. They are
 regenerated with every final run, so no position should be copied from an
-older copy of this sheet. The pins of release 1.1 are those of release 1.0,
-because the abstracts of the two release runs are identical. Both stream spans
+older copy of this sheet. The tables give the pins in the frozen outline,
+written from the detailed-route database of run R1.2, which stopped before
+the final stage. Pins do not move after the floorplan stage. In the die of
+releases 1.0 and 1.1, 0.48 um narrower, the north pins stand up to 0.48 um
+further west. Both stream spans
 stand above the spine between the macro columns, with s_axis west of m_axis
 and each bus bit-ascending from west to east, over about 600 um of the north
 edge.

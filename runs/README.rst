@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 and K27 6 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14. Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 and K27 6 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14, R1.2 12 and M1 8 (runs/release_1.2_attempt.rst). Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -529,6 +529,27 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - 0 markers after 14 passes (2,524 s); deck not run
      - 
      - release_1.1.3_attempt.rst
+   * - R1.2
+     - 4c24234 (mended RTL, frozen outline), from the tree stage 5c6407a,
+       clean clone
+     - R12_STAGE
+     - -1.437 at the ECO stage's first extraction (-0.635 at global route)
+     - -17.5
+     - +0.043 / -0.041 at the same point
+     - 0
+     - 0 markers after 12 passes (4,349 s); deck not run
+     - 1,421,891 after the tree, 51.8% starting
+     - release_1.2_attempt.rst
+   * - M1
+     - 5c6407a with the column merge cells spread along the column edge
+     - M1_STAGE
+     - M1_WNS
+     - M1_TNS
+     - M1_HOLD
+     - M1_OVF
+     - M1_DRC
+     - 
+     - release_1.2_attempt.rst
    * - K26
      - 737a6db's timed sizing steps in the tree and balance stages as well
      - global route (clock report with fitted RC: 0.345 / 0.170 ns)

@@ -23,74 +23,42 @@ Metal5 blue and TopMetal1 red. Over the macros only the macro straps
 
 ## Status
 
-**Signed off, release 1.1 (tag v1.1).** Release 1.1 rebuilds the clock tree
-of release 1.0 for power (doc/plan.rst, section 5.3) with the RTL frozen at
-commit 65aff37 and the outline, macros, pins, constraints and testbench of
-release 1.0. `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit 895fafe rebuilt the block from an empty build folder and gave
-`SIGNOFF PASS pts: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record` (that run wrote the runs/signoff.csv of tag v1.1). With that record
-committed (46bf9c2), `signoff run signoff/pts.toml --release` on the same
-build gave `SIGNOFF PASS pts: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`, with the record compared on 16 of 16 figures. The
-project's own checks passed and failed on their bad inputs, except the
-clock-tree check, which fails on the skew budget and on one macro offset
-(signoff/pending); runs/release_1.1.rst has the record. Commits from
-895fafe to 9be4049 change records, documents, the clock report, comments of
-the settings and the order of the own checks in `make signoff`, and no
-setting or script of a flow stage; commit 4c6be6a changes the flow, as the
-next paragraph says.
+**Not signed off: the RTL of commit 4c24234 in the outline fixed at RTL
+freeze.** Commit 4c24234 mends two defects of the frozen RTL and fixes the
+outline (doc/design_review.rst, section 7):
 
-**After release 1.1, not signed off.** From commit 4c6be6a the flow balances
-the tree a second time on global routes in a stage of its own, bounds the
-clusters of the gated subtrees, moves a macro's clock pin one tree level when
-its offset leaves the window, and places the capture chains beside their
-DOUT pins (doc/plan.rst, sections 5.3 and 7.1; runs K11 to K20 in
-runs/tree_k11.rst). Its clean-clone run R1.1.1 met the skew budget at global
-route (0.287 ns slow, 0.136 ns fast) but spread by 0.532 and 0.241 ns on
-sign-off's extraction: the platform's per-layer RC prices this block's clock
-wire on Metal2 and Metal3 at 3.5 to 5.8 times the extracted resistance, so
-the tree was balanced on wrong figures. Its detailed route took 30 passes,
-and its sign-off failed on one detoured net over the slow slew limit
-(runs/release_1.1.1_attempt.rst). Commits 2492c97 to 3577157 buffer such a
-net in the ECO stage, balance the tree on clock RC fitted to the extraction
-(flow/clock_rc.tcl), size it again on the ECO stage's extractions, and route
-the block afresh in the global-route stage, which brought detailed route
-back to 12 passes (runs K21, D1 and E1 in runs/clock_rc.rst).
-Run R1.1.2, a clean clone of 3577157 built with `make signoff
-SIGNOFF_ARGS=--record` in a build folder holding a copy of run K21's
-stages (a stage is skipped only on equal input sums), gave `SIGNOFF PASS pts: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record` (setup +0.218 ns slow, hold
-+0.020 ns fast, power 84.42 mW and clock power 21.49 mW at the typical
-corner, estimates from a typical-only model; its record is runs/signoff.csv),
-but the project's clock-tree check failed: the registers spread by 0.360 ns
-slow and 0.210 ns fast, and u_peak_list_b is clocked 0.199 ns early, 0.001
-ns under its window (runs/release_1.1.2_attempt.rst). R1.1.2 is therefore
-not a release; no --release run or tag was made.
-Commit be0a03b raises a gated subtree one trunk level where its registers'
-mean arrival lies more than half that step after the ungated registers'
-(the CFAR), and moves a macro's clock pin by the step predicted nearest its
-window, through a buffer of its own where one tree level would overshoot.
-On R1.1.2's placement (run K22) the registers then spread by 0.271 ns slow
-and 0.145 ns fast at global route with the fitted clock RC, against 0.304
-and 0.172 ns, with all eight macro offsets from 0.289 to 0.313 ns; the tree
-holds 154 sg13g2_buf_16 below the trunk (runs/tree_k22.rst). Run R1.1.3, a
-clean clone of that flow, reached the ECO stage: on the detailed-route
-database with the ECO stage's first extraction its registers spread by
-0.267 ns slow and 0.157 ns fast (R1.1.2 at that point: 0.354 and 0.207 ns),
-and its macro offsets lay from 0.290 to 0.298 ns. Its first attempt found
-the ECO stage taking antenna diodes on clock nets for registers (0.889 ns
-read for 0.267 ns; fixed in 69521dc), and its ECO stage's antenna rounds
-took 17 and 40 minutes, so the run was stopped before sign-off
-(runs/release_1.1.3_attempt.rst). R1.1.3 has no sign-off figure.
-On R1.1.3's routed database a probe found that a stronger cell is not the
-earlier at a light load, so the balancing had made the earliest CFAR
-registers earlier still; commit 737a6db times each sizing step of the ECO stage and
-keeps it only where it moves the registers the wanted way, which took the
-same extraction to 0.247 ns slow and 0.147 ns fast, inside the budget,
-before rerouting (runs/release_1.1.3_attempt.rst, section 5). No sign-off
-run of that flow exists yet.
-The signed-off state and the table below are release 1.1's.
+- Ingest wrote the segment flags of both halves on every segment
+  completion, so a segment that completed in the cycle in which the other
+  half was released stopped the block for good. It now writes only the half
+  being written. Bench run test=half_release fails on the RTL before the
+  mend and passes after it.
+- m_axis_tvalid stayed high for two edges of reset. The stream port
+  registers now take core_rst_n itself into their reset, so s_axis_tready,
+  m_axis_tvalid, m_axis_tuser and m_axis_tlast are low from the first edge
+  that samples it low (doc/interface.rst, section 8). The testbench checks
+  m_axis_tvalid from the second reset edge, and bench run test=reset seed
+  74 holds a word on offer at two of its resets.
+- The floorplan takes the outline fixed at RTL freeze as numbers (die
+  2,368.80 x 1,701.00 um, core 2,348.64 x 1,678.32 um, flow/config.mk), and
+  make check-floorplan fails on any other die or core.
+
+Run R1.2, a clean clone of this RTL and outline built with `make signoff`,
+was stopped in the ECO stage, so this RTL has no sign-off figure yet
+(runs/release_1.2_attempt.rst). Its detailed route took 12 passes and
+4,349 s, and the ECO stage's routes did not converge within their passes:
+most markers lay at the mouths of the channels below the down-chirp
+macros, where global placement stacked the cells that merge a column's
+read data (89% of the rows filled at the west mouth). Trial M1 spreads
+those cells along the column edge (M1_SUMMARY). On the ECO stage's first
+extraction setup read -1.437 ns at the slow corner, on CFAR read-enable
+paths of single-strength gates, and the register arrivals spread by 0.507
+ns slow and 0.389 ns fast.
+
+The signed-off state is release 1.1 (tag v1.1): the RTL of 65aff37, before
+both mends, in the outline of release 1.0 (2,368.32 x 1,697.22 um).
+runs/release_1.1.rst has its record, and the runs after it are in
+runs/README.rst. Release 1.0 stays buildable from its tag v1.0
+(runs/release_1.0.rst).
 
 The figures below come from the release 1.1 run: a clean clone of commit
 895fafe built by `make signoff` (runs/release_1.1.rst).
@@ -112,7 +80,7 @@ The figures below come from the release 1.1 run: a clean clone of commit
 | Fanout, slew, capacitance, port buffers | no miss | none | same |
 | Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | same |
 | Static IR drop | 3% per rail | 0.16% (1.9 mV), estimate with ideal sources at assumed TopMetal2 straps | same |
-| Die area | 4,029,329 um2 at most | 4,019,560 um2 (2368.32 x 1697.22 um) | same |
+| Die area | 4,029,328 to 4,029,329 um2, the outline fixed at RTL freeze (2,368.80 x 1,701.00 um) | 4,019,560 um2 (2,368.32 x 1,697.22 um), the outline before the freeze; from 4c24234 the flow sets the fixed outline | same |
 | Cell area, utilisation | reported | 1,422,444 um2 (release 1.0: 1,556,997), 55.1% | same |
 | Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, release 1.1 run |
 | Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, release 1.1 run |
@@ -120,61 +88,56 @@ The figures below come from the release 1.1 run: a clean clone of commit
 | Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 | same |
 
 Closed: the specification and interface documents with their reviews, the
-reference model and its cases, the RTL of every unit (frozen), the testbench
-with twelve runs at full coverage, the peak-list check, the constraints of
+reference model and its cases, the RTL of every unit (frozen, with the two
+mends of 4c24234), the testbench with twelve runs at full coverage, among
+them the runs that fail on the RTL before each mend, the outline fixed at
+RTL freeze with its floorplan check, the peak-list check, the constraints of
 modes func and shift, synthesis that keeps the RTL's register names and
 bits, the floorplan with the stream pins above the spine and Metal4 and
 Metal5 blocked over the macros, the clock tree of sized buffers by level
 with no dummy load and the macros clocked early, a detailed route to zero
 markers, the ECO stage on the routed database with sign-off's parasitics,
-the claim-loop report and the clock-tree report from sign-off's extraction,
+the claim-loop report and the clock-tree report from sign-off's extraction
+(all of these in release 1.1, and through detailed route in R1.2),
 hand-off views whose timing models agree with the block within 0.003 ns,
 the integration datasheet (doc/integration.rst), and the project's own
 checks, each shown failing on a bad input.
 
 Open:
 
+- The RTL of 4c24234 and the frozen outline have no sign-off run yet (see
+  above).
 - The clock skew budget of doc/plan.rst (section 5.4) is not met in a
-  signed-off run: in release 1.1 the register arrivals spread by 0.393 ns at
-  the slow corner and 0.171 ns at the fast corner (budget 0.30 and
-  0.15 ns). In run R1.1.2, the flow of 3577157, they spread by 0.360 and
-  0.210 ns on sign-off's extraction (port registers 0.131 and 0.128 ns).
-  Sizing has reached its limit there: the latest registers are the CFAR's,
-  below leaves that are already sg13g2_buf_8 and a gate-level net of
-  1,853 um, the earliest lies below a one-register sg13g2_buf_2 leaf, and
-  the ECO stage's sizing on the extraction moved the spread by less than
-  0.01 ns (runs/release_1.1.2_attempt.rst). The flow of be0a03b raises the
-  CFAR subtree instead, and run R1.1.3 read 0.267 and 0.157 ns on its first
-  extraction after detailed route, with no sign-off run; the timed sizing of
-  737a6db read 0.247 and 0.147 ns on the same extraction before
-  rerouting. The budget stays open until a sign-off run meets it.
+  sign-off run: 0.393 ns slow and 0.171 ns fast in release 1.1, 0.360 and
+  0.210 ns in run R1.1.2 (budget 0.30 and 0.15 ns), and 0.507 and 0.389 ns
+  on R1.2's first extraction after detailed route. The balancing of the
+  tree on the fitted clock RC and again on the ECO stage's extractions has
+  had three attempts after release 1.1 (runs R1.1.1, R1.1.2 and R1.1.3 with
+  737a6db; signoff/pending).
 - Macro clock offset: u_peak_list_b was clocked 0.410 ns early at the slow
-  corner in release 1.1, over the window of 0.2 to 0.4 ns. The flow moves
-  such a macro's clock pin one tree level; in R1.1.2 the ECO stage moved it
-  up and back down, and it ended at 0.199 ns, 0.001 ns under the window
-  (the other seven lie from 0.236 to 0.353 ns). From be0a03b a move is
-  predicted and made through a buffer of the macro's own where one level
-  would overshoot; in R1.1.3 all eight lay from 0.290 to 0.298 ns before
-  its stop, so no move was needed. A probe found that the rule's later
-  step, resizing that buffer one size weaker, moves the offset the wrong way
-  at the load of one clock pin (runs/tree_k22.rst, section 4).
+  corner in release 1.1, over the window of 0.2 to 0.4 ns, and 0.199 ns in
+  R1.1.2. The flow moves a macro's clock pin by a predicted step; R1.2's ECO
+  stage moved two macros and read 0.239 to 0.367 ns before rerouting.
 - The resizing that balances the tree makes inner buffers sg13g2_buf_16
   (71 in release 1.1, 74 in R1.1.2), where the plan keeps that size for the
-  trunk, and 154 in K22 and R1.1.3. Three trials without them missed the
-  budget at global route: K10 (0.644 ns slow), K20 (0.492 / 0.194 ns) and
-  K25, on the flow of be0a03b (0.299 / 0.157 ns with the fitted clock RC,
-  the CFAR alone spanning the slow budget; runs/tree_k22.rst).
+  trunk. Three trials without them missed the budget at global route (K10,
+  K20 and K25; runs/tree_k22.rst).
 - The capture registers of release 1.1 are not placed beside their DOUT
-  pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um on
-  u_spectrum_b_down's read_data[38]). The flow from 4c6be6a follows the
-  chain (all 512 within 39 um), in R1.1.1 and R1.1.2 alike; not in a
-  release yet.
-- Run R1.1.2 (flow of 3577157) has SIGNOFF PASS but is not a release: its
-  clock-tree check fails as the items above say, and its fast-corner
-  spread is worse than release 1.1's. Its ECO stage moved u_peak_list_b's
-  clock pin one level up and back down, since one level moves the offset
-  by about 0.25 ns, more than the window between the flow's bounds (fixed
-  from be0a03b, as above).
+  pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um). The
+  flow from 4c6be6a places them there (R1.1.2, R1.2); not in a release yet.
+- The bench allows twelve runs, so test=half_release holds the up, down and
+  abort forms of the ingest hang in one run of three sections. On the RTL
+  before the mend the committed run stops in its first section; the other
+  two were each shown stopping the block in runs of their own, which are
+  not committed. Its timings are swept by three cycles either side of the
+  release cycle at D = 24, so a larger change of the pipeline's timing moves
+  the window without the run failing. To make room, the full-rate reset run
+  with random m_axis_tready at a reset spread of 24 (seed 1) was dropped;
+  reset at that spread stays in the seed-2 run with input gaps.
+- The locked testbench does not count words still owed when a reset comes,
+  so a hang that a reset ends passes. Each section of test=half_release
+  therefore ends with three whole pixels, whose input stalls a hung block
+  before the reset, so the watchdog catches it.
 - The Liberty views handed off with release 1.0 counted the output load
   twice in their clock-to-output arcs and took the input budgets from a
   reference register picked before the parasitics were read, so their hold
@@ -187,7 +150,7 @@ Open:
   given.
 - The power sources assume chip TopMetal2 straps 200 um apart, which the chip
   has to confirm.
-- The flow's own count after the ECO stage keeps 2 fanout misses (9 loads
+- The flow's own count after the ECO stage keeps fanout misses (9 loads
   against 8) that sign-off's electrical check passes: their loads include
   antenna diodes, which the flow counts as loads.
 - The synthesised logic is about twice the 33,000-cell estimate
@@ -206,10 +169,11 @@ Open:
   scan_en by case analysis.
 - m_axis_tready drives the output port registers' load enable without a pin
   register, as a stream handshake needs; its budget is in doc/interface.rst.
+  core_rst_n likewise reaches the stream port registers directly, within
+  its input budget of 3.75 ns.
 - The drc check leaves out the kit's extra rules for a design of over 10,000
   cells in some runs, and metal density is not checked (runs/release_1.1.rst).
 
-Release 1.0 stays buildable from its tag v1.0 (runs/release_1.0.rst).
 
 ## Layout of the repository
 
