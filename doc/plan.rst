@@ -1133,10 +1133,8 @@ macro size comes from the kit's datasheet, 784.48 by 118.78 um each.
 
 The core is rounded to whole rows and sites, 4,893 sites of 0.48 um by 444 rows
 of 3.78 um. The die adds a margin of 21 sites (10.08 um) on the west and east
-and three rows (11.34 um) on the south and north. This outline replaces the
-estimate of 2,050 by 1,465 um made before synthesis, which assumed 0.8 mm2 of
-cells, and the outline of 2,327.52 by 1,663.20 um of the RTL before the timing
-changes (run P3). It is fixed from the RTL freeze on. The floorplan stage takes
+and three rows (11.34 um) on the south and north. The outline is fixed from
+the RTL freeze on. The floorplan stage takes
 die and core as numbers from the flow settings (DIE_AREA and CORE_AREA) and
 works nothing out from the netlist, and the floorplan check fails on any other
 die or core.
