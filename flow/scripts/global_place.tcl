@@ -131,16 +131,23 @@ proc spectrum_unit {inst} {
 }
 
 set column_edge {}
+set column_span {}
 foreach macro [macros] {
     if {[regexp {^u_spectrum_([ab])_} [$macro getName] -> half]} {
         set box [$macro getBBox]
         # 20 um into the spine, clear of the cells at the macros' last pins
         set inset [dbu [expr {$::env(MACRO_HALO) + 20}]]
         dict set column_edge $half [expr {$half eq "a" ? [$box xMax] + $inset : [$box xMin] - $inset}]
+        if {[dict exists $column_span $half]} {
+            lassign [dict get $column_span $half] low high
+            dict set column_span $half [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+        } else {
+            dict set column_span $half [list [$box yMin] [$box yMax]]
+        }
     }
 }
 
-set merged 0
+set merge_cells {a {} b {}}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed] || [spectrum_unit $inst] ne "" || [$inst getGroup] ne "NULL"} {
         continue
@@ -166,9 +173,31 @@ foreach inst [[block] getInsts] {
             continue
         }
         set y [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights]))}]
+        dict lappend merge_cells $half [list $inst $y]
+    }
+}
+
+# The merge cells of a column all have about the same mean height, that of
+# the down channel's mouth. Stacked there they filled the rows to 89% and
+# held most of the router's markers (run R1.2), so they are spread evenly
+# along the column's edge in the order of their mean heights.
+set merged 0
+set row_dbu [dbu $row_height]
+foreach half {a b} {
+    set cells [lsort -integer -index 1 [dict get $merge_cells $half]]
+    if {![llength $cells]} {
+        continue
+    }
+    lassign [dict get $column_span $half] low high
+    set pitch [expr {double($high - $low) / [llength $cells]}]
+    set index 0
+    foreach entry $cells {
+        lassign $entry inst mean
+        set y [expr {$low + round(($index + 0.5) * $pitch / $row_dbu) * $row_dbu}]
         set width [[$inst getMaster] getWidth]
         set x [expr {$half eq "a" ? [dict get $column_edge a] : [dict get $column_edge b] - $width}]
         $inst setLocation $x $y
+        incr index
         incr merged
     }
 }
