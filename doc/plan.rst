@@ -1197,7 +1197,10 @@ core stripes on TopMetal1 pass over the macros as before. For the same reason a 
 between two stacked macros keeps rows only in a 30 um band below the upper
 macro's pin edge, which holds that buffer's own cells, and a cell that joins
 two buffers of one column (the CFAR's OR merge of their read data) is placed
-at the spine's edge beside the column.
+at the spine's edge beside the column. These cells are spread evenly along
+the edge over the height of the column's spectrum macros, in the order of the
+mean heights of the buffers' cells that each joins, because stacked at that
+mean height they fill the down channel's mouth.
 
 Only the output port registers stand at the pins. The merge, settle and skid
 logic of the output unit answers the status unit and the association in the

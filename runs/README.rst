@@ -532,7 +532,8 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
    * - R1.2
      - 4c24234 (mended RTL, frozen outline), from the tree stage 5c6407a,
        clean clone
-     - R12_STAGE
+     - ECO stage, round 1, stopped in its first antenna route (ECO route 77
+       markers at its pass limit)
      - -1.437 at the ECO stage's first extraction (-0.635 at global route)
      - -17.5
      - +0.043 / -0.041 at the same point
@@ -541,13 +542,14 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - 1,421,891 after the tree, 51.8% starting
      - release_1.2_attempt.rst
    * - M1
-     - 5c6407a with the column merge cells spread along the column edge
-     - M1_STAGE
-     - M1_WNS
-     - M1_TNS
-     - M1_HOLD
-     - M1_OVF
-     - M1_DRC
+     - flow of 5c6407a with the column merge cells spread along the column
+       edge (on main from the record's commit), R1.2's floorplan
+     - M1_STAGE_TEXT
+     - -0.534 at global route
+     - -14.5
+     - +0.071 / +0.030 at global route
+     - 0
+     - 0 markers after 15 passes (2,420 s); deck not run
      - 
      - release_1.2_attempt.rst
    * - K26

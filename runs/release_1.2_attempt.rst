@@ -43,7 +43,7 @@ stages.
    * - 5_3_drt
      - 4,349
    * - 5_4_eco
-     - ECO_STATE
+     - stopped after about 5,900 (round 1, in its first antenna route)
 
 The floorplan report (release_1.2/floorplan.txt) gives the frozen core at
 51.84% starting utilisation of this netlist, and the floorplan check passed
@@ -112,12 +112,101 @@ detailed placement packs them round it.
 5 ECO stage
 ===========
 
-ECO_SECTION
+The ECO stage's first extraction read the figures of Table 3
+(release_1.2/eco_figures_round1.txt)::
+
+    round 1, extracted, before the edits
+      slow   setup WNS   -1.437 ns  TNS   -17.469 ns  hold WNS    0.043 ns  TNS    0.000 ns
+      fast   setup WNS    2.638 ns  TNS     0.000 ns  hold WNS   -0.041 ns  TNS   -0.479 ns
+
+The worst setup paths run from u_cfar/read_address to u_cfar/read_enable
+through a chain of sg13g2_nand2_1 and sg13g2_inv_1 gates at slews of 0.5
+to 1.0 ns, fed by a placement buffer driving 0.25 pF, and the capture
+register is clocked 0.2 ns before the launch. The round's setup repair
+took them to -0.108 ns on its own estimate. The timed clock sizing took
+965 s and moved the register spread from 0.507 / 0.389 ns to 0.479 /
+0.377 ns before rerouting, and two macro clock pins moved one level down
+(u_peak_list_b and u_spectrum_a_const, 0.463 and 0.469 ns to a predicted
+0.234 and 0.239 ns).
+
+.. list-table:: Table 3. ECO stage, round 1, R1.2 against R1.1.3
+   :header-rows: 1
+
+   * - Figure
+     - R1.2
+     - R1.1.3
+   * - setup WNS slow, first extraction (ns)
+     - -1.437
+     - -0.701
+   * - register spread slow / fast, first extraction (ns)
+     - 0.507 / 0.389
+     - 0.267 / 0.157
+   * - nets routed again in round 1
+     - 906
+     - 
+   * - round 1 detailed route
+     - 77 markers at its limit of 10 passes, 3,583 s
+     - 704 s
+
+The ECO detailed route ended at its pass limit with 77 markers, and its
+first antenna route had 471 markers after three passes
+(release_1.2/eco_log_excerpt.txt). 96% of the route's markers after pass 5
+lay at the same two mouths. The run was stopped there at 12:56, since
+neither the ECO stage nor sign-off could end in the time left, and the
+stages up to detailed route stay in its build folder. The step from global
+route (0.332 / 0.248 ns with the fitted RC) to the first extraction (0.507
+/ 0.389 ns) was not read.
 
 6 Trial M1: merge cells spread along the column edge
 ====================================================
 
-TRIAL_SECTION
+Trial M1 is 5c6407a with the column merge cells spread evenly along their
+column's edge, over the height of the spectrum macros and in the order of
+their mean heights (flow/scripts/global_place.tcl; on main from this
+record's commit). It started from R1.2's floorplan stages and ran through
+detailed route with 8 threads, then on into the ECO stage with 14. Global
+placement is the same but for those 268 cells, and the rows at the west
+mouth are filled to 70% after detailed placement against R1.2's 87% (east
+mouth 48% against 58%). Table 4 compares the two runs.
+
+.. list-table:: Table 4. R1.2 and trial M1
+   :header-rows: 1
+
+   * - Figure
+     - R1.2
+     - M1
+   * - setup WNS slow, placement (ns)
+     - +0.074
+     - +0.054
+   * - register spread slow / fast, balance stage (ns)
+     - 0.332 / 0.248
+     - 0.297 / 0.202
+   * - mean clock arrival slow, balance stage (ns)
+     - 1.733
+     - 1.622
+   * - macro offsets, slow, balance stage (ns)
+     - 0.293 to 0.399
+     - 0.291 to 0.394
+   * - setup WNS slow, hold WNS slow / fast, global-route stage (ns)
+     - -0.635, -0.093 / -0.275
+     - -0.534, +0.071 / +0.030
+   * - global-route overflow
+     - 0
+     - 0
+   * - detailed route
+     - 12 passes, 4,349 s with 12 threads
+     - 15 passes, 2,420 s with 8 threads
+   * - markers after passes 3 and 5
+     - 1,944 and 888
+     - 477 and 188
+
+M1's markers after passes 0 to 14: 29,307, 8,175, 7,429, 477, 293, 188, 129,
+105, 96, 96, 96, 7, 6, 6, 0. 88 of the 96 that stood through passes 8 to 10
+lay at the west down-channel mouth, now on the column's read data
+(spectrum_read_data) crossing the mouth buffers' and the CFAR's nets
+(release_1.2/m1_balance_clock_after.txt, m1_stage_timing.txt).
+
+M1_ECO
 
 7 Not run
 =========

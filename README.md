@@ -49,7 +49,11 @@ was stopped in the ECO stage, so this RTL has no sign-off figure yet
 most markers lay at the mouths of the channels below the down-chirp
 macros, where global placement stacked the cells that merge a column's
 read data (89% of the rows filled at the west mouth). Trial M1 spreads
-those cells along the column edge (M1_SUMMARY). On the ECO stage's first
+those cells along the column edge, as the flow does from this commit: it
+routed to zero markers in 15 passes and 2,420 s with 8 threads, and its
+global route read -0.534 ns setup, +0.030 ns fast hold and a register
+spread of 0.297 / 0.202 ns, against -0.635 ns, -0.275 ns and 0.332 /
+0.248 ns in R1.2 (M1_README). On the ECO stage's first
 extraction setup read -1.437 ns at the slow corner, on CFAR read-enable
 paths of single-strength gates, and the register arrivals spread by 0.507
 ns slow and 0.389 ns fast.
