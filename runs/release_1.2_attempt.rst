@@ -205,6 +205,11 @@ M1's markers after passes 0 to 14: 29,307, 8,175, 7,429, 477, 293, 188, 129,
 lay at the west down-channel mouth, now on the column's read data
 (spectrum_read_data) crossing the mouth buffers' and the CFAR's nets
 (release_1.2/m1_balance_clock_after.txt, m1_stage_timing.txt).
+release_1.2/m1_detail_route.png shows M1's detailed-route database
+(flow/scripts/routed_image.py on a DEF written from it). It shows dense
+Metal4 along both column edges of the spine over the height of the
+spectrum macros, where the merge cells now stand; which nets it carries
+was not read.
 
 M1_ECO
 
