@@ -211,7 +211,24 @@ Metal4 along both column edges of the spine over the height of the
 spectrum macros, where the merge cells now stand; which nets it carries
 was not read.
 
-M1_ECO
+M1's ECO stage (release_1.2/m1_eco_figures.txt) read -0.197 ns setup at the
+slow corner and -0.017 ns hold at the fast corner on its first extraction
+(R1.2: -1.437 and -0.041 ns), 62 slew, 10 capacitance and 4 fanout misses,
+75 unbuffered ports and 71 antenna nets. Its timed clock sizing took 311 s
+and moved the spread from 0.402 / 0.259 ns to 0.387 / 0.255 ns. Round 1
+routed 536 nets again in 872 s and ended with 11 markers at its limit of 10
+passes, and each of its two antenna routes ended with 11 as well. Round 2's
+extraction read::
+
+    round 2, extracted, before the edits
+      slow   setup WNS   -0.090 ns  TNS    -0.475 ns  hold WNS    0.105 ns  TNS    0.000 ns
+      fast   setup WNS    2.425 ns  TNS     0.000 ns  hold WNS   -0.010 ns  TNS   -0.010 ns
+
+with no slew, capacitance, fanout, port or antenna miss, a register spread
+of 0.382 / 0.251 ns and macro offsets of 0.293 to 0.394 ns. M1 was stopped
+in round 2's detailed route (133 markers after its fifth pass), since the
+session's time was up, so it has no final stage or sign-off. The 11 markers
+that stayed through round 1 were not read.
 
 7 Not run
 =========

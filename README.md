@@ -45,18 +45,23 @@ outline (doc/design_review.rst, section 7):
 Run R1.2, a clean clone of this RTL and outline built with `make signoff`,
 was stopped in the ECO stage, so this RTL has no sign-off figure yet
 (runs/release_1.2_attempt.rst). Its detailed route took 12 passes and
-4,349 s, and the ECO stage's routes did not converge within their passes:
-most markers lay at the mouths of the channels below the down-chirp
+4,349 s, and the ECO stage's routes did not converge within their passes.
+Most markers lay at the mouths of the channels below the down-chirp
 macros, where global placement stacked the cells that merge a column's
-read data (89% of the rows filled at the west mouth). Trial M1 spreads
-those cells along the column edge, as the flow does from this commit: it
-routed to zero markers in 15 passes and 2,420 s with 8 threads, and its
-global route read -0.534 ns setup, +0.030 ns fast hold and a register
-spread of 0.297 / 0.202 ns, against -0.635 ns, -0.275 ns and 0.332 /
-0.248 ns in R1.2 (M1_README). On the ECO stage's first
-extraction setup read -1.437 ns at the slow corner, on CFAR read-enable
-paths of single-strength gates, and the register arrivals spread by 0.507
-ns slow and 0.389 ns fast.
+read data (89% of the rows filled at the west mouth). On the ECO stage's
+first extraction setup read -1.437 ns at the slow corner, on CFAR
+read-enable paths of single-strength gates, and the register arrivals
+spread by 0.507 ns slow and 0.389 ns fast.
+
+From commit 9b63940 global placement spreads those cells along the column
+edge. Trial M1 of that flow routed to zero markers in 15 passes and
+2,420 s with 8 threads, and its global route read -0.534 ns setup,
++0.030 ns fast hold and a register spread of 0.297 / 0.202 ns (R1.2:
+-0.635 ns, -0.275 ns and 0.332 / 0.248 ns). On its ECO stage's second
+extraction it read -0.090 ns setup and -0.010 ns fast hold with no slew,
+capacitance, fanout, port or antenna miss, and a spread of 0.382 / 0.251
+ns. M1 was stopped in that round's detailed route for lack of time, so it
+has no sign-off figure either.
 
 The signed-off state is release 1.1 (tag v1.1): the RTL of 65aff37, before
 both mends, in the outline of release 1.0 (2,368.32 x 1,697.22 um).
