@@ -214,7 +214,7 @@ signed off.
 | `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on four bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement (from 4c6be6a the tree stage is followed by the balance stage, build/pts/4_2_balance.odb), the GDS and the hand-off views |
-| `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes two to three hours |
+| `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes three hours or more |
 | `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks (reset simulation, scan shift, claim loop, current density, peak lists, clock tree), each with its bad input |
 
 `NUM_CORES` (default 8) pins the thread count of every tool run.
