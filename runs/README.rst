@@ -544,7 +544,8 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
    * - M1
      - flow of 5c6407a with the column merge cells spread along the column
        edge (on main from the record's commit), R1.2's floorplan
-     - ECO stage, round 2, stopped in its detailed route (round 1: 11
+     - ECO stage, round 2, stopped in its detailed route at 99 markers
+       (round 1: 11
        markers at the ECO route's pass limit; round 2 extraction -0.090 ns
        setup, -0.010 ns fast hold, spread 0.382 / 0.251 ns)
      - -0.534 at global route

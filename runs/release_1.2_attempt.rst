@@ -226,9 +226,14 @@ extraction read::
 
 with no slew, capacitance, fanout, port or antenna miss, a register spread
 of 0.382 / 0.251 ns and macro offsets of 0.293 to 0.394 ns. M1 was stopped
-in round 2's detailed route (133 markers after its fifth pass), since the
-session's time was up, so it has no final stage or sign-off. The 11 markers
-that stayed through round 1 were not read.
+in round 2's detailed route at 14:36 (99 markers after its sixth pass, the
+passes taking about 7 minutes each), so it has no final stage or
+sign-off. 87 of the 104 markers after that route's fifth pass lay at the
+west down-channel mouth (x 750 to 850 um, y 1150 to 1250 um), so the mouth
+is still the block's routing hot spot with the merge cells spread. The
+rows there also hold 89 of the down channel's sg13g2_buf_4 mouth buffers
+after placement. The 11 markers that stayed through round 1 were not
+read.
 
 7 Not run
 =========
