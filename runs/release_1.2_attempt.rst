@@ -230,10 +230,10 @@ in round 2's detailed route at 14:36 (99 markers after its sixth pass, the
 passes taking about 7 minutes each), so it has no final stage or
 sign-off. 87 of the 104 markers after that route's fifth pass lay at the
 west down-channel mouth (x 750 to 850 um, y 1150 to 1250 um), so the mouth
-is still the block's routing hot spot with the merge cells spread. The
-rows there also hold 89 of the down channel's sg13g2_buf_4 mouth buffers
-after placement. The 11 markers that stayed through round 1 were not
-read.
+is still the block's routing hot spot with the merge cells spread. After
+placement 89 sg13g2_buf_4 stand in that box, the size of the channel mouth
+buffers; how many of them are mouth buffers was not read. The 11 markers
+that stayed through round 1 were not read.
 
 7 Not run
 =========
