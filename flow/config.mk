@@ -206,14 +206,18 @@ export DRT_ANTENNA_ROUNDS      = 0
 # ------------------------------------------------------------------------------
 # The flow loads no typical view, and the macros' typical input slew limit
 # (0.476 ns) lies below the slow one (0.595 ns), so slew is repaired with a
-# 20% margin. On R2 the router had cleared every marker outside the macro
-# outlines by its fifth pass, and the pass cap leaves room above that.
+# 20% margin. The router's schedule reaches its first stubborn-tiles pass
+# at pass 12 (iteration 11) and its second at pass 15; in the main route of
+# trial M1 those two took the last 96 markers to 7 and then to 0. A cap of 10
+# passes stopped every ECO route of M1 before them, with the same 11 markers
+# left through the last passes of three routes in a row. The cap of 20 passes
+# reaches three stubborn-tiles passes.
 export ECO_ROUNDS              = 3
 export ECO_PORT_BUFFER         = sg13g2_buf_2
 export ECO_SLEW_MARGIN         = 20
 export ECO_SETUP_MARGIN        = 0.02
 export ECO_HOLD_MARGIN         = 0.02
-export ECO_DRT_END_ITERATION   = 10
+export ECO_DRT_END_ITERATION   = 20
 export ECO_ANTENNA_ROUNDS      = 3
 # A net that the extraction finds over its slew or capacitance limit and that
 # repair_design leaves alone (its Steiner tree is short, its route detours)
