@@ -51,6 +51,8 @@ ECO_SETTINGS       = ECO_ROUNDS ECO_PORT_BUFFER ECO_SLEW_MARGIN ECO_DETOUR_BUFFE
                      CTS_SKEW_SLOW CTS_SKEW_FAST CTS_BALANCE_THRESHOLD CTS_WEAKER_SPAN CTS_LEAF_SIZES \
                      CTS_INNER_SIZES CTS_CLUSTER_SIZE CTS_LEAF_CELL BALANCE_TARGET BALANCE_MACRO_OFFSET \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO
+HOLD_SETTINGS      = ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_RESERVE ECO_DRT_END_ITERATION ECO_ANTENNA_ROUNDS \
+                     ANTENNA_CELL FILL_MASTERS RCX_RULES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FINAL_SETTINGS     = FILL_MASTERS RCX_RULES
 
 .PHONY: synth floorplan place cts route eco final gds views check-floorplan ci-flow clean-flow FORCE
@@ -188,9 +190,17 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_drt.odb FORCE
 	    "$(call settings,$(COMMON_SETTINGS) $(ECO_SETTINGS))" \
 	    $(TIMED) $(OPENROAD) flow/scripts/eco.tcl
 
+# The hold endpoints that the ECO stage's repair leaves on its extraction get
+# a delay cell each (flow/scripts/eco_hold.tcl).
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_4_eco.odb FORCE
+	@$(STAGE) $@ $(LOGS)/5_5_hold.log \
+	    "$< flow/scripts/eco_hold.tcl $(COMMON_INPUTS)" \
+	    "$(call settings,$(COMMON_SETTINGS) $(HOLD_SETTINGS))" \
+	    $(TIMED) $(OPENROAD) flow/scripts/eco_hold.tcl
+
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb FORCE
+$(BUILD)/6_final.odb: $(BUILD)/5_5_hold.odb FORCE
 	@$(STAGE) $@ $(LOGS)/6_final.log \
 	    "$< flow/scripts/final.tcl $(BUILD)/1_synth.v $(COMMON_INPUTS)" \
 	    "$(call settings,$(COMMON_SETTINGS) $(FINAL_SETTINGS))" \

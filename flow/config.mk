@@ -223,3 +223,8 @@ export ECO_ANTENNA_ROUNDS      = 3
 # repair_design leaves alone (its Steiner tree is short, its route detours)
 # gets this buffer beside its driver.
 export ECO_DETOUR_BUFFER       = sg13g2_buf_4
+# The hold stage after the ECO stage puts this cell in front of each endpoint
+# under ECO_HOLD_MARGIN on its extraction, where the endpoint has at least
+# the reserve of setup slack at the slow corner.
+export ECO_HOLD_CELL           = sg13g2_dlygate4sd1_1
+export ECO_HOLD_SETUP_RESERVE  = 1.0

@@ -5,7 +5,7 @@
 source flow/scripts/common.tcl
 
 set ::clock_tree_built 1
-open_stage 5_4_eco
+open_stage 5_5_hold
 
 global_connect
 save_stage 6_final
