@@ -98,14 +98,27 @@ proc net_signatures {} {
     return $signatures
 }
 
-proc lock_cells {names} {
+proc inst_names {} {
+    set names {}
+    foreach inst [[block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Cells named in before are locked; new cells (insert_buffer names them on
+# its own, inside the load's module) stay free for the legaliser.
+proc lock_cells {before} {
     set statuses {}
     foreach inst [[block] getInsts] {
-        if {[$inst getName] in $names} {
-            $inst setPlacementStatus PLACED
-        } elseif {![[$inst getMaster] isBlock]} {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[dict exists $before [$inst getName]]} {
             dict set statuses [$inst getName] [$inst getPlacementStatus]
             $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
         }
     }
     return $statuses
@@ -165,7 +178,8 @@ proc mend {endpoints} {
     set signatures_before [net_signatures]
     global_route -start_incremental
 
-    set added {}
+    set names_before [inst_names]
+    set added 0
     set index 0
     dict for {pin figures} $endpoints {
         set separator [string last / $pin]
@@ -175,14 +189,13 @@ proc mend {endpoints} {
         set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         set name eco_hold_$index
-        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net [get_nets -of_objects [get_pins $pin]] \
-            -load_pins [get_pins $pin] -location [list $x $y] -buffer_name $name -net_name eco_hold_net_$index
-        lappend added $name
+        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] -location [list $x $y] -buffer_name $name -net_name eco_hold_net_$index
+        incr added
         incr index
     }
-    note "delay cells added: [llength $added] $::env(ECO_HOLD_CELL)"
+    note "delay cells added: $added $::env(ECO_HOLD_CELL)"
 
-    set statuses [lock_cells $added]
+    set statuses [lock_cells $names_before]
     detailed_placement
     unlock_cells $statuses
     check_placement -verbose
@@ -196,7 +209,7 @@ proc mend {endpoints} {
     while {$antenna_round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {
         incr antenna_round
         set signatures [net_signatures]
-        set statuses [lock_cells {}]
+        set statuses [lock_cells [inst_names]]
         repair_antennas $::env(ANTENNA_CELL) -iterations 1
         unlock_cells $statuses
         check_placement -verbose
