@@ -36,7 +36,7 @@ Table 1 summarises the block. The outline is fixed from the RTL freeze on.
    * - Macros inside
      - eight RM_IHPSG13_1P_256x64_c2_bm_bist
    * - Sign-off state
-     - SIGNOFF PASS for release 1.1, in the outline before the freeze; the project's clock-tree check fails on the skew budget (section 10). The mended RTL in the frozen outline has no sign-off run yet.
+     - SIGNOFF PASS for release 1.2 (run R1.2.2), the mended RTL in the frozen outline; the project's clock-tree check fails on the skew budget (section 10)
 
 2 Pins
 ======
@@ -47,11 +47,10 @@ pins in the middle of the south edge. The tables below are written by
 flow/scripts/write_pin_table.tcl (make integration-pins RUN=name) from the
 final routed database and name the run that they were written from. They are
 regenerated with every final run, so no position should be copied from an
-older copy of this sheet. The tables give the pins in the frozen outline,
-written from the detailed-route database of run R1.2, which stopped before
-the final stage. Pins do not move after the floorplan stage. In the die of
-releases 1.0 and 1.1, 0.48 um narrower, the north pins stand up to 0.48 um
-further west. Both stream spans
+older copy of this sheet. The tables give the pins of release 1.2 in the
+frozen outline, written from the final database of its run R1.2.2. In the
+die of releases 1.0 and 1.1, 0.48 um narrower, the north pins stand up to
+0.48 um further west. Both stream spans
 stand above the spine between the macro columns, with s_axis west of m_axis
 and each bus bit-ascending from west to east, over about 600 um of the north
 edge.
@@ -137,10 +136,10 @@ longest of the inputs.
 core_clk is the only clock. Table 6 gives the insertion delay from the core_clk
 pin to the block's 11,189 flip-flops and their spread, midway between early and
 late arrival. The figures come from make views on the database of the release
-1.1 run with sign-off's extraction (maximum RC at the slow corner, minimum RC
+1.2 run (R1.2.2) with sign-off's extraction (maximum RC at the slow corner, minimum RC
 at the fast corner), one corner a session.
 
-.. list-table:: Table 6. Clock insertion delay at the registers (release 1.1 run)
+.. list-table:: Table 6. Clock insertion delay at the registers (release 1.2 run)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -150,23 +149,23 @@ at the fast corner), one corner a session.
      - Maximum
      - Spread
    * - slow_1p08V_125C
-     - 1.363 ns
-     - 1.546 ns
-     - 1.756 ns
-     - 0.393 ns
+     - 1.294 ns
+     - 1.493 ns
+     - 1.668 ns
+     - 0.373 ns
    * - fast_1p32V_m40C
-     - 0.583 ns
-     - 0.659 ns
-     - 0.754 ns
-     - 0.171 ns
+     - 0.550 ns
+     - 0.650 ns
+     - 0.796 ns
+     - 0.246 ns
 
 The views leave out the constraints' sg13g2_buf_8 on core_clk, because the
 chip gives the pin its own driver. The clock-tree report of the same run
 (make check-clock-tree) reads the constraints with that driver, so its
-arrivals are 0.097 ns later at the slow corner and 0.025 ns later at the fast
-corner with the same spread. Its means of 1.643 and 0.684 ns are those of
-sign-off's report. The 160 port registers spread by 0.172 ns at the slow
-corner and 0.106 ns at the fast corner in that report.
+arrivals are 0.103 ns later at the slow corner and 0.027 ns later at the fast
+corner with the same spread within 0.001 ns. Its means of 1.596 and 0.677 ns
+are those of sign-off's report. The 160 port registers spread by 0.177 ns at
+the slow corner and 0.140 ns at the fast corner in that report.
 
 The chip's tree must deliver core_clk to the block pin early by the mean
 insertion delay relative to the chip's registers that talk to the block, or
@@ -189,10 +188,10 @@ specification.
 ======
 
 Every flip-flop of the block is a scan flip-flop, in eight chains from
-scan_in[i] to scan_out[i]. Table 7 gives the chains of the release 1.1 run,
-which are those of release 1.0.
+scan_in[i] to scan_out[i]. Table 7 gives the chains of the release 1.2 run,
+which have the lengths of releases 1.0 and 1.1.
 
-.. list-table:: Table 7. Scan chains (release 1.1 run)
+.. list-table:: Table 7. Scan chains (release 1.2 run)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -219,8 +218,8 @@ nothing on TopMetal2.
 The block assumes that the chip feeds these stripes from horizontal TopMetal2
 straps 200 um apart, with a via stack at every crossing of a strap with a
 stripe of its net. That pattern is an assumption of the block and must be
-confirmed by the chip. Sign-off's static IR analysis of the release 1.1 run
-took exactly those crossings as ideal sources and measured 0.16% (1.9 mV) of
+confirmed by the chip. Sign-off's static IR analysis of the release 1.2 run
+took exactly those crossings as ideal sources and measured 0.18% (2.2 mV) of
 drop inside the block.
 
 The specification allows 3% of static drop on each rail. The block's share of
@@ -301,24 +300,27 @@ extracted RC tree. The check fails when any compared slack differs by more
 than 0.010 ns, and a model whose setup arc on s_axis_tdata[0] is 0.05 ns late
 (made from the slow view by tests/cases/bad_views_model_shift.awk) is shown to
 fail on every run. Table 10 gives the largest difference at each corner for
-the views handed off with release 1.0 and for those of the release 1.1 run,
-each from make views on the database and extraction of its own release run.
+the views handed off with releases 1.0, 1.1 and 1.2, each from make views on
+the database and extraction of its own release run.
 
 .. list-table:: Table 10. Largest difference between model and block
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Corner
      - Views of release 1.0
      - Views of release 1.1
-     - Path (release 1.1)
+     - Views of release 1.2
+     - Path (release 1.2)
    * - slow_1p08V_125C
      - 0.023 ns
+     - 0.003 ns
      - 0.003 ns
      - scan_out[0], setup
    * - fast_1p32V_m40C
      - 0.022 ns
      - 0.003 ns
+     - 0.002 ns
      - scan_out[0], setup
 
 The views of release 1.0 differed for two reasons, both in the way the views
@@ -328,7 +330,7 @@ mean arrival at both corners. The models' clock-to-output arcs counted the
 constraints' 10 fF output load twice, because the delay calculator keeps the
 load with which it reduced a net's parasitics. The views of release 1.1 were
 written with the extraction read first and without the constraints' port
-loads. The clock-to-output arcs of the release 1.0 models are 23 to 46 ps
+loads, and so were those of release 1.2. The clock-to-output arcs of the release 1.0 models are 23 to 46 ps
 later than the block at the slow corner and 10 to 21 ps later at the fast
 corner (at the smallest load of their tables), which makes chip-level hold
 checks on the outputs optimistic by as much. Their setup, hold and clock-tree
@@ -337,24 +339,24 @@ arcs were not affected.
 10 Open items
 =============
 
-The sign-off run of release 1.1 gave SIGNOFF PASS at level pts, with a worst
-setup slack of +0.069 ns at the slow corner and a worst hold slack of +0.024
-ns at the fast corner. The project's clock-tree check of the same run failed
-on the first two items below, which stand as pending items of sign-off. The
-other items lie outside the checks of that run.
+The sign-off run of release 1.2 (R1.2.2) gave SIGNOFF PASS at level pts,
+with a worst setup slack of +0.200 ns at the slow corner and a worst hold
+slack of +0.038 ns at the fast corner. The project's clock-tree check of the
+same run failed on the first item below, which stands as a pending item of
+sign-off. The other items lie outside the checks of that run.
 
 * The clock skew budget of the plan (section 5.4) is not met. Register
-  arrivals spread by 0.393 ns at the slow corner and 0.171 ns at the fast
+  arrivals spread by 0.374 ns at the slow corner and 0.246 ns at the fast
   corner, against 0.30 and 0.15 ns. Setup and hold are met at every corner
   with this spread, and the chip sees only the insertion delay of section 4.
-* The macro of u_peak_list_b is clocked 0.410 ns ahead of its registers at the
-  slow corner, outside the plan's window of 0.20 to 0.40 ns (section 5.3).
-  The other seven macros lie from 0.294 to 0.398 ns.
+  The eight macros are clocked 0.295 to 0.389 ns ahead of their registers
+  at the slow corner, within the plan's window of 0.20 to 0.40 ns (section
+  5.3).
 * The owner of the range-FFT block has not accepted the pin order.
 * The timing models handed off with release 1.0 have clock-to-output arcs up
   to 46 ps late, which makes chip-level hold checks on the outputs optimistic
-  (section 9). The models of release 1.1 agree with the block within
-  0.003 ns and replace them.
+  (section 9). The models of releases 1.1 and 1.2 agree with their blocks
+  within 0.003 ns and replace them.
 * The models carry no derates. At the chip level the 5% derates act on the
   models' delay arcs but not on their setup and hold arcs, which the block's
   own timing derates.

@@ -678,6 +678,12 @@ routed stages put on clock nets are left out of the registers there: taken
 for registers, two of them made run R1.1.3's first round read 0.889 ns where
 the registers spread by 0.267 ns.
 
+The ECO stage's hold repair times the nets that it evaluates on its own
+estimate, so a stage after it (flow/scripts/eco_hold.tcl) times the result
+on a new extraction and puts a delay cell in front of each endpoint still
+under the hold margin, then routes and extracts again. In release 1.2 it
+mended one macro data pin (runs/release_1.2.rst, section 4).
+
 The 5% derate costs 0.1 ns of slack for each ns of tree that a launch clock and
 its capture clock do not share. Registers under one depth-2 buffer pay about
 0.02 ns for the leaf stage that they do not share (Table 8, estimate). The

@@ -19,7 +19,7 @@ of release 1.1 start from the release run's placement and give the same
 figures at the tree stage or at global route, with 6 threads; K11 to K20 use
 3 to 12 threads and, from K12 on, the placement with the capture chains
 moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
-(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 and K27 6 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14, R1.2 12 and M1 8 (runs/release_1.2_attempt.rst). Table 1 lists the runs.
+(runs/clock_rc.rst), K22 8, K23 and K25 4 (runs/tree_k22.rst), K26 2 and 14 and K27 6 (runs/release_1.1.3_attempt.rst); R1.1.3 used 11 and then 14, R1.2 12 and M1 8 (runs/release_1.2_attempt.rst); R1.2.1 and R1.2.2 used 14 from the ECO stage on, on M1's stages (runs/release_1.2.rst). Table 1 lists the runs.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -529,6 +529,30 @@ moved (runs/tree_k11.rst). K21, D1 and E1 use 4, 5 and 10 threads
      - 0 markers after 14 passes (2,524 s); deck not run
      - 
      - release_1.1.3_attempt.rst
+   * - R1.2.2
+     - a9a65a4 (hold stage after the ECO stage), on R1.2.1's stages; release
+       1.2, record e50f0af
+     - sign-off: SIGNOFF PASS (record run 29 passed, release run 30);
+       clock-tree check fails on the spread (0.374 / 0.246 ns)
+     - +0.200
+     - 0
+     - +0.104 / +0.038
+     - 0
+     - 0 markers; deck 0 (extra rules in the record run)
+     - 1,423,535, 55.0%
+     - release_1.2.rst
+   * - R1.2.1
+     - 604ba37 (ECO routes with 20 passes), on M1's stages to detailed route
+     - sign-off, stopped in its drc group: slack failed on one fast hold
+       endpoint (-0.010 ns, u_spectrum_b_const A_DIN[34]), every other group
+       that ended passed
+     - +0.200
+     - 0
+     - +0.104 / -0.010
+     - 0
+     - 0 markers after every ECO route; deck not finished
+     - 
+     - release_1.2.rst
    * - R1.2
      - 4c24234 (mended RTL, frozen outline), from the tree stage 5c6407a,
        clean clone

@@ -10,9 +10,9 @@ holds all three claims. It is one flat block in IHP SG13G2, clocked by
 core_clk at 133 MHz (7.5 ns), with eight RM_IHPSG13_1P_256x64_c2_bm_bist
 macros (six spectrum buffers and two peak lists).
 
-<img src="runs/routed.png" alt="Routed PTS block, release 1.1 run" width="640">
+<img src="runs/routed.png" alt="Routed PTS block, release 1.2 run" width="640">
 
-The picture shows the routed block of the release 1.1 run
+The picture shows the routed block of the release 1.2 run R1.2.2
 (`make routed-picture`): spectrum buffers in two columns against the west
 and east edges (pins south), peak-list macros at the south edge (pins
 north), the logic in the spine between the columns and below them, and the
@@ -23,9 +23,20 @@ Metal5 blue and TopMetal1 red. Over the macros only the macro straps
 
 ## Status
 
-**Not signed off: the RTL of commit 4c24234 in the outline fixed at RTL
-freeze.** Commit 4c24234 mends two defects of the frozen RTL and fixes the
-outline (doc/design_review.rst, section 7):
+**Signed off: release 1.2 (tag v1.2).** Run R1.2.2 built the RTL of
+4c24234 in the outline fixed at RTL freeze with the flow of a9a65a4, and
+`make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF PASS pts: 29 passed`.
+With its record committed (e50f0af), `signoff run signoff/pts.toml
+--release` on the same build gave `SIGNOFF PASS pts: 30 passed`. The
+project's clock-tree check fails on the skew budget (see Open). The run
+and the one before it (R1.2.1, which missed one hold endpoint by 0.010 ns)
+are recorded in runs/release_1.2.rst. R1.2.2 did not build its stages to
+detailed route from an empty folder: it took them, by equal input sums,
+from trial M1 and run R1.2 (runs/release_1.2_attempt.rst), so the thread
+counts of those stages are those in the record.
+
+Release 1.2 mends two defects of the frozen RTL and fixes the outline
+(doc/design_review.rst, section 7):
 
 - Ingest wrote the segment flags of both halves on every segment
   completion, so a segment that completed in the cycle in which the other
@@ -42,59 +53,46 @@ outline (doc/design_review.rst, section 7):
   2,368.80 x 1,701.00 um, core 2,348.64 x 1,678.32 um, flow/config.mk), and
   make check-floorplan fails on any other die or core.
 
-Run R1.2, a clean clone of this RTL and outline built with `make signoff`,
-was stopped in the ECO stage, so this RTL has no sign-off figure yet
-(runs/release_1.2_attempt.rst). Its detailed route took 12 passes and
-4,349 s, and the ECO stage's routes did not converge within their passes.
-Most markers lay at the mouths of the channels below the down-chirp
-macros, where global placement stacked the cells that merge a column's
-read data (89% of the rows filled at the west mouth). On the ECO stage's
-first extraction setup read -1.437 ns at the slow corner, on CFAR
-read-enable paths of single-strength gates, and the register arrivals
-spread by 0.507 ns slow and 0.389 ns fast.
+The flow changed for this release in three places: global placement
+spreads the cells that merge a column's read data along the column edge
+(9b63940), the ECO stage's routes have 20 passes so that they reach the
+router's stubborn-tiles passes (604ba37), and a hold stage after the ECO
+stage puts a delay cell in front of each endpoint that the ECO repair
+leaves under its margin on the extraction (e8dd63c, a9a65a4). No ECO
+script or patch of an older layout exists outside the flow, so none has to
+be run at an older commit.
 
-From commit 9b63940 global placement spreads those cells along the column
-edge. Trial M1 of that flow routed to zero markers in 15 passes and
-2,420 s with 8 threads, and its global route read -0.534 ns setup,
-+0.030 ns fast hold and a register spread of 0.297 / 0.202 ns (R1.2:
--0.635 ns, -0.275 ns and 0.332 / 0.248 ns). On its ECO stage's second
-extraction it read -0.090 ns setup and -0.010 ns fast hold with no slew,
-capacitance, fanout, port or antenna miss, and a spread of 0.382 / 0.251
-ns. M1 was stopped in that round's detailed route for lack of time, so it
-has no sign-off figure either.
+Release 1.1 (tag v1.1, commit 4f8c246) is the RTL of 65aff37, before both
+mends, in the outline of release 1.0 (runs/release_1.1.rst); release 1.0
+stays buildable from its tag v1.0 (commit 3dafce0, runs/release_1.0.rst).
+runs/README.rst lists every run.
 
-The signed-off state is release 1.1 (tag v1.1): the RTL of 65aff37, before
-both mends, in the outline of release 1.0 (2,368.32 x 1,697.22 um).
-runs/release_1.1.rst has its record, and the runs after it are in
-runs/README.rst. Release 1.0 stays buildable from its tag v1.0
-(runs/release_1.0.rst).
-
-The figures below come from the release 1.1 run: a clean clone of commit
-895fafe built by `make signoff` (runs/release_1.1.rst).
+The figures below come from run R1.2.2, the release 1.2 run (a9a65a4, record
+e50f0af).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cycles per pixel | 768 at most | 768 | bench, release 1.1 run |
+| Cycles per pixel | 768 at most | 768 | bench, R1.2.2 |
 | Latency, last beat to last word | 720 cycles at most | 522 | same |
-| Setup at 7.5 ns, modes func and shift | slack of 0 or more at every corner | +0.069 ns slow, +2.278 ns typical, +3.006 ns fast (func) | sign-off, release 1.1 run |
-| Hold, modes func and shift | slack of 0 or more at every corner | +0.095 / +0.060 / +0.024 ns (func), +0.223 / +0.125 / +0.061 ns (shift), slow / typical / fast | same |
-| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.332 ns slow, +4.748 ns fast (down table; up +0.533 / +4.782, const +0.630 / +4.842), with sign-off's extraction; no exception on the loop | make check-claim-loop, release 1.1 run |
-| Clock power, workload, typical corner | 40 mW at most | 21.9 mW (release 1.0: 71.0 mW), estimate from a typical-only model | sign-off, release 1.1 run |
-| Power, workload, typical corner | 105 mW at most | 85.0 mW (release 1.0: 134.8 mW), estimate from a typical-only model | same |
-| Clock skew budget (doc/plan.rst, section 5.4) | 0.30 ns slow, 0.15 ns fast | 0.393 ns slow, 0.171 ns fast (not met; release 1.0: 0.505 and 0.212); port registers 0.172 and 0.106 ns | make check-clock-tree, release 1.1 run |
-| Clock insertion delay, slow | 2.0 ns at most | 1.643 ns (release 1.0: 2.685 ns) | same |
-| Macro clock offset, slow | 0.2 to 0.4 ns early | 0.294 to 0.410 ns (u_peak_list_b 0.410 ns, not met) | same |
-| Dummy loads in the clock tree | none | none (release 1.0: 950) | same |
-| Clock pin slew, typical corner | 150 ps at most | 137.1 ps (sign-off's clock slew figure) | sign-off, release 1.1 run |
+| Setup at 7.5 ns, modes func and shift | slack of 0 or more at every corner | +0.200 ns slow, +1.718 ns typical, +2.412 ns fast (func) | sign-off, R1.2.2 |
+| Hold, modes func and shift | slack of 0 or more at every corner | +0.104 / +0.065 / +0.038 ns (func), +0.247 / +0.142 / +0.044 ns (shift), slow / typical / fast | same |
+| Claim loop in one cycle, slow / fast | slack of 0 or more | +0.200 ns slow, +4.731 ns fast (down table; up +0.284 / +4.750, const +0.372 / +4.773), with sign-off's extraction; no exception on the loop | make check-claim-loop, R1.2.2 |
+| Clock power, workload, typical corner | 40 mW at most | 21.7 mW, estimate from a typical-only model | sign-off, R1.2.2 |
+| Power, workload, typical corner | 105 mW at most | 84.9 mW, estimate from a typical-only model | same |
+| Clock skew budget (doc/plan.rst, section 5.4) | 0.30 ns slow, 0.15 ns fast | 0.374 ns slow, 0.246 ns fast (not met; release 1.1: 0.393 and 0.171); port registers 0.177 and 0.140 ns | make check-clock-tree, R1.2.2 |
+| Clock insertion delay, slow | 2.0 ns at most | 1.596 ns | same |
+| Macro clock offset, slow | 0.2 to 0.4 ns early | 0.295 to 0.389 ns | same |
+| Dummy loads in the clock tree | none | none | same |
+| Clock pin slew, typical corner | 150 ps at most | 134.8 ps (sign-off's clock slew figure) | sign-off, R1.2.2 |
 | Fanout, slew, capacitance, port buffers | no miss | none | same |
-| Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers, LVS clean, no antenna net | same |
-| Static IR drop | 3% per rail | 0.16% (1.9 mV), estimate with ideal sources at assumed TopMetal2 straps | same |
-| Die area | 4,029,328 to 4,029,329 um2, the outline fixed at RTL freeze (2,368.80 x 1,701.00 um) | 4,019,560 um2 (2,368.32 x 1,697.22 um), the outline before the freeze; from 4c24234 the flow sets the fixed outline | same |
-| Cell area, utilisation | reported | 1,422,444 um2 (release 1.0: 1,556,997), 55.1% | same |
-| Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, release 1.1 run |
-| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, release 1.1 run |
+| Routing DRC, kit deck, LVS, antennas | clean | 0 router markers, 0 deck markers (the kit's extra rules included in the record run), LVS clean, no antenna net | same |
+| Static IR drop | 3% per rail | 0.18% (2.2 mV), estimate with ideal sources at assumed TopMetal2 straps | same |
+| Die area | 4,029,328 to 4,029,329 um2, the outline fixed at RTL freeze | 4,029,328.8 um2 (2,368.80 x 1,701.00 um) | same |
+| Cell area, utilisation | reported | 1,423,535 um2, 55.0% | same |
+| Scan chains | 8, equal length | 8 of 1,398 or 1,399 flip-flops, shifted on the routed netlist | make check-scan-shift, R1.2.2 |
+| Line and branch coverage | 90% | 100% and 100% (one reasoned exclusion) | sign-off, R1.2.2 |
 | Mutants caught (default draw) | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | same |
-| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,156 at D = 24 | same |
+| Cells (logic, without buffers and ties) | about 33,000 (estimate) | 68,107 at D = 24 | same |
 
 Closed: the specification and interface documents with their reviews, the
 reference model and its cases, the RTL of every unit (frozen, with the two
@@ -103,37 +101,39 @@ them the runs that fail on the RTL before each mend, the outline fixed at
 RTL freeze with its floorplan check, the peak-list check, the constraints of
 modes func and shift, synthesis that keeps the RTL's register names and
 bits, the floorplan with the stream pins above the spine and Metal4 and
-Metal5 blocked over the macros, the clock tree of sized buffers by level
+Metal5 blocked over the macros, the capture registers beside their
+macros' DOUT pins, the clock tree of sized buffers by level
 with no dummy load and the macros clocked early, a detailed route to zero
 markers, the ECO stage on the routed database with sign-off's parasitics,
 the claim-loop report and the clock-tree report from sign-off's extraction
-(all of these in release 1.1, and through detailed route in R1.2),
-hand-off views whose timing models agree with the block within 0.003 ns,
+the hold stage after it (all of these in release 1.2), hand-off views
+whose timing models agree with the block within 0.003 ns,
 the integration datasheet (doc/integration.rst), and the project's own
 checks, each shown failing on a bad input.
 
 Open:
 
-- The RTL of 4c24234 and the frozen outline have no sign-off run yet (see
-  above).
-- The clock skew budget of doc/plan.rst (section 5.4) is not met in a
-  sign-off run: 0.393 ns slow and 0.171 ns fast in release 1.1, 0.360 and
-  0.210 ns in run R1.1.2 (budget 0.30 and 0.15 ns), and 0.507 and 0.389 ns
-  on R1.2's first extraction after detailed route. The balancing of the
-  tree on the fitted clock RC and again on the ECO stage's extractions has
-  had three attempts after release 1.1 (runs R1.1.1, R1.1.2 and R1.1.3 with
-  737a6db; signoff/pending).
-- Macro clock offset: u_peak_list_b was clocked 0.410 ns early at the slow
-  corner in release 1.1, over the window of 0.2 to 0.4 ns, and 0.199 ns in
-  R1.1.2. The flow moves a macro's clock pin by a predicted step; R1.2's ECO
-  stage moved two macros and read 0.239 to 0.367 ns before rerouting.
+- The clock skew budget of doc/plan.rst (section 5.4) is not met: 0.374 ns
+  slow and 0.246 ns fast in release 1.2 (budget 0.30 and 0.15 ns; release
+  1.1: 0.393 and 0.171 ns). The balancing of the tree on the fitted clock
+  RC and again on the ECO stage's extractions has had three attempts after
+  release 1.1 (runs R1.1.1, R1.1.2 and R1.1.3; signoff/pending), and the
+  clock-tree work waits for the power release. The macro clock offsets
+  (0.295 to 0.389 ns) are in their window in release 1.2.
 - The resizing that balances the tree makes inner buffers sg13g2_buf_16
-  (71 in release 1.1, 74 in R1.1.2), where the plan keeps that size for the
-  trunk. Three trials without them missed the budget at global route (K10,
-  K20 and K25; runs/tree_k22.rst).
-- The capture registers of release 1.1 are not placed beside their DOUT
-  pins, as doc/plan.rst (section 7.1) asks (mean 51 um, worst 617 um). The
-  flow from 4c6be6a places them there (R1.1.2, R1.2); not in a release yet.
+  (71 in release 1.1; release 1.2 holds 57 in all, trunk included, and the
+  count below the trunk was not read), where the plan keeps that size for
+  the trunk. Three trials without them missed the budget at global route
+  (K10, K20 and K25; runs/tree_k22.rst).
+- The channel mouth buffers of a column stand in one block at their
+  channel's mouth, since each is placed at the mean height of its loads.
+  At the west down-channel mouth 83 of them, 16 of the up channel's and
+  123 CFAR cells share 80 x 90 um, and the ECO stage's second route spent
+  two passes of 26 and 27 minutes on one thread there before its
+  stubborn-tiles passes cleared it (runs/release_1.2.rst, section 2).
+- The hold stage's final check (a miss, marker or antenna net after its
+  second extraction) has not been seen failing on a bad input; its setup
+  reserve check has.
 - The bench allows twelve runs, so test=half_release holds the up, down and
   abort forms of the ingest hang in one run of three sections. On the RTL
   before the mend the committed run stops in its first section; the other
@@ -181,7 +181,7 @@ Open:
   core_rst_n likewise reaches the stream port registers directly, within
   its input budget of 3.75 ns.
 - The drc check leaves out the kit's extra rules for a design of over 10,000
-  cells in some runs, and metal density is not checked (runs/release_1.1.rst).
+  cells in the release run (the record run of R1.2.2 ran them, with no marker), and metal density is not checked (runs/release_1.2.rst).
 
 
 ## Layout of the repository
@@ -214,7 +214,7 @@ signed off.
 | `make ci` | the test command: model self-checks and case freshness, `signoff run signoff/pts.toml --only lock,design,bench,coverage,mutants`, synthesis through placement, the floorplan and scan check (also shown failing on four bad inputs), `signoff run --early` on the placed database, the RTL reset simulation and the claim-loop proof on the placed database, and the peak-list check on the RTL |
 | `make synth`, `make floorplan`, `make place` | synthesis and the flow's own stages, each saving its database in build/pts/ and redone only when the content of its inputs changes |
 | `make cts`, `make route`, `make final`, `make gds`, `make views` | the stages after placement (from 4c6be6a the tree stage is followed by the balance stage, build/pts/4_2_balance.odb), the GDS and the hand-off views |
-| `make signoff` | everything to GDS through the ECO stage, then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes three hours or more |
+| `make signoff` | everything to GDS through the ECO stage and the hold stage (build/pts/5_5_hold.odb), then `signoff run signoff/pts.toml` (every group, mode and corner), the project's own checks and the hand-off views; it takes three hours or more |
 | `make check-floorplan`, `make project-checks` | the floorplan and scan targets, and the project's own checks (reset simulation, scan shift, claim loop, current density, peak lists, clock tree), each with its bad input |
 
 `NUM_CORES` (default 8) pins the thread count of every tool run.
