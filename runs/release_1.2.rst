@@ -19,10 +19,10 @@ clone of main:
   macro placement, pin placement and grid stages in R1.2 with 12. The ECO
   stage ran here with 14.
 * R1.2.2, the release run, a clone of a9a65a4 (hold stage after the ECO
-  stage). Its build folder began with R1.2.1's stage files; synthesis and
-  the two floorplan stages ran again, since the synthesis sums name the
-  clone's path, and gave equal files, so every stage to the ECO stage was
-  kept. The hold stage, the final stage, the GDS, sign-off, the project's
+  stage). Its build folder began with R1.2.1's stage files; synthesis
+  ran again, since the synthesis sums name the
+  clone's path, and so did the floorplan and region stages; they gave equal
+  files, so every stage to the ECO stage was kept. The hold stage, the final stage, the GDS, sign-off, the project's
   checks and the views ran here.
 
 Neither run built the stages to detailed route again from an empty folder,
@@ -83,12 +83,13 @@ stages (M1's times for the stages it made).
 ====================
 
 Every ECO route of M1 had stopped at the cap of 10 passes, three in a row
-with the same 11 markers through their last passes. The router reaches its
-first stubborn-tiles pass at iteration 11, and in M1's main route those
-passes took the last 96 markers to 7 and then to 0. From 604ba37 the ECO
+with the same 11 markers through their last passes. In M1's main route the
+router reached its stubborn-tiles passes at iterations 11 and 14, and they
+took the last 96 markers to 7 and then to 0; with few markers left it
+reaches them earlier. From 604ba37 the ECO
 routes have 20 passes. In R1.2.1 every ECO route ended at 0 markers:
 
-* round 1: 5,420 markers after the first pass, 11 through iterations 8 to
+* round 1: 5,420 markers after the first pass, 11 through iterations 9 and
   10, 0 after the stubborn-tiles pass at iteration 11 (1,043 s); two
   antenna routes, each ending at 0;
 * round 2: 5,137 markers after the first pass, 96 through two guide-tiles
@@ -97,18 +98,19 @@ routes have 20 passes. In R1.2.1 every ECO route ended at 0 markers:
   release_1.2.1/eco_round2_route_passes.txt); three antenna routes;
 * round 3: 221 s, no antenna route.
 
-The 11 markers that stood through round 1's late passes, in M1 as here,
-were shorts and spacing misses between the west column's read data
-(spectrum_read_data) and the nets of u_spectrum_a_down's channel mouth
+The 11 markers that stood through the late passes of M1's round 1 (R1.2.1
+had 11 at the same passes) were shorts and spacing misses between the west
+column's read data (spectrum_read_data) and the nets of u_spectrum_a_down's channel mouth
 buffers at about (798, 1222) um, where the down channel opens onto the
 spine. That box (x 780 to 860 um, y 1150 to 1240 um) holds 83 of
 u_spectrum_a_down's mouth buffers, 16 of u_spectrum_a_up's and 123 CFAR
-cells, at 57% cell area on M1's detailed-route database. The two long
-guide-tile passes of round 2 worked there too; their markers lay in that
-box and at the east constant-channel mouth (x 1550 to 1600 um, y 950 to
-1000 um). The mouth buffers of one column are placed at the mean height of
-their loads, which is the same for all of them, so they stand in one block
-at the mouth; they were left as they are in this release.
+cells, at 57% cell area on M1's detailed-route database. The markers after
+round 2's fifth pass lay at that mouth (x 750 to 850 um, y 1150 to 1250 um)
+and at the east constant-channel mouth (x 1550 to 1600 um, y 950 to 1000
+um); which tiles held the two long passes was not read. The mouth buffers
+of one channel are placed at the mean height of their loads, which is
+about the same for all of them, so they stand in one block at the mouth;
+they were left as they are in this release.
 
 The extractions of the four rounds (release_1.2.1/eco_figures.txt)::
 

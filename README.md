@@ -128,9 +128,10 @@ Open:
 - The channel mouth buffers of a column stand in one block at their
   channel's mouth, since each is placed at the mean height of its loads.
   At the west down-channel mouth 83 of them, 16 of the up channel's and
-  123 CFAR cells share 80 x 90 um, and the ECO stage's second route spent
-  two passes of 26 and 27 minutes on one thread there before its
-  stubborn-tiles passes cleared it (runs/release_1.2.rst, section 2).
+  123 CFAR cells share 80 x 90 um. Most markers of the ECO stage's routes
+  lay there, and its second route took 70 minutes, two passes of 26 and 27
+  minutes on one thread among them, before its stubborn-tiles passes
+  cleared them (runs/release_1.2.rst, section 2).
 - The hold stage's final check (a miss, marker or antenna net after its
   second extraction) has not been seen failing on a bad input; its setup
   reserve check has.
