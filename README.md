@@ -104,10 +104,10 @@ bits, the floorplan with the stream pins above the spine and Metal4 and
 Metal5 blocked over the macros, the capture registers beside their
 macros' DOUT pins, the clock tree of sized buffers by level
 with no dummy load and the macros clocked early, a detailed route to zero
-markers, the ECO stage on the routed database with sign-off's parasitics,
-the claim-loop report and the clock-tree report from sign-off's extraction
-the hold stage after it (all of these in release 1.2), hand-off views
-whose timing models agree with the block within 0.003 ns,
+markers, the ECO stage on the routed database with sign-off's parasitics
+and the hold stage after it, the claim-loop report and the clock-tree
+report from sign-off's extraction (all of these in release 1.2), hand-off
+views whose timing models agree with the block within 0.003 ns,
 the integration datasheet (doc/integration.rst), and the project's own
 checks, each shown failing on a bad input.
 
