@@ -516,7 +516,9 @@ review with the runs that cover each.
        level would overshoot (runs/tree_k22.rst): run K22 read 0.289 to
        0.313 ns slow at global route, and run R1.1.3 0.290 to 0.298 ns on
        its first extraction after detailed route, stopped before sign-off
-       (runs/release_1.1.3_attempt.rst).
+       (runs/release_1.1.3_attempt.rst). Release 1.2 (run R1.2.2,
+       runs/release_1.2.rst), on sign-off's extraction: 0.295 to 0.389 ns
+       slow, every macro in the window, 594 delay cells on the macro inputs.
    * - C2
      - The architecture plan's account of the release 1.0 worst path (DOUT
        driving 107 fF through a nand2_1) read as 107 fF on A_DOUT[16], 1.67
@@ -540,6 +542,8 @@ Two defects of the frozen RTL were found after release 1.1, and the outline
 was found to move with each netlist. Table 8 gives them with their fixes and
 the runs that cover each. Both defects are mended at their cause in the RTL,
 and the bench runs named fail on the RTL before the mend.
+Release 1.2 (run R1.2.2, runs/release_1.2.rst) carries the two mends and
+the fixed outline and is signed off.
 
 .. list-table:: Table 8. Defects and findings after release 1.1
    :header-rows: 1
